@@ -11,6 +11,7 @@ JOBS     ?= 4
 BANK_WORK := $(BUILD)/dir_bank
 TOP_WORK  := $(BUILD)/lenok_dir
 BANK_BASE := $(BANK_WORK)/results/asap7/dir_bank/base
+BANK_FINAL := $(BANK_WORK)/results/asap7/dir_bank/eco
 TOP_BASE  := $(TOP_WORK)/results/asap7/lenok_dir/base
 
 export TMPDIR := /tmp
@@ -71,11 +72,11 @@ bank:
 	$(MAKE) -C flow/dir_bank final WORK_HOME=$(BANK_WORK)
 
 bank-views: bank
-	$(MAKE) -C flow/dir_bank views picture WORK_HOME=$(BANK_WORK)
+	$(MAKE) -C flow/dir_bank views picture eco WORK_HOME=$(BANK_WORK)
 
 # Scan shift through every chain of the routed bank
 scan-sim-bank:
-	scripts/scan_sim/run.sh --out $(BUILD)/scan_sim/bank bank $(BANK_BASE)/6_final.v
+	scripts/scan_sim/run.sh --out $(BUILD)/scan_sim/bank bank $(BANK_FINAL)/6_final.v
 
 # The bank's own timing in sta, as the flat run reads it
 flat-bank:
@@ -116,11 +117,11 @@ top-synth-ci:
 
 # Scan shift through every chain of the routed top and its banks
 scan-sim-top:
-	scripts/scan_sim/run.sh --out $(BUILD)/scan_sim/top top $(TOP_BASE)/6_final.v $(BANK_BASE)/6_final.v
+	scripts/scan_sim/run.sh --out $(BUILD)/scan_sim/top top $(TOP_BASE)/6_final.v $(BANK_FINAL)/6_final.v
 
 # Layout targets that sign-off does not measure, on both routed levels
 layout-check:
-	openroad -no_splash -python -exit scripts/check_layout.py --level bank --odb $(BANK_BASE)/6_final.odb
+	openroad -no_splash -python -exit scripts/check_layout.py --level bank --odb $(BANK_FINAL)/6_final.odb
 	openroad -no_splash -python -exit scripts/check_layout.py --level top --odb $(TOP_BASE)/6_final.odb
 
 # Drop at the PLL supply pins and the sum of both levels' drop per rail,

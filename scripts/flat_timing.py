@@ -12,7 +12,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BANK_BASE = "build/dir_bank/results/asap7/dir_bank/base"
+BANK_FINAL = "build/dir_bank/results/asap7/dir_bank/eco"
 TOP_BASE = "build/lenok_dir/results/asap7/lenok_dir/base"
 SCRIPTS = ROOT / "scripts"
 
@@ -29,8 +29,8 @@ def arguments():
     parser.add_argument("--top-netlist", default=f"{TOP_BASE}/6_final.v")
     parser.add_argument("--top-spef", default=f"{TOP_BASE}/6_final.spef",
                         help="may hold {corner} (ss, ff) or {speed} (slow, fast) for extractions by corner")
-    parser.add_argument("--bank-netlist", default=f"{BANK_BASE}/6_final.v")
-    parser.add_argument("--bank-spef", default=f"{BANK_BASE}/6_final.spef")
+    parser.add_argument("--bank-netlist", default=f"{BANK_FINAL}/6_final.v")
+    parser.add_argument("--bank-spef", default=f"{BANK_FINAL}/6_final.spef")
     parser.add_argument("--bank-count", type=int, default=8)
     parser.add_argument("--extra-sdc", nargs="*", default=[],
                         help="read after the mode's SDC in every session")

@@ -8,8 +8,8 @@ patience = 2
 
 [files]
 synth = "build/dir_bank/results/asap7/dir_bank/base/1_2_yosys.v"
-odb   = "build/dir_bank/results/asap7/dir_bank/base/6_final.odb"
-gds   = "build/dir_bank/results/asap7/dir_bank/base/6_final.gds"
+odb   = "build/dir_bank/results/asap7/dir_bank/eco/6_final.odb"
+gds   = "build/dir_bank/results/asap7/dir_bank/eco/6_final.gds"
 
 # =================================================================
 # Modes

@@ -96,9 +96,9 @@ model = ["views/core_pll.sv"]
 
 [[macro]]
 name = "dir_bank"
-lef  = "build/dir_bank/views/dir_bank.lef"
-gds  = "build/dir_bank/results/asap7/dir_bank/base/6_final.gds"
-lib  = { slow = "build/dir_bank/views/dir_bank_ss.lib", typical = "build/dir_bank/views/dir_bank_tt.lib", fast = "build/dir_bank/views/dir_bank_ff.lib" }
+lef  = "build/dir_bank/views_eco/dir_bank.lef"
+gds  = "build/dir_bank/results/asap7/dir_bank/eco/6_final.gds"
+lib  = { slow = "build/dir_bank/views_eco/dir_bank_ss.lib", typical = "build/dir_bank/views_eco/dir_bank_tt.lib", fast = "build/dir_bank/views_eco/dir_bank_ff.lib" }
 
 # =================================================================
 # Scan

@@ -157,16 +157,33 @@ $(ECO_VIEWS)/dir_bank.lef: $(ECO_RESULTS)/6_final.odb
 	  ABSTRACT_DB=$< ABSTRACT_FILE=$@
 
 # Slew and slack of CHECK_DB at one corner a session, e.g. eco-check-ss.
-# The session fails on any slew violation or on slack below
-# CHECK_FLOOR_PS.
+# The session fails on any slew violation, on slack below CHECK_FLOOR_PS,
+# or on slack more than CHECK_LOSS_PS below that of the base results.
 CHECK_DB       ?= $(ECO_RESULTS)/6_final.odb
 CHECK_SPEF     ?= $(ECO_RESULTS)/6_final.spef
 CHECK_TAG      ?= $(ECO_VARIANT)
 CHECK_FLOOR_PS ?= 0
+CHECK_LOSS_PS  ?= 5
+ECO_REPORTS    := $(WORK_HOME)/reports/asap7/dir_bank/$(ECO_VARIANT)
+
+.PRECIOUS: $(ECO_REPORTS)/eco_check_base_%.txt
 
 eco-check: eco-check-ss eco-check-tt eco-check-ff
 
-eco-check-%:
+eco-check-%: $(ECO_REPORTS)/eco_check_base_%.txt
 	$(ECO_ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco_check.tcl RUN_LOG_NAME_STEM=eco_check_$(CHECK_TAG)_$* \
 	  SESSION_CORNER=$(corner_$*) CORNER_DB=$(CHECK_DB) CORNER_SDC=$(FUNC_SDC) \
-	  CORNER_SPEF=$(CHECK_SPEF) CHECK_SLACK_FLOOR_PS=$(CHECK_FLOOR_PS)
+	  CORNER_SPEF=$(CHECK_SPEF) CHECK_SLACK_FLOOR_PS=$(CHECK_FLOOR_PS) \
+	  CHECK_FIGURES=$(ECO_REPORTS)/eco_check_$(CHECK_TAG)_$*.txt \
+	  CHECK_REFERENCE=$< CHECK_SLACK_LOSS_PS=$(CHECK_LOSS_PS)
+
+# Figures of the base results. Their session fails on the slew misses
+# that the ECO repairs, so only the missing figures stop make here.
+$(ECO_REPORTS)/eco_check_base_%.txt: $(ECO_SOURCE)/6_final.odb
+	mkdir -p $(ECO_REPORTS)
+	rm -f $@
+	-$(ECO_ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco_check.tcl RUN_LOG_NAME_STEM=eco_check_base_$* \
+	  SESSION_CORNER=$(corner_$*) CORNER_DB=$< CORNER_SDC=$(FUNC_SDC) \
+	  CORNER_SPEF=$(ECO_SOURCE)/6_final.spef CHECK_SLACK_FLOOR_PS=$(CHECK_FLOOR_PS) \
+	  CHECK_FIGURES=$@ CHECK_REFERENCE=
+	test -s $@

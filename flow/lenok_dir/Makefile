@@ -4,8 +4,8 @@
 
 PROJECT_ROOT := $(abspath $(CURDIR)/../..)
 WORK_HOME    ?= $(PROJECT_ROOT)/build/lenok_dir
-BANK_VIEWS   ?= $(PROJECT_ROOT)/build/dir_bank/views
-BANK_GDS     ?= $(PROJECT_ROOT)/build/dir_bank/results/asap7/dir_bank/base/6_final.gds
+BANK_VIEWS   ?= $(PROJECT_ROOT)/build/dir_bank/views_eco
+BANK_GDS     ?= $(PROJECT_ROOT)/build/dir_bank/results/asap7/dir_bank/eco/6_final.gds
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Relative paths count from the project root

@@ -4,7 +4,8 @@
 # Each net of ECO_NETS has its loads clustered by location into groups
 # of about ECO_FANOUT, and each group gets its own ECO_BUFFER. Only the
 # new buffers are legalized, and only the changed nets and the nets of
-# the buffers' neighbours lose their wires before detailed routing.
+# the buffers' neighbours lose their wires. Every other routed net is
+# held as fixed metal while they are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -89,6 +90,13 @@ proc signal_net { net } {
     return 0
   }
   return [expr { [$net getSigType] == "SIGNAL" }]
+}
+
+proc routed_net { net } {
+  if { [$net isSpecial] || [$net getWire] == "NULL" } {
+    return 0
+  }
+  return [expr { [$net getSigType] in {SIGNAL CLOCK} }]
 }
 
 # -----------------------------------------------------------------
@@ -177,18 +185,21 @@ check_placement -verbose
 # A neighbour of a new cell can lose the access point that its old wire
 # used, and detailed routing then stops with DRT-1231. The signal nets of
 # cells within one site and one row of a new buffer are routed again
-# with the changed nets, as are the nets named in ECO_REROUTE.
+# with the changed nets, as are the nets named in ECO_REROUTE and every
+# net with M1 or M2 metal, or a via from them, over a new buffer.
 
 set reroute {}
 foreach net $changed_nets {
   dict set reroute [$net getName] $net
 }
+set new_boxes {}
 foreach inst $new_insts {
   set box [$inst getBBox]
   set x0 [expr { [$box xMin] - $site_width }]
   set y0 [expr { [$box yMin] - $row_height }]
   set x1 [expr { [$box xMax] + $site_width }]
   set y1 [expr { [$box yMax] + $row_height }]
+  lappend new_boxes [list $x0 $y0 $x1 $y1]
   foreach other [$block getInsts] {
     set other_box [$other getBBox]
     if { [$other_box xMax] <= $x0 || [$other_box xMin] >= $x1
@@ -211,6 +222,48 @@ foreach net_name $::env(ECO_REROUTE) {
   dict set reroute $net_name $net
 }
 
+set wire_path  [odb::dbWirePath]
+set wire_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if { ![routed_net $net] || [dict exists $reroute [$net getName]] } {
+    continue
+  }
+  set shapes [odb::dbWirePathItr]
+  $shapes begin [$net getWire]
+  set crossing 0
+  while { !$crossing && [$shapes getNextPath $wire_path] } {
+    while { [$shapes getNextShape $wire_shape] } {
+      set shape [$wire_shape cget -shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        set level [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+      }
+      if { $level > 2 } {
+        continue
+      }
+      foreach box $new_boxes {
+        lassign $box x0 y0 x1 y1
+        if { [$shape xMax] > $x0 && [$shape xMin] < $x1
+             && [$shape yMax] > $y0 && [$shape yMin] < $y1 } {
+          set crossing 1
+          break
+        }
+      }
+      if { $crossing } {
+        break
+      }
+    }
+  }
+  if { $crossing } {
+    dict set reroute [$net getName] $net
+  }
+}
+
 dict for {name net} $reroute {
   set wire [$net getWire]
   if { $wire != "NULL" } {
@@ -220,6 +273,124 @@ dict for {name net} $reroute {
 utl::info FLW 798 "Routing [dict size $reroute] nets again: [lsort [dict keys $reroute]]"
 
 global_route -end_incremental
+
+# -----------------------------------------------------------------
+# Held wires
+# -----------------------------------------------------------------
+# Detailed routing in a new session works on every routed net of the
+# block, and its checker finds some 590 violations in the untouched
+# wiring read back from the database, mostly at the edges of its tiles.
+# Every other routed net is therefore held as a special net, with a copy
+# of its wire as special wires, so that the router sees it as fixed
+# metal only. The router destroys the wires of special nets, so each
+# wire is detached from its net while the net is held and attached again
+# afterwards. The held nets give up their route guides, which nothing
+# after detailed routing reads.
+
+proc hold_routed_nets { block keep } {
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set held {}
+  foreach net [$block getNets] {
+    if { ![routed_net $net] || [dict exists $keep [$net getName]] } {
+      continue
+    }
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWirePathItr]
+    $shapes begin $wire
+    while { [$shapes getNextPath $path] } {
+      while { [$shapes getNextShape $shape] } {
+        set box [$shape cget -shape]
+        if { [$box isVia] } {
+          set via [$box getTechVia]
+          if { $via == "NULL" } {
+            set via [$box getVia]
+          }
+          lassign [$box getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y STRIPE
+        } else {
+          odb::dbSBox_create $swire [$box getTechLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+        }
+      }
+    }
+
+    # The path iterator leaves out patches (RECT), so they are read from
+    # the wire's own entries, with the decoder giving their origin.
+    set patches {}
+    for { set index 0 } { $index < [$wire length] } { incr index } {
+      if { ([$wire getOpcode $index] & 31) == 14 } {
+        set deltas {}
+        for { set offset 0 } { $offset < 4 } { incr offset } {
+          lappend deltas [$wire getData [expr { $index + $offset }]]
+        }
+        lappend patches $deltas
+      }
+    }
+    if { [llength $patches] > 0 } {
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      set patch 0
+      while { [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+        if { $opcode == $::odb::dbWireDecoder_RECT } {
+          lassign [$decoder getPoint] x y
+          lassign [lindex $patches $patch] x1 y1 x2 y2
+          odb::dbSBox_create $swire [$decoder getLayer] \
+            [expr { $x + $x1 }] [expr { $y + $y1 }] [expr { $x + $x2 }] [expr { $y + $y2 }] STRIPE
+          incr patch
+        }
+      }
+      if { $patch != [llength $patches] } {
+        utl::error FLW 786 "Net [$net getName]: $patch of [llength $patches] patches decoded."
+      }
+    }
+
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    lappend held [list $net $wire]
+  }
+  utl::info FLW 787 "Holding [llength $held] routed nets as special nets."
+  return $held
+}
+
+proc release_held_nets { held } {
+  foreach item $held {
+    lassign $item net wire
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# The router writes the access points of every pin when it ends, and it
+# crashes there (dbITerm::setAccessPoint) when old cells keep the access
+# points of the first route while new cells have none. The catalogue is
+# cleared, and the router builds it again for every cell.
+proc clear_pin_access { block } {
+  set masters {}
+  set slots 0
+  foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    set slots [expr { max($slots, [$inst getPinAccessIdx] + 1) }]
+    $inst setPinAccessIdx -1
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for { set slot 0 } { $slot < $slots } { incr slot } {
+          $mpin clearPinAccess $slot
+        }
+      }
+    }
+  }
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+  }
+}
 
 # -----------------------------------------------------------------
 # Detailed route
@@ -237,17 +408,22 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 file delete -force $drc_report
 
+clear_pin_access $block
+set held [hold_routed_nets $block $reroute]
 detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+release_held_nets $held
 
 # Antenna repair, as the flow's routing step
 set antenna_rounds 0
 while { [check_antennas] && $antenna_rounds < 3 } {
   repair_antennas
+  clear_pin_access $block
+  set held [hold_routed_nets $block {}]
   detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+  release_held_nets $held
   incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-
 # The router writes its report only when violations remain
 set violations 0
 if { [file exists $drc_report] } {
@@ -264,7 +440,8 @@ if { $violations > 0 } {
   write_db [file rootname $::env(ECO_DB)]-failed.odb
   utl::error FLW 789 "$violations router violations remain, see $drc_report."
 }
-if { ![design_is_routed] } {
+if { ![design_is_routed -verbose] } {
+  write_db [file rootname $::env(ECO_DB)]-failed.odb
   utl::error FLW 788 "The design has unrouted nets after the ECO."
 }
 
