@@ -37,9 +37,10 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_keep_registers.tcl
 # Macros and corners
 # =================================================================
 # The bank views are those that the bank flow writes from its routed
-# database. BANK_VIEWS can name a folder of stand-ins of the same names.
+# database after the slew ECO (the eco variant). BANK_VIEWS can name a
+# folder of stand-ins of the same names.
 
-export BANK_VIEWS     ?= $(PROJECT_ROOT)/build/dir_bank/views
+export BANK_VIEWS     ?= $(PROJECT_ROOT)/build/dir_bank/views_eco
 export BANK_LEF        = $(BANK_VIEWS)/dir_bank.lef
 export BANK_SLOW_LIB   = $(BANK_VIEWS)/dir_bank_ss.lib
 export BANK_FAST_LIB   = $(BANK_VIEWS)/dir_bank_ff.lib
@@ -139,11 +140,21 @@ export SLEW_MARGIN            = 10
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts_setup.tcl
 export CTS_WIRE_LAYER         = M5
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-# The builder's latency balancing of core_clk stops with signal 11 in
-# LatencyBalancer on this netlist, so it is turned off. The tree then
-# does not count the insertion inside the banks.
+# The builder's latency balancing stops with signal 11 (dbBTerm::getBBox)
+# when a clock is defined on a macro's output pin, as core_clk is on
+# u_pll/clk_out. With CTS_BALANCE = 1 the tree session defines core_clk
+# on the mux output instead, and balancing counts the banks' insertion
+# from their views. Otherwise it is turned off, and the tree does not
+# count the insertion inside the banks.
+export CTS_BALANCE           ?= 0
+ifeq ($(CTS_BALANCE),1)
+export CTS_CORE_ROOT_PIN      = u_core_clock_mux.u_mux/Y
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list "$(CTS_BUF_LIST)"
+else
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                                 -buf_list "$(CTS_BUF_LIST)"
+endif
 export CTS_FORWARDED_PORTS    = core_clk_north core_clk_east
 export CTS_FORWARD_BUFFER     = BUFx4_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -159,6 +170,9 @@ export TIMING_SDC_FILE        = $(PROJECT_ROOT)/constraints/lenok_dir_flow.sdc
 # parasitics at every corner.
 
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/route_setup.tcl
+export ROUTE_SLEW_MARGIN      = 25
+export ROUTE_M7_ADJUSTMENT    = 0.10
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route_slack.tcl
 export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/final_setup.tcl
 export FINAL_LAYER_RESISTANCE = M8 8.4e-3 M9 8.9e-3
@@ -166,6 +180,6 @@ export POST_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_corners.tcl
 
 # The banks' layout comes from their own GDS. The PLL is a black box
 # with no layout, and the SRAM cells inside the bank GDS are empty.
-export BANK_GDS               ?= $(PROJECT_ROOT)/build/dir_bank/results/asap7/dir_bank/base/6_final.gds
+export BANK_GDS               ?= $(PROJECT_ROOT)/build/dir_bank/results/asap7/dir_bank/eco/6_final.gds
 export ADDITIONAL_GDS          = $(BANK_GDS)
 export GDS_ALLOW_EMPTY         = fake.*|core_pll

@@ -7,7 +7,9 @@
 # In the session that builds the tree, core_clk, which is defined on
 # the PLL's output pin, has no arrival at any pin afterwards, so neither
 # the port budgets nor repair can be judged here. route_setup.tcl reads
-# the SDC again and repairs in the next session, which times it.
+# the SDC again and repairs in the next session, which times it. The SDC
+# is read here as well when cts_setup.tcl moved core_clk to the mux
+# output, so that the written constraints define it as the SDC does.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -83,4 +85,9 @@ foreach port $::env(CTS_FORWARDED_PORTS) {
   [$buffer findITerm Y] connect [$bterm getNet]
   utl::info FLW 864 [format "%s driven from leaf %s, %.1f um from the port." $port [$net getName] \
     [expr { $distance / double($dbu) }]]
+}
+
+# Constraints as the SDC gives them
+if { [env_var_exists_and_non_empty CTS_CORE_ROOT_PIN] } {
+  read_sdc $::env(TIMING_SDC_FILE)
 }

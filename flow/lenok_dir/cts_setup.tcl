@@ -11,8 +11,23 @@
 # that the builder does not treat them as sinks at the root.
 # cts_finish.tcl drives each port from a leaf of the built tree beside
 # the port registers.
+#
+# The builder's latency balancing stops with signal 11 (in
+# dbBTerm::getBBox) when a clock is defined on a macro's output pin, as
+# core_clk is on u_pll/clk_out. With CTS_CORE_ROOT_PIN set, core_clk is
+# defined on that pin (the mux output) in this session instead, and the
+# forwarded clocks generated from it are dropped, so that balancing can
+# run. cts_finish.tcl reads the SDC again.
 
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# Core clock at the mux output
+if { [env_var_exists_and_non_empty CTS_CORE_ROOT_PIN] } {
+  set core_period [get_property [get_clocks core_clk] period]
+  delete_generated_clock [get_clocks $::env(CTS_FORWARDED_PORTS)]
+  create_clock -name core_clk -period $core_period [get_pins $::env(CTS_CORE_ROOT_PIN)]
+  utl::info FLW 865 "core_clk defined on $::env(CTS_CORE_ROOT_PIN) for the tree."
+}
 
 set block [ord::get_db_block]
 foreach port $::env(CTS_FORWARDED_PORTS) {

@@ -13,8 +13,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corner_slack cts
 
+# Slew with margin for routed wires
+# The flow's repair after global routing is skipped (its incremental
+# route stopped top-r2 with GRT-0116), so slew and load are repaired
+# here against the placement estimates with a wider margin.
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+
 repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_corner_slack cts_repair
+
+# M7 over the banks
+# Over a bank the top has only M7, and global routing's vertical
+# overflow in top-r2 lay over the north row. Its straps already take
+# their tracks, so M7 keeps more of the rest.
+set_global_routing_layer_adjustment M7 $::env(ROUTE_M7_ADJUSTMENT)
