@@ -43,3 +43,26 @@ All 75 to 80 pins are loads of ``net2734``, which a ``BUFx10_ASAP7_75t_L`` from 
 =============
 
 Setup at SS fell from +24.1 ps in bank-r1 to +3.0 ps. The paths were not read in detail; the extra hold buffers are the likely cause.
+
+4 Slew ECO
+==========
+
+The ECO stage (``make -C flow/dir_bank eco``, flow/scripts/eco_slew.tcl) splits ``net2734`` into four groups of about 32 loads, each with a ``BUFx6f_ASAP7_75t_L``, legalizes only the new buffers (at most 2.0 um of movement), and routes 48 nets again. Its first runs stopped or crawled because a detailed route started in a new session works on the whole block: it ran pin access on all 31,620 instances and track assignment on 122,058 wires, and its checker found about 590 violations in the untouched wiring read back from the database, mostly metal spacing on M1 and M2 at its tile edges::
+
+    [ERROR DRT-1231] Pin u_inflight.g_entry\[4\].stored_offset\[0\]$_DFF_P_/D does not have access point
+
+The stage now holds every other routed net as special wiring with a copy of its wire, clears the pin access points of the first route (the router crashed in ``dbITerm::setAccessPoint`` with them left), and attaches the held wires again after routing. Detailed routing then went from 151 to 0 violations in 2 min 30 s, and the stage took 10 min 13 s on six threads. A comparison of every wire with the base found 29,860 nets identical, 39 changed (all in the rerouted set) and 4 added.
+
+The one-corner check (``make -C flow/dir_bank eco-check``) gave the figures in the following table.
+
+======  ======================  ===================  ===================
+Corner  Slew violators          Setup (base, ECO)    Hold (base, ECO)
+======  ======================  ===================  ===================
+SS      75 -> 0                 +7.51, +7.51 ps      +29.89, +29.89 ps
+TT      74 -> 0                 +79.03, +79.03 ps    +25.45, +25.45 ps
+FF      80 -> 0                 +114.39, +114.39 ps  +13.91, +13.91 ps
+======  ======================  ===================  ===================
+
+The check fails on the base database (75 pins over their slew limit) and when the allowed loss is set below zero. The worst load slew of the net fell from 366 to 52.9 ps at SS. The eco views' LEF is byte for byte the base's, and their Liberty differs in the fifth significant digit.
+
+The whole sign-off run of the eco variant (so-bank-3, ec09eeb, ``--record``) passed 26 checks, electrical among them. Its only failure was the row ``dir_bank:electrical`` in ``signoff/pending``, under which nothing failed any more, so the row was removed (950873b) and the run made again (so-bank-4).

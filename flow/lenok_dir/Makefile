@@ -26,14 +26,21 @@ RESULTS      := $(work_home)/results/asap7/lenok_dir/base
 REPORTS      := $(work_home)/reports/asap7/lenok_dir/base
 FUNC_SDC     := $(PROJECT_ROOT)/constraints/lenok_dir_func.sdc
 
-.PHONY: synth floorplan place cts route final picture clock-report clean
+.PHONY: synth floorplan place cts grt route final picture clock-report clean
 
 # =================================================================
 # Flow stages
 # =================================================================
 
-synth floorplan place cts route: | $(bank_files)
+synth floorplan place cts grt: | $(bank_files)
 	$(ORFS) $@
+
+# Detailed routing runs on DETAIL_ROUTE_CORES threads, the stages before
+# it on the configuration's NUM_CORES.
+DETAIL_ROUTE_CORES ?= 14
+
+route: grt
+	$(ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) route
 
 # Fill, final report and GDS, with the banks' layout merged in
 final: | $(bank_files) $(bank_gds)
