@@ -4,7 +4,7 @@ Lenok-DIR is one lazy release-coherence directory slice of a chiplet GPU, built 
 
 ![Routed bank partition, bank-r2](runs/dir_bank_routed.png)
 
-The design is **not signed off**. The bank has been routed to GDS twice and through two whole sign-off runs; the second (so-bank-2) is listed below with its misses. The top has been placed and taken through its clock tree twice, but not yet routed, so no sign-off run of the top and no flat timing of both levels has been made. The state of each target is in the table below and the open items in section "Open items".
+The design is **not signed off**. The bank `dir_bank` is signed off: its routed database after the slew ECO (the eco variant of bank-r2) read SIGNOFF PASS in a whole sign-off run (so-bank-4). The top has reached zero global-routing overflow (top-r3) but not yet a clean detailed route, so no sign-off run of the top and no flat timing of both levels has been made. The state of each target is in the table below and the open items in section "Open items".
 
 ## Targets and measured results
 
@@ -18,19 +18,24 @@ The design is **not signed off**. The bank has been routed to GDS twice and thro
 | Coverage | 90% lines and branches | slice 100% lines, 98.7% branches; bank 100%, 99.0% | `make coverage`, so-bank-2 | 875b563, ecc2b7e |
 | Mutants | 26 of 30, 14 of 20 in control | bank: 29 of 30, 20 of 20 in control (26 of 30 before the new cases) | so-bank-2 | ecc2b7e |
 | Protocol models | pass within 5 minutes each | 8 of 8 configurations pass, longest 226 s | `make model` | 8073fc6 |
-| Bank cells | planned 24,000 placed | 29,215 routed with taps (25,837 in bank-r1) | bank-r2 | f43e8fe |
-| Bank setup and hold | >= 0 at SS and FF | +3.0 ps setup (SS), +13.9 ps hold (FF) | bank-r2 final report | f43e8fe |
+| Bank cells | planned 24,000 placed | 29,215 routed with taps, and four buffers from the ECO (25,837 in bank-r1) | bank-r2, bank-eco | f43e8fe, ec09eeb |
+| Bank setup and hold | >= 0 at SS and FF | +3.0 ps setup (SS), +13.9 ps hold (FF); equal after the ECO | bank-r2 final report, eco-check | f43e8fe, ec09eeb |
+| Bank slew | <= 0.32 ns | no pin over (75 at SS before the ECO, worst 0.366 ns) | so-bank-4 | 950873b |
 | Bank clock insertion | <= 270 ps | 220 ps at SS, 42 ps skew (sign-off); 254.8 ps to every clock pin in flat timing | so-bank-2, `make flat-bank` | f43e8fe |
 | Bank utilization | 54% (own band +- 2%) | 56.6% (54.8% in bank-r1) | `make layout-check` on bank-r2 | f43e8fe |
 | Bank SLVT share | <= 25% | 13.5% of cells | `make layout-check` on bank-r2 | f43e8fe |
 | Bank static IR drop | <= 0.7% | 0.348% (2.44 mV); 0.779% in so-bank-1 | so-bank-2 | f43e8fe |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | so-bank-4 | 950873b |
 | Top cells (own logic) | planned 30,000, synthesized at most 45,000 | 35,391 placed, 38,401 after the tree | top-r1 | c401104 |
 | Top placed setup slack at SS | >= -55 ps (trial) | +106.3 ps with the routed bank's views | top-r1 | c401104 |
 | Top SLVT share | <= 25% | 17.3% after the tree | top-r1 | c401104 |
 | Channels between banks | <= 12 um | 11.664 um | `make layout-check` on top-r1 | c401104 |
 | PLL keep-out | no cell within 8 um | 0 cells | same | c401104 |
-| Core clock insertion | <= 595 ps | 796.8 ps | top-r1, tree stage | c401104 |
-| Core clock skew, both levels | <= 100 ps | 277.6 ps | top-r1, tree stage | c401104 |
+| Core clock insertion | <= 595 ps | 807.7 ps (796.8 ps in top-r1) | top-r3, tree stage | a0a8f90 |
+| Core clock skew, both levels | <= 100 ps | 277.7 ps (277.6 ps in top-r1) | top-r3, tree stage | a0a8f90 |
+| Top setup and hold before global routing | >= 0 at SS and FF | -103.5 ps setup (SS), -87.9 ps (SS) and -98.6 ps (FF) hold, 5,608 hold buffers | top-r3, after repair | a0a8f90 |
+| Top global routing | no overflow | 0 after two rounds of extra iterations, 1,194,690 um | top-r3 | a0a8f90 |
+| Top detailed routing | 0 violations | 29,021 after iteration 0 on six threads; run again on 14 threads | top-r3 | 241086a |
 | Static IR at the PLL pins | <= 1% (7.0 mV) | 12.7 mV VDD, 18.2 mV VSS (placed top, modelled bumps, new grid) | `make ir-check` equivalent on top-r1's placement | 875b563 |
 | Bank and top drop per rail | <= 2.5% (17.5 mV) | 30.2 mV VDD, 31.3 mV VSS (same) | same | 875b563 |
 | Flat timing across both levels | closes | bank alone closes (+4.0 ps setup SS, +13.9 ps hold FF); the slice is not routed yet | `make flat-bank` on bank-r2 | f43e8fe |
@@ -46,9 +51,11 @@ The whole sign-off runs made so far are listed in the following table.
 |---|---|---|---|---|
 | so-bank-1 | `dir_bank`, bank-r1 | SIGNOFF FAIL, 24 passed | sdc (shift budget of the response outputs, fixed in c946c6c), ir (0.779%), rtl (register names), record | 9924f56 |
 | so-bank-2 | `dir_bank`, bank-r2 | SIGNOFF FAIL, 26 passed | electrical (slew on one net, listed in `signoff/pending`) | ecc2b7e |
-| -- | `lenok_dir` | not run | the top is not routed | -- |
+| so-bank-3 | `dir_bank`, bank-eco | SIGNOFF FAIL, 26 passed | only the stale pending row `dir_bank:electrical`, under which nothing failed | ec09eeb |
+| so-bank-4 | `dir_bank`, bank-eco | SIGNOFF PASS, 27 passed | none | 950873b |
+| -- | `lenok_dir` | not run | the top has no clean detailed route | -- |
 
-so-bank-2 was run from a clean checkout of ecc2b7e with `--record`, which wrote `runs/signoff.csv`. Its electrical miss is the only failure, and it is in `signoff/pending`, so a run with that row reads SIGNOFF OPEN.
+so-bank-2 was run from a clean checkout of ecc2b7e with `--record`. so-bank-3 and so-bank-4 were run in the working tree at the named commits with `-j 6 --record`; during so-bank-3 only top flow files, which the bank's run does not read, were uncommitted, and during so-bank-4 none were; so-bank-4 wrote the present `runs/signoff.csv`.
 
 ## RTL freeze
 
@@ -92,9 +99,11 @@ The project's own checks stand beside `signoff` only for targets that it does no
 
 ## Open items
 
-- The top is not routed. top-r1 missed the clock budget (796.8 ps insertion, 277.6 ps skew), because the core clock mux was placed 300 um from the PLL and the tree builder's latency balancing crashed, so gated branches and the banks' own insertion are unbalanced. Its 8,409 hold buffers and the response hub crowded the spine, and global routing kept an overflow of 1,814 to 3,498. top-r2 fixed the mux's place, buffers `scan_en` and spreads the hub, and reached +8.9 ps of setup after repair before global routing, with -47.5 ps (SS) and -87.0 ps (FF) of hold left; its tree still read 797.3 ps and 273.5 ps, because five repeaters that placement repair put on the mux's output net before the tree take 240 ps. Its global routing reached zero overflow after 30 extra iterations, but the slew repair after it inserted 362 buffers and its incremental route ended the stage with congestion (GRT-0116), so top-r2 has no detailed route. The tree's balancing and a designed trunk are still open.
+- The top has no clean detailed route. top-r3 (a0a8f90) reached zero global-routing overflow, but its first detailed route left 29,021 violations after iteration 0 in the spine, and was started again on 14 threads; no routed top, GDS, top sign-off, flat timing of both levels or scan shift through the routed top exists yet. Its tree reads 807.7 ps of insertion and 277.7 ps of skew, and after repair the top misses setup by 103.5 ps at SS (bank response outputs into the response hub, since the banks' registers are clocked about 200 ps after the top's) and hold by 87.9 / 98.6 ps. The tree builder's latency balancing, which crashed, runs when `core_clk` is moved to the mux output for the tree (`CTS_BALANCE = 1`), but read 359.6 ps of skew and needed 12,671 hold buffers (top-r3b), so it is off. Most hold buffers serve scan hops across gated branches; ordering each chain by clock gate is the next change to try, together with a designed trunk. See `runs/top_route_third.rst`.
+- Earlier top runs: top-r1 missed the clock budget (796.8 ps insertion, 277.6 ps skew), because the core clock mux was placed 300 um from the PLL and the tree builder's latency balancing crashed, so gated branches and the banks' own insertion are unbalanced. Its 8,409 hold buffers and the response hub crowded the spine, and global routing kept an overflow of 1,814 to 3,498. top-r2 fixed the mux's place, buffers `scan_en` and spreads the hub, and reached +8.9 ps of setup after repair before global routing, with -47.5 ps (SS) and -87.0 ps (FF) of hold left; its tree still read 797.3 ps and 273.5 ps, because five repeaters that placement repair put on the mux's output net before the tree take 240 ps. Its global routing reached zero overflow after 30 extra iterations, but the slew repair after it inserted 362 buffers and its incremental route ended the stage with congestion (GRT-0116), so top-r2 has no detailed route. The tree's balancing and a designed trunk are still open.
 - The top's grid misses its IR targets on the placed top: 12.7 / 18.2 mV at the PLL pins against 7.0 mV, and 30.2 / 31.3 mV for both levels against 17.5 mV, with the worst nodes at the banks between the M8 straps and their M6 pins.
-- The bank's electrical check fails on one net's slew (so-bank-2, listed in `signoff/pending`); an ECO stage on the routed bank is to split the net. bank-r2's utilization of 56.6% misses the 54% +- 2% band of the own layout check.
+- bank-r2's utilization of 56.6% misses the 54% +- 2% band of the own layout check (listed in `signoff/pending`).
+- The bank's slew ECO holds every untouched net as special wiring while it routes; it was checked by a wire-by-wire comparison with the base, by eco-check at three corners and by the whole sign-off run so-bank-4, but the held nets lose their route guides, so a second ECO on the eco database would need new guides.
 - The slice's mutants check passes at ecc2b7e but one mutant survives, `u_response_hub.g_bank[4].u_queue1.count_down[1]` stuck at 0 (`rtl/top/lenok_response_queue.sv`). No bench case can kill it: bit 1 of `count - 1` matters only at a count of 0 or 3, a pop at 0 needs an arrival, and the credits of each bank and port, with the messages in flight and in the hub queue, always add up to the depth of 2, so the count never reaches 3. A k-induction proof of that sum over the hub and the banks' response queues passed in a scratch model that is not committed; the check keeps listing the survivor because its proof cuts the bank out.
 - The current acquire latency is exactly the limit of 8 cycles, with no stage left for a spine station.
 - The counterexamples of the protocol models that concern L2 behaviour are not bench cases, because the bench's L2s keep every rule.
