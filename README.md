@@ -18,11 +18,11 @@ The design is **not signed off**. The bank `dir_bank` is signed off: its routed 
 | Coverage | 90% lines and branches | slice 100% lines, 98.7% branches; bank 100%, 99.0% | `make coverage`, so-bank-2 | 875b563, ecc2b7e |
 | Mutants | 26 of 30, 14 of 20 in control | bank: 29 of 30, 20 of 20 in control (26 of 30 before the new cases) | so-bank-2 | ecc2b7e |
 | Protocol models | pass within 5 minutes each | 8 of 8 configurations pass, longest 226 s | `make model` | 8073fc6 |
-| Bank cells | planned 24,000 placed | 29,215 routed with taps, and four buffers from the ECO (25,837 in bank-r1) | bank-r2, bank-eco | f43e8fe, ec09eeb |
+| Bank cells | planned 24,000 placed | 29,219 routed with taps, four of them from the ECO (25,837 in bank-r1) | `make layout-check` on bank-eco | 950873b |
 | Bank setup and hold | >= 0 at SS and FF | +3.0 ps setup (SS), +13.9 ps hold (FF); equal after the ECO | bank-r2 final report, eco-check | f43e8fe, ec09eeb |
 | Bank slew | <= 0.32 ns | no pin over (75 at SS before the ECO, worst 0.366 ns) | so-bank-4 | 950873b |
-| Bank clock insertion | <= 270 ps | 220 ps at SS, 42 ps skew (sign-off); 254.8 ps to every clock pin in flat timing | so-bank-2, `make flat-bank` | f43e8fe |
-| Bank utilization | 54% (own band +- 2%) | 56.6% (54.8% in bank-r1) | `make layout-check` on bank-r2 | f43e8fe |
+| Bank clock insertion | <= 270 ps | 220 ps at SS, 42 ps skew (sign-off); 254.8 ps to every clock pin in flat timing, the same on bank-eco | so-bank-2, `make flat-bank` | f43e8fe, 950873b |
+| Bank utilization | 54% (own band +- 2%) | 56.6% (54.8% in bank-r1) | `make layout-check` on bank-r2 and bank-eco | f43e8fe, 950873b |
 | Bank SLVT share | <= 25% | 13.5% of cells | `make layout-check` on bank-r2 | f43e8fe |
 | Bank static IR drop | <= 0.7% | 0.348% (2.44 mV); 0.779% in so-bank-1 | so-bank-2 | f43e8fe |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | so-bank-4 | 950873b |
@@ -39,7 +39,7 @@ The design is **not signed off**. The bank `dir_bank` is signed off: its routed 
 | Static IR at the PLL pins | <= 1% (7.0 mV) | 12.7 mV VDD, 18.2 mV VSS (placed top, modelled bumps, new grid) | `make ir-check` equivalent on top-r1's placement | 875b563 |
 | Bank and top drop per rail | <= 2.5% (17.5 mV) | 30.2 mV VDD, 31.3 mV VSS (same) | same | 875b563 |
 | Flat timing across both levels | closes | bank alone closes (+4.0 ps setup SS, +13.9 ps hold FF); the slice is not routed yet | `make flat-bank` on bank-r2 | f43e8fe |
-| Scan shift, every chain | passes | bank: 8 of 8 chains on bank-r2's routed netlist; top: 12 of 12 chains on top-r1's placed netlist | `make scan-sim-bank` | f43e8fe |
+| Scan shift, every chain | passes | bank: 8 of 8 chains on bank-r2's and bank-eco's routed netlists; top: 12 of 12 chains on top-r1's placed netlist | `make scan-sim-bank` | f43e8fe |
 
 Figures come from the runs recorded in `runs/runs.rst`. The IR figures of the top come from the project's own check with the bumps of the specification and a bank power of 52.5 mW; sign-off's own ir check of the top feeds every M9 strap instead.
 
