@@ -83,15 +83,18 @@ The second round ended at zero overflow on every layer, with 1,194,690 um of wir
 
 The first detailed route ran on six threads. Its iteration 0 took 58 min and left 29,021 violations, mostly on M2 to M4 in the spine (eolKeepOut 5,073 on M2, shorts 2,984 on M2, metal spacing 1,407 on M3); bank-r2 left 9,806 after its iteration 0 and reached zero after six more. At the rate of the first iteration after it (10% in 3.5 min), the route would have taken several hours, so it was stopped and detailed routing started again from the same global route on 14 threads (``DETAIL_ROUTE_CORES``).
 
-On 14 threads, iteration 0 again left 29,021 violations (38 min, with other jobs on the machine), and iteration 1 brought them to 4,952 in 37 min; iteration 2 stood at 3,535 at 80% of its work. The route was still running when this record was written, so the routed database, GDS, extracted slack and the top's sign-off run are not part of it.
+On 14 threads, iteration 0 again left 29,021 violations (38 min, with other jobs on the machine), and the later iterations brought them down as the following table gives. The route was still in its eighth iteration, with 14 violations, when this record was written, so the routed database, GDS, extracted slack and the top's sign-off run are not part of it.
 
 =================  ===================  ==================
-Iteration          Violations           Time
+Iteration          Violations           Ended at
 =================  ===================  ==================
 0 (6 threads)      29,021               58 min, stopped
-0 (14 threads)     29,021               38 min
-1                  4,952                37 min
-2                  3,535 at 80%         running
+0 (14 threads)     29,021               13:24
+1                  4,952                14:00
+2                  3,727                14:30
+4                  82                   about 15:00
+6                  14                   about 15:25
+7                  14                   about 15:40
 =================  ===================  ==================
 
 6 Not checked

@@ -35,7 +35,7 @@ The design is **not signed off**. The bank `dir_bank` is signed off: its routed 
 | Core clock skew, both levels | <= 100 ps | 277.7 ps (277.6 ps in top-r1) | top-r3, tree stage | a0a8f90 |
 | Top setup and hold before global routing | >= 0 at SS and FF | -103.5 ps setup (SS), -87.9 ps (SS) and -98.6 ps (FF) hold, 5,608 hold buffers | top-r3, after repair | a0a8f90 |
 | Top global routing | no overflow | 0 after two rounds of extra iterations, 1,194,690 um | top-r3 | a0a8f90 |
-| Top detailed routing | 0 violations | 29,021 after iteration 0, 4,952 after iteration 1, still routing (14 threads) | top-r3 | 241086a |
+| Top detailed routing | 0 violations | 29,021 after iteration 0, 4,952 after 1, 14 after 7, still routing (14 threads) | top-r3 | 241086a |
 | Static IR at the PLL pins | <= 1% (7.0 mV) | 12.7 mV VDD, 18.2 mV VSS (placed top, modelled bumps, new grid) | `make ir-check` equivalent on top-r1's placement | 875b563 |
 | Bank and top drop per rail | <= 2.5% (17.5 mV) | 30.2 mV VDD, 31.3 mV VSS (same) | same | 875b563 |
 | Flat timing across both levels | closes | bank alone closes (+4.0 ps setup SS, +13.9 ps hold FF); the slice is not routed yet | `make flat-bank` on bank-r2 | f43e8fe |
@@ -99,7 +99,7 @@ The project's own checks stand beside `signoff` only for targets that it does no
 
 ## Open items
 
-- The top has no clean detailed route. top-r3 (a0a8f90) reached zero global-routing overflow, but its detailed route left 29,021 violations after iteration 0 in the spine and 4,952 after iteration 1 (14 threads), and was still running at this commit; no routed top, GDS, top sign-off, flat timing of both levels or scan shift through the routed top exists yet. Its tree reads 807.7 ps of insertion and 277.7 ps of skew, and after repair the top misses setup by 103.5 ps at SS (bank response outputs into the response hub, since the banks' registers are clocked about 200 ps after the top's) and hold by 87.9 / 98.6 ps. The tree builder's latency balancing, which crashed, runs when `core_clk` is moved to the mux output for the tree (`CTS_BALANCE = 1`), but read 359.6 ps of skew and needed 12,671 hold buffers (top-r3b), so it is off. Most hold buffers serve scan hops across gated branches; ordering each chain by clock gate is the next change to try, together with a designed trunk. See `runs/top_route_third.rst`.
+- The top has no clean detailed route. top-r3 (a0a8f90) reached zero global-routing overflow, but its detailed route left 29,021 violations after iteration 0 in the spine 4,952 after iteration 1 and 14 after iteration 7 (14 threads), and was still running at this commit; no routed top, GDS, top sign-off, flat timing of both levels or scan shift through the routed top exists yet. Its tree reads 807.7 ps of insertion and 277.7 ps of skew, and after repair the top misses setup by 103.5 ps at SS (bank response outputs into the response hub, since the banks' registers are clocked about 200 ps after the top's) and hold by 87.9 / 98.6 ps. The tree builder's latency balancing, which crashed, runs when `core_clk` is moved to the mux output for the tree (`CTS_BALANCE = 1`), but read 359.6 ps of skew and needed 12,671 hold buffers (top-r3b), so it is off. Most hold buffers serve scan hops across gated branches; ordering each chain by clock gate is the next change to try, together with a designed trunk. See `runs/top_route_third.rst`.
 - Earlier top runs: top-r1 missed the clock budget (796.8 ps insertion, 277.6 ps skew), because the core clock mux was placed 300 um from the PLL and the tree builder's latency balancing crashed, so gated branches and the banks' own insertion are unbalanced. Its 8,409 hold buffers and the response hub crowded the spine, and global routing kept an overflow of 1,814 to 3,498. top-r2 fixed the mux's place, buffers `scan_en` and spreads the hub, and reached +8.9 ps of setup after repair before global routing, with -47.5 ps (SS) and -87.0 ps (FF) of hold left; its tree still read 797.3 ps and 273.5 ps, because five repeaters that placement repair put on the mux's output net before the tree take 240 ps. Its global routing reached zero overflow after 30 extra iterations, but the slew repair after it inserted 362 buffers and its incremental route ended the stage with congestion (GRT-0116), so top-r2 has no detailed route. The tree's balancing and a designed trunk are still open.
 - The top's grid misses its IR targets on the placed top: 12.7 / 18.2 mV at the PLL pins against 7.0 mV, and 30.2 / 31.3 mV for both levels against 17.5 mV, with the worst nodes at the banks between the M8 straps and their M6 pins.
 - bank-r2's utilization of 56.6% misses the 54% +- 2% band of the own layout check (listed in `signoff/pending`).
