@@ -329,18 +329,18 @@ Bank core needed           14,045 um2           (3,533 + 4,051) / 0.54
 Bank outline               121.824 x 119.88 um  282 columns of 0.432 um by 444 rows of 0.27 um, core inset 1.08 um on every side, 14,087 um2
 Channels between banks     at most 12 um        The allowed maximum, plain routing
 Wires beside the hub       1,223                Counted in the next table
-Spine height               56 um                0.75 x 56 x (1 / 0.048 + 1 / 0.064) = 1,531 usable M4 and M6 tracks
+Spine height               64 um                0.75 x 64 x (1 / 0.048 + 1 / 0.064) = 1,750 usable M4 and M6 tracks
 West column width          50 um                8 + 25 + 8 for the PLL and its keep-out, plus 9 to the first bank column
-Die                        580.608 x 311.85 um  Set by the top floorplan from the bank and PLL views, about 50 + 4 x 121.8 + 3 x 12 + 8 = 581 by 8 + 2 x 119.9 + 56 + 8 = 312 um
+Die                        580.608 x 319.95 um  Set by the top floorplan from the bank and PLL views, about 50 + 4 x 121.8 + 3 x 12 + 8 = 581 by 8 + 2 x 119.9 + 64 + 8 = 320 um
 Bank pins, spine edge      929 on 121.8 um      2,538 M5 tracks, one pin every 2.7 tracks
-East ports                 644 on 56 um         2,042 M4 and M6 tracks, one pin every 3.2 tracks
+East ports                 644 on 64 um         2,333 M4 and M6 tracks, one pin every 3.6 tracks
 =========================  ===================  ===================================================================
 
-The top floorplan of top-r1 and top-r2 set the die to 580.608 x 311.85 um, with a core of 179,273 um2.
+The top floorplans of top-r1 to top-r4 had a 56 um spine and a die of 580.608 x 311.85 um, with a core of 179,273 um2. The spine was raised to 64 um for the runs after top-r4, which gives a die of 580.608 x 319.95 um (ratio 1.815) and a core of 183,962 um2.
 
 The routed bank is held to 54% utilization within two points, because growth of 20 to 40% from synthesis for scan, tree and repair moves the figure from 52.1% to 55.6%. The bank outline ratio is held within 5% of 1.016 and the die ratio within 10% of 2:1.
 
-The spine's worst cut lies just east of the request hub, where the wires to and from the east half of the banks meet the buses that run the whole spine. The wires crossing it are counted in the following table. The 56 um spine leaves 20% of its usable tracks for repeater access and detours.
+The spine's worst cut lies just east of the request hub, where the wires to and from the east half of the banks meet the buses that run the whole spine. The wires crossing it are counted in the following table. A 56 um spine left 20% of its usable tracks for repeater access and detours, and global routing of top-r3 detoured spine nets while that of top-r4 kept an overflow over the hub, so the spine is 64 um, which leaves 30%. At the placed top the hub cut is crossed by more nets than the table counts (1,645 at x = 311 um and 1,656 at x = 330 um in the placed trial run top-b1), because repeaters split the buses and the hub's own nets cross it too.
 
 =========================================  =====  ==========================================
 Bundle                                     Wires  Derivation

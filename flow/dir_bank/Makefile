@@ -22,7 +22,7 @@ corner_ss    := WC
 corner_tt    := TC
 corner_ff    := BC
 
-.PHONY: synth floorplan place cts route final eco views picture \
+.PHONY: synth floorplan place cts route final eco views cts-views picture \
         check check-scan check-clock check-abstract clean
 
 # =================================================================
@@ -62,6 +62,28 @@ $(VIEWS)/dir_bank.lef: $(RESULTS)/6_final.odb
 	mkdir -p $(VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract \
 	  ABSTRACT_DB=$< ABSTRACT_FILE=$@
+
+# Stand-in views from the database after the clock tree, with placement
+# estimates, for trial runs of the top while the bank is still routing
+# (make -C flow/lenok_dir ... BANK_VIEWS=<work>/views_cts). The abstract
+# obstructs M1 to M6 over the whole outline, as the routed one does.
+CTS_VIEWS := $(WORK_HOME)/views_cts
+
+cts-views: $(CTS_VIEWS)/dir_bank.lef $(CTS_VIEWS)/dir_bank_ss.lib $(CTS_VIEWS)/dir_bank_ff.lib
+
+$(CTS_VIEWS)/dir_bank_views.sdc: $(FUNC_SDC)
+	mkdir -p $(CTS_VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(CTS_VIEWS)/dir_bank_%.lib: $(RESULTS)/4_cts.odb $(CTS_VIEWS)/dir_bank_views.sdc
+	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_cts_$* \
+	  SESSION_CORNER=$(corner_$*) CORNER_DB=$(RESULTS)/4_cts.odb CORNER_SDC=$(CTS_VIEWS)/dir_bank_views.sdc \
+	  CORNER_SPEF= VIEW_LIBRARY=dir_bank_$* VIEW_FILE=$@
+
+$(CTS_VIEWS)/dir_bank.lef: $(RESULTS)/4_cts.odb
+	mkdir -p $(CTS_VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_cts \
+	  ABSTRACT_DB=$< ABSTRACT_FILE=$@ ABSTRACT_LAYERS="M1 M2 M3 M4 M5 M6"
 
 picture: $(WORK_HOME)/dir_bank.png
 

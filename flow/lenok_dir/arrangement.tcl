@@ -9,7 +9,8 @@
 
 set ::west_column   50.0
 set ::bank_channel  12.0
-set ::spine_height  56.0
+# The spine height comes from the configuration (SPINE_HEIGHT)
+set ::spine_height  $::env(SPINE_HEIGHT)
 set ::south_margin  8.0
 set ::north_margin  8.0
 set ::east_margin   8.0

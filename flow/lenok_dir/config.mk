@@ -61,6 +61,12 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PROJECT_ROOT)/views/core_pll_ff.
 
 export PRE_FLOORPLAN_TCL   = $(TOP_FLOW)/outline.tcl
 
+# Spine between the bank rows, in um. The design specification, section
+# 6.2, counts 1,223 wires across the spine beside the hub, which took 80%
+# of the usable M4 and M6 tracks of a 56 um spine; at 64 um they take
+# 70%, and the die ratio stays within 10% of 2:1.
+export SPINE_HEIGHT        ?= 64
+
 # Every flop becomes a scan flop, except the reset synchronizers'
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/scan_swap.tcl
 export SCAN_ENABLE_PORT    = scan_en
@@ -182,7 +188,7 @@ export TIMING_SDC_FILE        = $(PROJECT_ROOT)/constraints/lenok_dir_flow.sdc
 
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/route_setup.tcl
 export ROUTE_SLEW_MARGIN      = 25
-export ROUTE_M7_ADJUSTMENT    = 0.10
+export ROUTE_LAYER_ADJUSTMENTS ?= M7 0.10
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route_slack.tcl
 
