@@ -154,7 +154,7 @@ others         PASS     size, placement, design, parasitics, corners, equiv, gri
 
 The structure and crossings misses were configuration gaps. The unread inputs are the reserved request bits, ``ahb_htrans[0]`` and write-data bits that no register field uses, as the interface specification states, and the crossings are the synchronizers and qualified data of the design specification's reset and register-block sections. With ``[[allow]]`` and ``[[crossing]]`` entries added, ``--only structure,crossings`` passes (7 of 7 and 9 of 9). Taking out one name made structure fail, and a wrong scheme for the core-running synchronizer made crossings fail. The ``gated_by`` names of the qualified entries are not verified by this version of the command, which passed them when they were wrong.
 
-The most frequent DRC markers in the finished windows are listed in the following table. The bank's own run passes the same deck, so these come from the top's grid vias and its cells, and were not traced further.
+The most frequent DRC markers in the finished windows are listed in the following table. Every rule in it is one that the command counts among the rules that stock blocks break too (via arrays under wide straps, the kit's cells and their abutment, wire rules that the technology LEF does not give the router), which it reports as ``drc_stock_markers`` and does not judge (``signoff help decks``, section ASAP7); the table's rules hold 87,221 of the 97,564 markers, and the rules of the other 10,343 were not read before the run was stopped.
 
 ===============  ==========
 Rule             Markers

@@ -189,7 +189,11 @@ export TIMING_SDC_FILE        = $(PROJECT_ROOT)/constraints/lenok_dir_flow.sdc
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/route_setup.tcl
 export ROUTE_SLEW_MARGIN      = 25
 export ROUTE_LAYER_ADJUSTMENTS ?= M7 0.10
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow's repair with global-routing parasitics and its incremental
+# routes run again: they stopped top-r2 with GRT-0116 in a crowded
+# spine, and with M7 open over the banks the trial top-b1 took them
+# from -13.6 ps setup and -20.7 ps hold (FF) to +21.7 and +7.1 ps.
+export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route_slack.tcl
 
 # Detailed routing of the top left 14 violations in the spine after its
