@@ -45,27 +45,36 @@ route: grt
 	$(ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) route
 
 # =================================================================
-# Route ECO and finishing
+# Route ECOs and finishing
 # =================================================================
-# The ECO variant reroutes the nets around any violation left, with all other
-# wiring held, and its fill, final report and GDS (the banks' layout
-# merged in) are the top's results. The base results are never written.
+# The ECO variant reroutes the nets around any violation left, with all
+# other wiring held, and then repairs any setup or hold miss of the
+# extracted database, routing only the nets of new, moved or resized
+# cells again. Its fill, final report and GDS (the banks' layout merged
+# in) are the top's results. The base results are never written.
 
-ECO_VARIANT   := eco
-ECO_RESULTS   := $(work_home)/results/asap7/lenok_dir/$(ECO_VARIANT)
-ECO_ORFS      := $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
-ECO_WINDOW_UM ?= 1.0
+ECO_VARIANT      := eco
+ECO_RESULTS      := $(work_home)/results/asap7/lenok_dir/$(ECO_VARIANT)
+ECO_ORFS         := $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_WINDOW_UM    ?= 1.0
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN  ?= 5
 
 eco: $(ECO_RESULTS)/5_route.odb
 
 final: route
 	$(MAKE) $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(SCRIPTS)/eco_drc.tcl $(SCRIPTS)/eco_procs.tcl
+$(ECO_RESULTS)/5_3_eco_drc.odb: $(RESULTS)/5_route.odb $(SCRIPTS)/eco_drc.tcl $(SCRIPTS)/eco_procs.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco_drc.tcl RUN_LOG_NAME_STEM=5_4_eco_drc \
 	  ECO_SOURCE_DB=$< ECO_ROUTE_LOG=$(LOGS)/5_2_route.log ECO_DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
 	  ECO_WINDOW_UM=$(ECO_WINDOW_UM) ECO_DB=$@
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_3_eco_drc.odb $(SCRIPTS)/eco_timing.tcl $(SCRIPTS)/eco_procs.tcl | $(bank_files)
+	$(ECO_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_timing ECO_SOURCE_NAME=5_3_eco_drc.odb ECO_SDC_NAME=5_route.sdc \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DB=$@
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb | $(bank_files)
 	$(ECO_ORFS) do-finish

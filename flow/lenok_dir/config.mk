@@ -187,6 +187,7 @@ export TIMING_SDC_FILE        = $(PROJECT_ROOT)/constraints/lenok_dir_flow.sdc
 # parasitics at every corner.
 
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/route_setup.tcl
+export GLOBAL_ROUTE_BANKS_TCL = $(TOP_FLOW)/route_banks.tcl
 export ROUTE_SLEW_MARGIN      = 25
 export ROUTE_LAYER_ADJUSTMENTS ?= M7 0.10
 # The flow's repair with global-routing parasitics and its incremental

@@ -65,6 +65,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE_DB)
 source $::env(FASTROUTE_TCL)
+# The level's own global-routing setup, where it has one
+if { [info exists ::env(GLOBAL_ROUTE_BANKS_TCL)] } {
+  source $::env(GLOBAL_ROUTE_BANKS_TCL)
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

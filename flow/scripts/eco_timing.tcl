@@ -1,0 +1,182 @@
+# =================================================================
+# eco_timing.tcl  setup and hold repair on the routed database
+# =================================================================
+# The routed database is extracted and read at every corner. Where
+# setup or hold misses remain, repair_timing works on those paths, the
+# new and changed cells are legalized, and only the nets whose pins were
+# added, moved or resized lose their wires and are routed again, while
+# all other wiring is held (eco_procs.tcl). With no miss, the database
+# is written unchanged.
+
+source $::env(FLOW_SCRIPTS)/eco_procs.tcl
+source $::env(FLOW_SCRIPTS)/report_corners.tcl
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_SOURCE_NAME) $::env(ECO_SDC_NAME)
+source $::env(FASTROUTE_TCL)
+# The level's own global-routing setup, where it has one
+if { [info exists ::env(GLOBAL_ROUTE_BANKS_TCL)] } {
+  source $::env(GLOBAL_ROUTE_BANKS_TCL)
+}
+set_propagated_clock [all_clocks]
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+
+proc read_extracted { spef } {
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $spef
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(RESULTS_DIR) 5_3_eco_timing_before.spef]
+write_spef $spef
+read_extracted $spef
+report_corner_slack eco_before
+
+proc worst { side } {
+  set value 1e30
+  foreach scene [sta::scenes] {
+    set value [expr { min($value, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]) }]
+  }
+  return $value
+}
+set setup_worst [worst max]
+set hold_worst  [worst min]
+utl::info FLW 770 [format "Extracted worst slack: setup %.1f ps, hold %.1f ps." $setup_worst $hold_worst]
+
+if { $setup_worst >= 0 && $hold_worst >= 0 } {
+  write_db $::env(ECO_DB)
+  exit
+}
+
+# -----------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+set margins [list -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)]
+if { $setup_worst < 0 } {
+  repair_timing -setup -repair_tns 100 {*}$margins -verbose
+}
+repair_timing -hold {*}$margins -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+
+# Cells that the repair left alone keep their place while the new and
+# resized ones are legalized among them
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [$inst getPlacementStatus] == "PLACED"
+       && [lindex [dict get $before $name] 1] == [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of every cell that is new, moved or of another master
+set changed [dict create]
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] } {
+    lassign [dict get $before $name] location master
+    if { $location == [$inst getLocation] && $master == [[$inst getMaster] getName] } {
+      continue
+    }
+  }
+  incr touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 771 "$touched cells new, moved or resized; routing [dict size $changed] nets again."
+
+global_route -end_incremental
+
+# -----------------------------------------------------------------
+# Detailed route of the changed nets
+# -----------------------------------------------------------------
+
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+set drc_report $::env(REPORTS_DIR)/5_3_eco_timing_drc.rpt
+file delete -force $drc_report
+
+clear_pin_access $block
+set held [hold_routed_nets $block $changed]
+detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+release_held_nets $held
+
+set antenna_rounds 0
+while { [check_antennas] && $antenna_rounds < 3 } {
+  repair_antennas
+  clear_pin_access $block
+  set held [hold_routed_nets $block {}]
+  detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+  release_held_nets $held
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_timing_antennas.log
+
+set remaining 0
+if { [file exists $drc_report] } {
+  set stream [open $drc_report]
+  foreach line [split [read $stream] "\n"] {
+    if { [string match "violation type:*" [string trim $line]] } {
+      incr remaining
+    }
+  }
+  close $stream
+}
+utl::info FLW 772 "Router violations after the timing ECO: $remaining"
+if { $remaining > 0 } {
+  write_db [file rootname $::env(ECO_DB)]-failed.odb
+  utl::error FLW 773 "$remaining router violations remain, see $drc_report."
+}
+if { ![design_is_routed -verbose] } {
+  write_db [file rootname $::env(ECO_DB)]-failed.odb
+  utl::error FLW 774 "The design has unrouted nets after the timing ECO."
+}
+
+# Slack of the new routing, extracted again
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(RESULTS_DIR) 5_3_eco_timing_after.spef]
+write_spef $spef
+read_extracted $spef
+report_corner_slack eco_after
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+report_design_area
+write_db $::env(ECO_DB)
