@@ -79,6 +79,7 @@ export MACRO_PLAN          = $(TOP_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export PLL_KEEPOUT         = 8.0
+export PDN_BANK_HALO       = 0.54
 
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
 export TAP_RULE_DISTANCE   = 30

@@ -39,8 +39,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Banks
 # =================================================================
 
+# The top's straps stop PDN_BANK_HALO from each bank. At the rows' own
+# halo of 1.08 um the M5 straps began above the spine's lowest VSS rail,
+# which was then fed only from the channels (91.9 mV at x 352 um in
+# top-r5's tree database); at 0.54 um they reach it (28.8 mV, at a
+# bank's supply node).
 define_pdn_grid -name banks -macro -cells dir_bank -voltage_domains CORE \
-  -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
+  -halo [lrepeat 4 $::env(PDN_BANK_HALO)]
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
 # =================================================================
