@@ -66,8 +66,8 @@ The findings are listed in the following table.
    * - DR-10
      - About 1,430 wires cross the spine beside the hub against about 1,200 usable tracks in a 44 um spine.
      - serious
-     - Spine of 56 um with 1,531 usable tracks, die set from the placed bank outline (design specification, section 6.2). The recount in the design specification, section 6.2, gives 1,223 wires.
-     - top global route with no overflow at the hub (not run yet)
+     - Spine of 56 um with 1,531 usable tracks, die set from the placed bank outline (design specification, section 6.2). The recount in the design specification, section 6.2, gives 1,223 wires. After top-r3 and top-r4, the spine is 64 um (1,750 usable tracks), and global routing sees M7 over the banks, which it had taken as blocked.
+     - top global route with no overflow at the hub: top-r3 reached zero only after two rounds of extra iterations (2 h) with spine nets detoured, top-r4 stopped with 1,902; top-r5 (64 um, M7 open) reached zero in 152 s (Fifth top run record, section 6.2)
    * - DR-11
      - An RVT trunk at 0.5 ps/um over about 620 um, with the mux and a bank tree, gives 615 ps against the 595 ps insertion limit.
      - serious

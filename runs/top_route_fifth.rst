@@ -55,3 +55,60 @@ Global route           -13.6 ps    -10.9 ps     +203.8 ps   -20.7 ps     -165.6 
 =====================  ==========  ===========  ==========  ===========  ==========
 
 Global routing reached zero overflow on every layer after its extra iterations in 212 s, with 1,148,648 um of wire and M7 at 1.10% of its resources; top-r3 needed 2 h and top-r4 stopped after 3 h 5 min with 1,902. The stage took 21 min 37 s. top-b1's tree aimed the top registers at 524.8 ps and placed them between 501.8 and 599.1 ps with the stand-in views (bank clock pins 327.5 to 328.2 ps), so its insertion is not judged here.
+
+With the flow's repair after global routing (``SKIP_INCREMENTAL_REPAIR = 0``), run again on the same tree database (top-b1i), the repair met 33 setup and 330 hold endpoints, inserted 15 buffers for slew and 339 hold buffers, and its incremental routes took 10 s and kept zero overflow. The slack after the stage became +21.7 ps setup and +18.7 ps hold at SS, and +7.1 ps hold at FF. The flow now keeps that repair for the top.
+
+6 top-r5
+========
+
+top-r5 is the top from synthesis with the bank views of the rebuilt bank (section 1), on six threads and on 14 for detailed routing. Synthesis to the tree ran with the flow of 11c3c2a, and global routing and after with that of fe47a9f (the repair after global routing, the timing ECO stage and the wrapper in a file of its own); nothing before global routing differs between them. The grid keeps the 1.08 um halo around the banks (section 7).
+
+6.1 Placement and tree
+----------------------
+
+Placement repair left +42.7 ps of setup at SS with ideal clocks. The trunk put the bank clock pins at 327.0 to 327.9 ps and aimed the top registers at 510.6 ps; 82 delay buffers before the group gates and 471 before leaves placed them between 497.9 and 573.7 ps. The clock report on the tree database (placement estimates) gives the following figures.
+
+======================================  ===================  ===================
+Figure                                  SS                   FF
+======================================  ===================  ===================
+Bank clock pins                         335.1 to 340.7 ps    --
+Top core registers (13,393)             497.9 to 573.7 ps    --
+Insertion, both levels (limit 595 ps)   573.7 ps             392.0 ps
+Skew, both levels (limit 100 ps)        97.7 ps              74.4 ps
+``core_clk_north`` from mean register   +99.5 ps             +77.5 ps
+``core_clk_east`` from mean register    +38.8 ps             +28.5 ps
+======================================  ===================  ===================
+
+``core_clk_north`` is driven from a leaf 115.2 um from its port, so it arrives 99.5 ps after the mean top register at SS; its budget in the interface specification was not checked against this figure.
+
+6.2 Repair and global routing
+-----------------------------
+
+=====================  ==========  ===========  ==========  ===========  ===========
+Point                  SS setup    SS hold      FF setup    FF hold      FF hold TNS
+=====================  ==========  ===========  ==========  ===========  ===========
+Tree, unrepaired       -81.3 ps    -138.9 ps    +178.9 ps   -119.1 ps    -108,808 ps
+Tree, repaired         +19.7 ps    +5.3 ps      +214.3 ps   -33.7 ps     -1,723 ps
+Global route           +19.6 ps    +10.0 ps     +201.9 ps   +10.0 ps     0
+=====================  ==========  ===========  ==========  ===========  ===========
+
+Repair before global routing inserted 14 buffers for slew and 4,977 hold buffers (top-r4: 1,147, top-r3: 5,608). Global routing reached zero overflow on every layer in 152 s with 1,145,627 um of wire, M7 at 1.19% of its resources. The repair after it inserted 6 buffers and 428 hold buffers, and its incremental routes kept zero overflow. The stage took 26 min 10 s.
+
+7 Drop at the spine's edge rails
+================================
+
+The own IR check (``scripts/ir_pll.tcl``, TC, placement estimates, the bank's power and drop from so-bank-5) on top-r5's tree database reads the following. The worst VSS nodes, 210 of them over 12.6 mV, lie on the spine's lowest row at y 129.06 um, worst at x 352 um, half way between two channels. The grid trims each M5 strap to the outermost rails of its own net, and at the banks' grid halo of 1.08 um the VSS straps began at y 129.577 um, so the VSS rail at 129.06 um had no via to them and was fed only where the straps cross the channels. The VDD rail segment of 210 mV that top-r3's check found at y 182.8 um, the top row of its 56 um spine, lies in the same place relative to the banks.
+
+The grid was built again on the same database with the halo at 0.54 um (``PDN_BANK_HALO``, be6db1b), after which the VSS straps begin at 129.037 um and reach that rail.
+
+==========================  =================  =================  ============
+Figure                      Halo 1.08 um       Halo 0.54 um       Limit
+==========================  =================  =================  ============
+PLL pins, VDD / VSS         12.69 / 18.05 mV   12.69 / 18.06 mV   7.00 mV
+Top worst, VDD              28.10 mV           28.00 mV           12.60 mV
+Top worst, VSS              91.90 mV           28.80 mV           12.60 mV
+Worst standard cell         12.6 / 91.9 mV     12.7 / 12.7 mV     --
+Bank and top, VDD / VSS     30.37 / 94.34 mV   30.27 / 31.24 mV   17.50 mV
+==========================  =================  =================  ============
+
+The top's worst nodes with the new halo are the banks' own supply nodes (u_bank3 and u_bank4, 28.0 and 28.8 mV), where the top's M7 straps meet the banks' M6 grid, and the PLL pins, which the halo does not touch. top-r5 keeps the 1.08 um halo, since its floorplan was built before the change.

@@ -6,7 +6,7 @@ Lenok-DIR is one lazy release-coherence directory slice of a chiplet GPU, built 
 
 ![Routed top level with its eight banks, top-r3](runs/lenok_dir_routed.png)
 
-The design is **not signed off**. The bank `dir_bank` is signed off: its routed database after the slew ECO (the eco variant of bank-r2) read SIGNOFF PASS in a whole sign-off run (so-bank-4). The top `lenok_dir` is routed with no router violation and has a GDS with the banks merged in (top-r3), and its first whole sign-off run (so-top-1) fails on timing, clocks, electrical limits, IR drop, crossings and unread inputs. Global routing detoured a first-level clock net and about 30 spine nets, which nothing repaired, so the routed top misses setup by 0.9 ns and hold by 0.4 ns. A designed core-clock trunk meets insertion and skew at the tree stage (top-r4), but its global route overflowed in the spine. The state of each target is in the table below and the open items in section "Open items".
+The design is **not signed off**. The bank `dir_bank` is signed off: its routed database after the slew ECO (the eco variant of bank-r2) read SIGNOFF PASS in a whole sign-off run (so-bank-4), and again after it was rebuilt from a clean build folder, where it repeated bank-r2 exactly (so-bank-5). The top `lenok_dir` is routed with no router violation and has a GDS with the banks merged in (top-r3), and its first whole sign-off run (so-top-1) fails on timing, clocks, electrical limits, IR drop, crossings and unread inputs. Global routing detoured a first-level clock net and about 30 spine nets, which nothing repaired, so the routed top misses setup by 0.9 ns and hold by 0.4 ns. A designed core-clock trunk meets insertion and skew at the tree stage (top-r4), but its global route overflowed in the spine. The cause was found since: global routing gave M7 no capacity over the banks, so the north ports could cross the north row only through the channels. With M7 open to global routing over the banks and a 64 um spine, top-r5 routed globally with zero overflow in 152 s and met setup and hold at SS and FF with global-routing parasitics (+19.6 ps setup, +10.0 ps hold); its detailed route, ECO stages and sign-off are not done yet. The state of each target is in the table below and the open items in section "Open items".
 
 ## Targets and measured results
 
@@ -27,16 +27,16 @@ The design is **not signed off**. The bank `dir_bank` is signed off: its routed 
 | Bank utilization | 54% (own band +- 2%) | 56.6% (54.8% in bank-r1) | `make layout-check` on bank-r2 and bank-eco | f43e8fe, 950873b |
 | Bank SLVT share | <= 25% | 13.5% of cells | `make layout-check` on bank-r2 | f43e8fe |
 | Bank static IR drop | <= 0.7% | 0.348% (2.44 mV); 0.779% in so-bank-1 | so-bank-2 | f43e8fe |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | so-bank-4 | 950873b |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed; the same after the rebuild | so-bank-4, so-bank-5 | 950873b, 11c3c2a |
 | Top cells (own logic) | planned 30,000, synthesized at most 45,000 | 35,391 placed, 38,401 after the tree | top-r1 | c401104 |
 | Top placed setup slack at SS | >= -55 ps (trial) | +106.3 ps with the routed bank's views | top-r1 | c401104 |
 | Top SLVT share | <= 25% | 8.7% of cells (4,379 of 50,510) routed; 17.3% after top-r1's tree | `make layout-check` on top-r3 | d7a8112 |
 | Channels between banks | <= 12 um | 11.664 um | `make layout-check` on top-r3 | d7a8112 |
 | PLL keep-out and routing blockage | no cell within 8 um, no signal wire over the PLL | 0 cells, 0 shapes, blockage on all 10 routing layers | same | d7a8112 |
-| Core clock insertion | <= 595 ps | 566.1 ps at SS with the designed trunk (top-r4, tree stage, placement estimates); 1163.1 ps flat on routed top-r3 (807.7 ps at its tree stage) | `make -C flow/lenok_dir clock-report` on top-r4, `make flat` on top-r3 | d7a8112 |
-| Core clock skew, both levels | <= 100 ps | 91.0 ps at SS, 72.6 ps at FF (top-r4, tree stage); 660.0 ps flat on routed top-r3 (261.8 ps at its tree stage by the corrected report) | same | d7a8112 |
-| Top setup and hold before global routing | >= 0 at SS and FF | +8.1 ps setup (SS), +8.3 ps (SS) and -55.3 ps (FF) hold, 1,147 hold buffers (top-r4); top-r3: -103.5, -87.9, -98.6 ps, 5,608 buffers | top-r4, top-r3, after repair | 7269ee4, a0a8f90 |
-| Top global routing | no overflow | 0 after two rounds of extra iterations, 1,194,690 um (top-r3); top-r4 stopped with 1,902 (GRT-0116) after three rounds, over the response hub | top-r3, top-r4 | a0a8f90, 7269ee4 |
+| Core clock insertion | <= 595 ps | 573.7 ps at SS, 392.0 ps at FF with the designed trunk (top-r5, tree stage, placement estimates); 566.1 ps in top-r4; 1163.1 ps flat on routed top-r3 (807.7 ps at its tree stage) | `make -C flow/lenok_dir clock-report` on top-r5 and top-r4, `make flat` on top-r3 | 11c3c2a, 7269ee4, d7a8112 |
+| Core clock skew, both levels | <= 100 ps | 97.7 ps at SS, 74.4 ps at FF (top-r5, tree stage); 91.0 / 72.6 ps in top-r4; 660.0 ps flat on routed top-r3 | same | 11c3c2a, 7269ee4, d7a8112 |
+| Top setup and hold before global routing | >= 0 at SS and FF | +19.7 ps setup (SS), +5.3 ps (SS) and -33.7 ps (FF) hold, 4,977 hold buffers (top-r5); top-r4: +8.1, +8.3, -55.3 ps, 1,147 buffers | top-r5, top-r4, after repair | 11c3c2a, 7269ee4 |
+| Top global routing | no overflow | 0 in 152 s, 1,145,627 um, then +19.6 ps setup and +10.0 ps hold at SS, +10.0 ps hold at FF after the repair with global-routing parasitics (top-r5); top-r3: 0 after two rounds of extra iterations (2 h); top-r4 stopped with 1,902 | top-r5, top-r3, top-r4 | fe47a9f, a0a8f90, 7269ee4 |
 | Top detailed routing | 0 violations | 0 after iteration 8 (29,021 after iteration 0, 14 after 7), 0 antenna violations | top-r3 | 7269ee4 |
 | Top setup and hold, routed | >= 0 at SS and FF | -899.0 ps setup and -411.7 ps hold at SS, -419.6 and -390.0 ps at FF (final report, extracted); sign-off reads -680 ps setup and -412 ps hold at SS | top-r3 final, so-top-1 | 7269ee4, d7a8112 |
 | Static IR at the PLL pins | <= 1% (7.0 mV) | 12.7 mV VDD, 18.1 mV VSS (routed top, modelled bumps) | `make ir-check` on top-r3 | d7a8112 |
@@ -56,11 +56,12 @@ The whole sign-off runs made so far are listed in the following table.
 | so-bank-2 | `dir_bank`, bank-r2 | SIGNOFF FAIL, 26 passed | electrical (slew on one net, listed in `signoff/pending`) | ecc2b7e |
 | so-bank-3 | `dir_bank`, bank-eco | SIGNOFF FAIL, 26 passed | only the stale pending row `dir_bank:electrical`, under which nothing failed | ec09eeb |
 | so-bank-4 | `dir_bank`, bank-eco | SIGNOFF PASS, 27 passed | none | 950873b |
+| so-bank-5 | `dir_bank`, bank-eco rebuilt | SIGNOFF PASS, 27 passed | none | 11c3c2a |
 | so-top-1 | `lenok_dir`, top-r3 | SIGNOFF FAIL | see below | d7a8112 |
 
-so-top-1 was run in the working tree at d7a8112 with `-j 6 --record` and stopped in its drc check after 84 of 378 windows (65 min, about three hours left), so it has no verdict and wrote no record; every other check ran. It failed structure and crossings, which lacked configuration entries (added since; `--only structure,crossings` now passes), and electrical, slack, clocks and ir, whose figures are in the table above and in `runs/top_route_third.rst`; the 89 DRC windows it started hold 97,564 markers, mostly via rules (V4 to V7) and LIG.S.4-5. It passed size, placement, design, parasitics, corners, equiv, grid, lvs, bench, power, exceptions, constrained, sdc, rtl, coverage, macros, gatesim and routing.
+so-top-1 was run in the working tree at d7a8112 with `-j 6 --record` and stopped in its drc check after 84 of 378 windows (65 min, about three hours left), so it has no verdict and wrote no record; every other check ran. It failed structure and crossings, which lacked configuration entries (added since; `--only structure,crossings` now passes), and electrical, slack, clocks and ir, whose figures are in the table above and in `runs/top_route_third.rst`; the 89 DRC windows it started hold 97,564 markers, 87,221 of them in rules that the command counts as broken by stock blocks too and does not judge (via arrays under wide straps, LIG.S.4-5, M4.S.5, V1.S.4); the rules of the other 10,343 were not read. It passed size, placement, design, parasitics, corners, equiv, grid, lvs, bench, power, exceptions, constrained, sdc, rtl, coverage, macros, gatesim and routing.
 
-so-bank-2 was run from a clean checkout of ecc2b7e with `--record`. so-bank-3 and so-bank-4 were run in the working tree at the named commits with `-j 6 --record`; during so-bank-3 only top flow files, which the bank's run does not read, were uncommitted, and during so-bank-4 none were; so-bank-4 wrote the present `runs/signoff.csv`.
+so-bank-5 was run in a clean working tree at 11c3c2a with `-j 4 --record`, on the bank rebuilt from an empty build folder; its figures in `runs/signoff.csv` are those of so-bank-4. so-bank-2 was run from a clean checkout of ecc2b7e with `--record`. so-bank-3 and so-bank-4 were run in the working tree at the named commits with `-j 6 --record`; during so-bank-3 only top flow files, which the bank's run does not read, were uncommitted, and during so-bank-4 none were; so-bank-4 wrote the present `runs/signoff.csv`.
 
 ## RTL freeze
 
@@ -106,10 +107,12 @@ The project's own checks stand beside `signoff` only for targets that it does no
 
 ## Open items
 
-- The routed top (top-r3, no router violation) misses timing badly: global routing detoured the first-level core clock net `clknet_1_1_0_net554` (471.9 um of wire for two cells 83.3 um apart, 76 fF, 962 ps of slew) and about 30 spine nets, and the flow repairs nothing after global routing, so the final report reads -899.0 ps setup and -411.7 ps hold at SS, flat timing -1002.7 / -412.0 ps with 1163.1 ps of insertion and 660.0 ps of skew. A timing ECO on the routed database and a less crowded spine are the next steps. The top's DRC markers (97,564 in the first 89 of 378 windows) and the VDD drop of 210 mV on one M1 rail segment near (369, 182.8) um are not yet traced. See `runs/top_route_third.rst`.
+- top-r5 (64 um spine, M7 open to global routing over the banks, designed trunk, repair after global routing) has met setup and hold with global-routing parasitics; its detailed route, the two ECO stages (router violations, then setup and hold on the extracted database, `flow/scripts/eco_timing.tcl`, whose repair and routing have not run yet), GDS, own checks and whole sign-off are still to come. Its tree puts `core_clk_north` 99.5 ps after the mean top register, and its skew of 97.7 ps leaves 2.3 ps of the limit. See `runs/top_route_fifth.rst`.
+- The top's grid misses its IR targets at the PLL pins (12.7 / 18.1 mV against 7.0 mV) and at the banks' supply nodes (up to 28.8 mV against 12.6 mV for the top alone). The weak edge rails of the spine (91.9 mV VSS in top-r5's tree database, 210 mV VDD in routed top-r3) came from straps that stopped short of them; with the grid's halo around the banks at 0.54 um (be6db1b, after top-r5's floorplan) the worst standard cell reads 12.7 mV.
+- The routed top (top-r3, no router violation) misses timing badly: global routing detoured the first-level core clock net `clknet_1_1_0_net554` (471.9 um of wire for two cells 83.3 um apart, 76 fF, 962 ps of slew) and about 30 spine nets, and the flow repairs nothing after global routing, so the final report reads -899.0 ps setup and -411.7 ps hold at SS, flat timing -1002.7 / -412.0 ps with 1163.1 ps of insertion and 660.0 ps of skew. A timing ECO on the routed database and a less crowded spine are the next steps. The top's DRC markers in the first 89 of 378 windows lie mostly in rules that the command does not judge; the rules of 10,343 of them were not read. See `runs/top_route_third.rst`.
 - The designed core-clock trunk (top-r4, from top-r3's placement) meets insertion (566.1 ps) and skew (91.0 ps) at the tree stage with placement estimates and cut hold buffers from 5,608 to 1,147, with -55.3 ps of hold left at FF on scan inputs. Its global route stopped after three rounds of extra iterations with an overflow of 1,902 (GRT-0116) over the response hub, where top-r3 already detoured, so the spine needs room before the trunk can be routed. The trunk's layers are not enforced, only its double width and spacing. See `runs/top_route_fourth.rst`.
 - Earlier top runs: top-r1 missed the clock budget (796.8 ps insertion, 277.6 ps skew), because the core clock mux was placed 300 um from the PLL and the tree builder's latency balancing crashed, so gated branches and the banks' own insertion are unbalanced. Its 8,409 hold buffers and the response hub crowded the spine, and global routing kept an overflow of 1,814 to 3,498. top-r2 fixed the mux's place, buffers `scan_en` and spreads the hub, and reached +8.9 ps of setup after repair before global routing, with -47.5 ps (SS) and -87.0 ps (FF) of hold left; its tree still read 797.3 ps and 273.5 ps, because five repeaters that placement repair put on the mux's output net before the tree take 240 ps. Its global routing reached zero overflow after 30 extra iterations, but the slew repair after it inserted 362 buffers and its incremental route ended the stage with congestion (GRT-0116), so top-r2 has no detailed route. The tree's balancing and a designed trunk are still open.
-- The top's grid misses its IR targets: 12.7 / 18.1 mV at the PLL pins against 7.0 mV on the routed top, and bank plus top 212.3 / 45.7 mV against 17.5 mV (30.2 / 31.3 mV on the placed top, before the rail segment above was found).
+- Routed top-r3's own IR check read 12.7 / 18.1 mV at the PLL pins and bank plus top 212.3 / 45.7 mV against 17.5 mV.
 - bank-r2's utilization of 56.6% misses the 54% +- 2% band of the own layout check (listed in `signoff/pending`).
 - The bank's slew ECO holds every untouched net as special wiring while it routes; it was checked by a wire-by-wire comparison with the base, by eco-check at three corners and by the whole sign-off run so-bank-4, but the held nets lose their route guides, so a second ECO on the eco database would need new guides.
 - The slice's mutants check passes at ecc2b7e but one mutant survives, `u_response_hub.g_bank[4].u_queue1.count_down[1]` stuck at 0 (`rtl/top/lenok_response_queue.sv`). No bench case can kill it: bit 1 of `count - 1` matters only at a count of 0 or 3, a pop at 0 needs an arrival, and the credits of each bank and port, with the messages in flight and in the hub queue, always add up to the depth of 2, so the count never reaches 3. `make formal` proves that sum, the bound of 2 and `count_down[1] = 0` on every pop without an arrival, by k-induction on the hub and the eight banks' response queues as RTL (11 s; the bank's lookup and L3 side are free inputs, and the clock gate is a latch-and-AND model of the kit cell). `make formal-fault`, the same proof with a bank reset that the hub does not see, fails with a counterexample at step 7 as it must. The mutants check itself still lists the survivor.
