@@ -112,3 +112,8 @@ Bank and top, VDD / VSS     30.37 / 94.34 mV   30.27 / 31.24 mV   17.50 mV
 ==========================  =================  =================  ============
 
 The top's worst nodes with the new halo are the banks' own supply nodes (u_bank3 and u_bank4, 28.0 and 28.8 mV), where the top's M7 straps meet the banks' M6 grid, and the PLL pins, which the halo does not touch. top-r5 keeps the 1.08 um halo, since its floorplan was built before the change.
+
+8 Hold buffers on the scan chains
+=================================
+
+Of the hold buffers in top-r5's global-routed database (instances named ``hold*``), 9,538 loads are scan inputs (SI) of flip-flops, 950 data inputs, 1,761 other cells and 69 further hold buffers. top-r3's record proposed ordering each chain by clock gate, because the stock tree's gated branches differed by up to 250 ps. A session at FF alone on top-r5's tree database (placement estimates, the flow's SDC) shows that this no longer applies with the trunk: of the 13,662 scan hops from flip-flop to flip-flop, 6,338 had negative hold slack, while the clock arrivals at the two ends of 9,919 hops lay within 5 ps of each other and those of 12,559 within 15 ps. The hops miss hold because the flop's own clock-to-output and the short wire are below the scan input's hold time with the 10 ps margin, not because of skew, so ordering by clock gate would remove few of these buffers; it was not made.
