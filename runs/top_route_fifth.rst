@@ -97,7 +97,7 @@ Repair before global routing inserted 14 buffers for slew and 4,977 hold buffers
 6.3 Detailed routing, first iterations
 --------------------------------------
 
-Detailed routing ran on 14 threads. Iteration 0 took 31 min 39 s and left 26,945 violations (top-r3: 29,021), mostly on M2 to M4: eolKeepOut 4,749 on M2, recheck 3,606 on M2, shorts 2,410 on M2, metal spacing 1,392 on M3 and 1,308 on M4. Iteration 1 left 5,103 (top-r3: 4,952). The route went on after this record was written, so top-r5 has no routed database, ECO, GDS or sign-off here. Global routing no longer detours, so these violations come from the cells themselves: in the global-routed database, 17 bins of 10 x 10 um in the spine hold over 60% cell area (up to 67%, about 2,000 pins and 60 to 170 hold buffers each).
+Detailed routing ran on 14 threads. Iteration 0 took 31 min 39 s and left 26,945 violations (top-r3: 29,021), mostly on M2 to M4: eolKeepOut 4,749 on M2, recheck 3,606 on M2, shorts 2,410 on M2, metal spacing 1,392 on M3 and 1,308 on M4. Iteration 1 left 5,103 (top-r3: 4,952). The route went on after this record was written, so top-r5 has no routed database, ECO, GDS or sign-off here. Where they lie was not read, since the router writes its report only after iteration 5 and at the end. In the global-routed database, 17 bins of 10 x 10 um in the spine hold over 60% cell area (up to 67%, about 2,000 pins and 60 to 170 hold buffers each).
 
 7 Drop at the spine's edge rails
 ================================
