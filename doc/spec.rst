@@ -471,16 +471,16 @@ Every bank port is registered on both sides, so a boundary path runs from a regi
 =========================================  ===========  ===========  ===========  ===========  ===================
 Port group                                 Input max    Input min    Output max   Output min   Hold margin at FF
 =========================================  ===========  ===========  ===========  ===========  ===================
-Request lanes and credits                  650 ps       0            650 ps       0            (pending)
-Responses and credits                      650 ps       0            850 ps       0            (pending)
-Pull bus and credits                       650 ps       0            650 ps       0            (pending)
-Reply beats, credits and reply done        650 ps       0            650 ps       0            (pending)
-Injection, status, reset and ``bank_id``   650 ps       0            650 ps       0            (pending)
+Request lanes and credits                  650 ps       0            650 ps       0            20.4 in, 74.7 out
+Responses and credits                      650 ps       0            850 ps       0            23.7 in, 36.1 out
+Pull bus and credits                       650 ps       0            650 ps       0            16.9 in, 75.7 out
+Reply beats, credits and reply done        650 ps       0            650 ps       0            25.6 in, 37.8 out
+Injection, status, reset and ``bank_id``   650 ps       0            650 ps       0            23.4 in, 72.8 out
 =========================================  ===========  ===========  ===========  ===========  ===================
 
 With a minimum of zero the bank carries the hold margin at its own port registers, because flat timing reads hold slightly worse than the bank timed alone. Every bank input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF, as at the slice's ports (section 10).
 
-   **Placeholder (measured figure pending).** Hold margins at FF, measured on the bank after its clock tree.
+The hold margins are the worst hold slack in ps at FF of the paths from each group's inputs and to its outputs, on the routed bank (bank-eco, extracted parasitics, functional constraints), from ``make -C flow/dir_bank port-hold-ff``. They are the bank's figures alone; flat timing reads hold a few ps worse.
 
 Timing that involves the SRAMs rests on their typical-only views and is an estimate. The constraints derate the SRAM cell delays by a further 10% in each direction to allow for this.
 

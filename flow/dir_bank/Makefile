@@ -178,6 +178,16 @@ $(ECO_VIEWS)/dir_bank.lef: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) run RUN_SCRIPT=$(SCRIPTS)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract \
 	  ABSTRACT_DB=$< ABSTRACT_FILE=$@
 
+# Worst hold slack of each port group of the design specification's bank
+# port budget table, at one corner a session, e.g. port-hold-ff
+PORT_HOLD_DB   ?= $(ECO_RESULTS)/6_final.odb
+PORT_HOLD_SPEF ?= $(ECO_RESULTS)/6_final.spef
+
+port-hold-%:
+	$(ECO_ORFS) run RUN_SCRIPT=$(SCRIPTS)/port_hold.tcl RUN_LOG_NAME_STEM=port_hold_$* \
+	  SESSION_CORNER=$(corner_$*) CORNER_DB=$(PORT_HOLD_DB) CORNER_SDC=$(FUNC_SDC) \
+	  CORNER_SPEF=$(PORT_HOLD_SPEF) PORT_HOLD_REPORT=$(ECO_REPORTS)/port_hold_$*.txt
+
 # Slew and slack of CHECK_DB at one corner a session, e.g. eco-check-ss.
 # The session fails on any slew violation, on slack below CHECK_FLOOR_PS,
 # or on slack more than CHECK_LOSS_PS below that of the base results.

@@ -135,6 +135,9 @@ export SCAN_BUFFER_CELL       = BUFx2_ASAP7_75t_L
 export SETUP_SLACK_MARGIN     = 20
 export HOLD_SLACK_MARGIN      = 10
 export HOLD_BUFFER_PERCENT    = 40
+# Delay cells that hold repair before global routing may use, although
+# the platform's DONT_USE_CELLS bars them (route_setup.tcl)
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export SLEW_MARGIN            = 10
 
 # =================================================================

@@ -7,6 +7,14 @@
 
 source $::env(FLOW_SCRIPTS)/report_corners.tcl
 
+# The flow applies DONT_USE_CELLS only after this hook, so it is applied
+# here, with the platform's HB delay cells freed for hold repair. On
+# top-r5's tree database, repair with the list in full took 9,856 BUFx2
+# hold buffers and left -40.0 ps hold at SS; with HB4xp67 it took 4,977
+# and met hold at SS (top-r6 record, hold-cell trial).
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -21,6 +21,10 @@ set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+# Delay cells that the level frees for hold repair, where it names them
+if { [env_var_exists_and_non_empty HOLD_DELAY_CELLS] } {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 
 set block [ord::get_db_block]
 
