@@ -57,7 +57,7 @@ Bumps per rail                 about 72 over a die of about 581 x 312 um, an est
 Static drop at the top         at most 1.8% of VDD, with 0.7% more inside a bank
 PLL supply drop                at most 1% at its M5 pins
 Macro power                    114.1 mW (72 SRAMs and the PLL)
-Logic power                    (measured figure pending)
+Logic power                    3.8 mW a bank at TT (so-bank-5), 30.7 mW for eight; the top's own logic is a measured figure pending
 =============================  ==============================================================
 
 5 Obligations of the L2s

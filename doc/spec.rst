@@ -510,7 +510,7 @@ Macro                  Count  Each       Total
 ``core_pll``           1      3 mA       2.1 mW
 =====================  =====  =========  ========
 
-The logic power comes from the workload run of the testbench (measured figure pending).
+The logic power comes from the workload run of the testbench. In the bank's whole sign-off run so-bank-5 (TT, the routed bank with extracted parasitics, activity of the workload run without cell delays), a bank reads 52.6 mW, of which 48.8 mW are its nine macros as stated above and 3.8 mW its logic: 1.7 mW clock, 1.2 mW leakage. The eight banks' logic is thus about 30.7 mW. The top's own logic is a measured figure pending until its sign-off run reads power.
 
 9 Test
 ======
