@@ -1,0 +1,48 @@
+=================================================================
+Sixth top run: the grid's bank halo, hold cells and the PLL's drop
+=================================================================
+
+The build folder of the previous run was still in place, with top-r5's results to global routing and the bank's eco variant, views and sign-off report so-bank-5.
+
+1 Cells of the hold repair before global routing
+================================================
+
+The flow applies ``DONT_USE_CELLS`` in its global-routing stage only after the hook that runs before it (``route_setup.tcl``), so the hold repair in that hook ran without the list. Its 4,977 hold buffers in top-r5 were HB4xp67 delay cells, which the platform's ``*xp*`` pattern bars. The hook's repair was run again on top-r5's tree database (``4_cts.odb``, four threads, one session each), with the list applied in full and with the list applied and the four HB delay cells freed. The figures are the flow's corner report with placement estimates.
+
+=====================================  ==============  ===============  ==========  ==========  ==========
+Cells for hold repair                  Hold buffers    Cells            SS setup    SS hold     FF hold
+=====================================  ==============  ===============  ==========  ==========  ==========
+List in full                           9,856           BUFx2            +20.1 ps    -40.0 ps    -65.7 ps
+List, HB delay cells freed             4,977           HB4xp67          +19.7 ps    +5.3 ps     -33.7 ps
+=====================================  ==============  ===============  ==========  ==========  ==========
+
+The second row repeats top-r5's stage exactly. The hook now applies the list and frees the cells named by ``HOLD_DELAY_CELLS`` (the HB delay cells), so the flow does what top-r5 did by omission, and says so. The ECO stage ``eco_timing.tcl`` frees the same cells. The flow's own repair after global routing applies the full list and uses BUFx2.
+
+2 Cause of the drop at the PLL's supply pins
+============================================
+
+The own IR check read 12.7 mV on VDD and 18.1 mV on VSS at the PLL's supply pins (limit 7.0 mV) on top-r5's tree database with the grid rebuilt at the 0.54 um bank halo, while the standard cells within 40 um of the PLL read at most 1.1 mV on VDD and 5.0 mV on VSS. The drop therefore lies between the top grid and the PLL's pins, not in the grid.
+
+The analysis's resistive network of VDD, written with ``write_pg_spice`` from the same session (TT, bumps as in the check), shows where. The analysis ties the PLL's current to one node at the middle of each M5 supply stripe (y = 22.968 um, the middle of the 27 um stripe), and the V5 arrays of the PLL grid sit in the abstract's two open M6 bands, 8.5 um below and 7.3 um above that point. The 0.504 um M5 stripe reads 0.92 ohm/um (14.46 ohm between the two bands), so the middle of each stripe lies 6.68 ohm from its upper band's vias. In the network the middle node is joined only to the upper band's node, not to the lower one, so the two stripes give 3.34 ohm in parallel, about 10 mV at 3 mA. The V5 arrays (64 cuts, 0.98 ohm a half in the network) and the M6 and M7 straps add the rest.
+
+The design specification's allowance of under 1.8 mV for the PLL counted only the via stack from M5 to M8, not the stripes' own resistance between the open bands and the point where the current is drawn. A third open M6 band at the middle of the abstract (13.5 to 16.5 um from its south edge, beside the present two) would put a V5 array on the point where the analysis draws the current, and shorten every point of the stripe to at most about 4 um from a band. That is a change of the PLL's abstract and of the top's grid, and it is left for the next top run; top-r6 keeps the two bands. The network's single link from the middle node is a property of the analysis, noted here as a weakness of the own check's model: with both links the two stripes would give about 1.8 ohm, still about 5 mV.
+
+3 Grid trials for the PLL's pins and the banks' supply nodes
+============================================================
+
+The trials rebuilt the whole grid on top-r5's tree database (written to DEF and read again with the trial's PLL abstract, so that the abstract's obstructions could change) and ran the own IR check on it (TT, placement estimates, the modelled bumps, the bank's figures from so-bank-5). The control, the same path with the committed abstract and grid, read the figures of section 2 again to 0.01 mV.
+
+The top's worst drop lies at the banks' supply nodes, for the same kind of reason as at the PLL. The analysis draws each bank's whole current at the middle of each of its M6 supply stripes (x at the bank's centre), and the top's M7 straps, on a 21.6 um pitch from the die's edge, cross the four bank columns at different offsets from their centres: 0.3 um in column 0, 3.6 um in column 1, 7.5 um in column 2 and 10.2 um in column 3. The 0.288 um M6 stripe reads 1.32 ohm/um, so in column 3 each of the 27 VDD stripes puts about 7.1 ohm between the bank's node and the straps, 0.26 ohm for the bank, about 20 mV at its 75 mA. Column 0 read 12.6 mV and column 3 28.0 mV.
+
+====================================================================  ==============  ==============  ==============  ==============
+Grid                                                                  PLL pins VDD    PLL pins VSS    Top worst       Bank and top
+                                                                                                      VDD / VSS       VDD / VSS
+====================================================================  ==============  ==============  ==============  ==============
+Committed (control)                                                   12.69 mV        18.06 mV        28.00 / 28.80   30.27 / 31.24
+Third open M6 band in the PLL abstract, PLL M6 straps every 8 um       3.41 mV         6.60 mV        28.00 / 28.80   30.27 / 31.24
+As above, and the M7 straps over each bank in the bank's own grid,      3.41 mV         6.67 mV        15.10 / 17.60   17.37 / 20.04
+on 21.6 um with a pair on the bank's centre, joined to M8
+Limit                                                                  7.00 mV         7.00 mV        12.60           17.50
+====================================================================  ==============  ==============  ==============  ==============
+
+With the M7 straps in the banks' grid the top's own M7 straps stop at the bank halo, so each bank gets five pairs placed alike in all eight placements. The bank nodes then read 8.8 to 15.1 mV on VDD and 10.5 to 17.6 mV on VSS, and the worst standard cells 12.7 and 12.9 mV, at the spine's edge, so what remains lies in the M8 and M9 grid between the bumps. Both changes are for the next top run; top-r6 keeps the committed grid and abstract. Neither trial was routed or checked for DRC.
