@@ -108,15 +108,15 @@ The macro is a CLASS BLOCK of 25 x 30 um on the kit's 1 nm manufacturing grid, a
 
 The obstructions of the abstract are listed in the following table.
 
-======  ==============================================================================
+======  ===================================================================================================
 Layer   Obstruction
-======  ==============================================================================
+======  ===================================================================================================
 M1-M4   The whole footprint
 M5      The whole footprint, except a notch 0.072 um wide on each side of every pin
-M6      The whole footprint, except two bands from y = 5.5 to 8.5 um and 21.5 to 24.5 um
+M6      The whole footprint, except three bands, from y = 5.5 to 8.5 um, 13.5 to 16.5 um and 21.5 to 24.5 um
 M7      The whole footprint, except a full-height column over each supply stripe,
         0.164 um wider than the stripe on each side
-======  ==============================================================================
+======  ===================================================================================================
 
 The open M6 bands and M7 columns carry the top's supply straps to the M5 supply pins. The slice adds a routing blockage for signal nets over the whole footprint on every layer, so no signal wire crosses the PLL, and a placement keep-out of 8 um around it.
 
@@ -125,7 +125,7 @@ The open M6 bands and M7 columns carry the top's supply straps to the M5 supply 
 
 The PLL draws 3 mA from ``VDD`` at every corner, whether running or in reset, which is 2.1 mW at 0.7 V. The Liberty views give this current as leakage at each corner's voltage, and no internal or switching power. The drop at the supply pins must stay within 1% of the supply (7 mV at 0.7 V).
 
-At the top, a pair of M6 straps 0.544 um wide in each open band joins the two stripes of each net, an M7 strap 0.544 um wide in each open column joins those straps, and the M7 straps end on the top's M8 straps that cross the PLL. Each supply stripe is thus reached by V5 vias in both bands.
+At the top, a pair of M6 straps 0.544 um wide in each open band joins the two stripes of each net, an M7 strap 0.544 um wide in each open column joins those straps, and the M7 straps end on the top's M8 straps that cross the PLL. Each supply stripe is thus reached by V5 vias in all three bands, and no point of a stripe lies more than 4 um from them. The middle band was added because the 0.504 um M5 stripe reads 0.92 ohm/um in the drop analysis, which draws the PLL's current at the middle of each stripe: with the two outer bands alone, 7.3 um of stripe lay between that point and the nearest vias.
 
 7 Behavioural model
 ===================
@@ -154,4 +154,4 @@ Placement and power grid in the slice's floorplan          OpenROAD 26Q2        
                                                                                     obstruction
 =========================================================  =======================  ==================================================
 
-The static drop at the supply pins has not been analysed yet.
+The static drop at the supply pins was analysed by the slice's own IR check on a trial grid (the top's tree-stage database, grid rebuilt): 12.7 mV on VDD and 18.1 mV on VSS with two open M6 bands, 3.4 and 6.7 mV with three. The check on a routed top with three bands is pending.

@@ -498,7 +498,7 @@ Total per rail             2.5%     17.5 mV
 PLL supply pins, at top    1.0%     7.0 mV
 =========================  =======  =======
 
-The bumps are placed on M9 at a pitch of 50 um for each rail, with the ground array offset by half a pitch in both directions, so that every bump has neighbours of the other rail 35 um away. The pitch is chosen from the behaviour of ASAP7's thin M9 (0.4 ohm per square). At 1.6 W/mm2 and 50 um per rail, a bump that feeds the straps under its whole 16 um pad gives about 1.3% of drop, against 2.7% when it feeds them at one point, so each bump is modelled as a set of feed points on the straps under its pad. Static drop scales with current, so the 1.8% top share should hold up to about 2.2 W/mm2, or about 400 mW over a die of about 0.181 mm2. That figure is an estimate until the die is set and the grid is analysed with the measured power. The array is aligned so that one bump of each rail lies within 25 um of the PLL supply pins, and the PLL's drop is then mostly its own via stack. A stack of single cuts from M5 to M8 measures 11.8 + 8.2 + 8.2 = 28.2 ohm, which would drop 85 mV at 3 mA, so each PLL supply pin gets at least 48 cuts at every via level, for under 1.8 mV.
+The bumps are placed on M9 at a pitch of 50 um for each rail, with the ground array offset by half a pitch in both directions, so that every bump has neighbours of the other rail 35 um away. The pitch is chosen from the behaviour of ASAP7's thin M9 (0.4 ohm per square). At 1.6 W/mm2 and 50 um per rail, a bump that feeds the straps under its whole 16 um pad gives about 1.3% of drop, against 2.7% when it feeds them at one point, so each bump is modelled as a set of feed points on the straps under its pad. Static drop scales with current, so the 1.8% top share should hold up to about 2.2 W/mm2, or about 400 mW over a die of about 0.181 mm2. That figure is an estimate until the die is set and the grid is analysed with the measured power. The array is aligned so that one bump of each rail lies within 25 um of the PLL supply pins, and the PLL's drop is then mostly its own via stack. A stack of single cuts from M5 to M8 measures 11.8 + 8.2 + 8.2 = 28.2 ohm, which would drop 85 mV at 3 mA, so each PLL supply pin gets at least 48 cuts at every via level, for under 1.8 mV. The M5 stripes themselves also count: at 0.92 ohm/um, 7 um of stripe between the vias and the point where the current is drawn gave 12.7 mV in the own IR check, so the PLL's abstract opens a third M6 band at the stripes' middle (3.4 mV VDD and 6.7 mV VSS on a trial grid). The banks' M7 straps are part of the banks' own grid, with a pair on each bank's centre line, because the analysis draws a bank's current at the middle of its M6 supply stripes; with the top's straps on the die's pitch, the banks' nodes read up to 28.0 mV, and with the banks' own straps up to 17.6 mV (same trial).
 
 The macro powers used for analysis are listed in the following table.
 

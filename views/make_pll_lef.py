@@ -56,7 +56,7 @@ def grow(r, dx, dy):
     return (round(r[0] - dx, 3), round(r[1] - dy, 3), round(r[2] + dx, 3), round(r[3] + dy, 3))
 
 m5_holes = [grow(p[4:], 0.072, 0.1) for p in pins] + [grow(s[2:], 0.072, 0.1) for s in supply]
-m6_bands = [(0.0, 5.5, W, 8.5), (0.0, 21.5, W, 24.5)]
+m6_bands = [(0.0, 5.5, W, 8.5), (0.0, 13.5, W, 16.5), (0.0, 21.5, W, 24.5)]
 
 def f(v): return f"{v:.3f}"
 L = []
@@ -98,7 +98,7 @@ for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
     L.append("    END")
     L.append(f"  END {net}")
     L.append("")
-L.append("  # M5 is open at the pins, M6 in two bands for the supply straps, and")
+L.append("  # M5 is open at the pins, M6 in three bands for the supply straps, and")
 L.append("  # M7 in full-height columns above the supply pins, so that the grid")
 L.append("  # can reach them")
 L.append("  OBS")
