@@ -137,6 +137,12 @@ file delete -force $drc_report
 
 clear_pin_access $block
 set held [hold_routed_nets $block $changed]
+# Incremental global routing gives guides only to the nets that the
+# repair itself changed, not to the nets of resized cells, so global
+# routing runs again on the nets to route, with every other one held as
+# a special net (on the bank's final database, eight such nets were left
+# without a guide and unrouted).
+global_route
 detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
 release_held_nets $held
 
