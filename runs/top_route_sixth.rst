@@ -46,3 +46,38 @@ Limit                                                                  7.00 mV  
 ====================================================================  ==============  ==============  ==============  ==============
 
 With the M7 straps in the banks' grid the top's own M7 straps stop at the bank halo, so each bank gets five pairs placed alike in all eight placements. The bank nodes then read 8.8 to 15.1 mV on VDD and 10.5 to 17.6 mV on VSS, and the worst standard cells 12.7 and 12.9 mV, at the spine's edge, so what remains lies in the M8 and M9 grid between the bumps. Both changes are for the next top run; top-r6 keeps the committed grid and abstract. Neither trial was routed or checked for DRC.
+
+4 top-r6 to global routing
+==========================
+
+top-r6 is top-r5's synthesis (the synthesis results in the build folder were up to date) with the grid rebuilt at the 0.54 um bank halo, so the flow ran again from the grid: placement at bbb37f2 (six threads, 30 min), the tree and global routing at bf0ef26. Its placement read +75.8 ps of setup at SS (top-r5: +42.7 ps) at 68% utilization.
+
+The clock report at the tree stage (placement estimates) is given in the following table.
+
+==============================  ===========  ===========
+Figure                          SS           FF
+==============================  ===========  ===========
+Insertion, both levels          577.7 ps     387.9 ps
+Skew, both levels               99.3 ps      69.4 ps
+Top registers                   491.9 to 567.3 ps, mean 530.4   322.2 to 387.9 ps, mean 348.2
+Bank clock pins                 337.4 to 352.2 ps                226.8 to 240.0 ps
+``core_clk_north``              +75.2 ps from the mean top register   +60.7 ps
+``core_clk_east``               +56.2 ps                          +44.6 ps
+==============================  ===========  ===========
+
+The slack through the global-routing stage is given in the following table, from the flow's corner report.
+
+=====================================  ==========  ==========  ==========  ==========
+Point                                  SS setup    SS hold     FF setup    FF hold
+=====================================  ==========  ==========  ==========  ==========
+Tree, unrepaired                       -95.2 ps    -132.9 ps   +160.3 ps   -121.5 ps
+Repaired before global routing         -83.6 ps    +11.2 ps    +202.3 ps   -45.7 ps
+After global routing and its repair    +20.0 ps    +9.8 ps     +228.5 ps   +9.4 ps
+=====================================  ==========  ==========  ==========  ==========
+
+Setup repair before global routing reached +20.8 ps; the 7,934 hold buffers that followed (top-r5: 4,977) left one endpoint at -83.6 ps (TNS -84.0 ps), and hold at FF was not met within the buffer limit (RSZ-0064). Global routing reached zero overflow in 146 s with 1,149,264 um of wire (M2 19.6%, M4 24.8%, M6 24.3%, M7 1.0% of their resources); its repair met 81 setup endpoints (worst -15.7 ps with global-routing parasitics) and added 669 hold buffers. The stage ran on six threads.
+
+5 First run of the timing ECO
+=============================
+
+``eco_timing.tcl`` had run only to its start before. It was run on the bank's routed eco database with the clock at 1,100 ps in place of 1,111 ps, so that extraction reads -8.0 ps of setup (two threads, while top-r6 routed). The repair resized 9 cells, 5 of them left with another master or place, and the script routed their 11 nets again with every other net held. 8 of the 11 had no route guide: incremental global routing gives guides only to the nets that the repair's own journal marks, and the bank's final database keeps none. Detailed routing left them unrouted, and the script stopped on its routed-design check (FLW-0774), as it should. Global routing now runs again on the nets to route, with the others held as special nets (61ce6aa). The same run then routed all 11 with 0 violations in five iterations and read +1.2 ps setup at SS and +14.1 ps hold at FF after the second extraction, in 25 min.
