@@ -1,6 +1,6 @@
-=================================================================
+==================================================================
 Sixth top run: the grid's bank halo, hold cells and the PLL's drop
-=================================================================
+==================================================================
 
 The build folder of the previous run was still in place, with top-r5's results to global routing and the bank's eco variant, views and sign-off report so-bank-5.
 
@@ -54,16 +54,16 @@ top-r6 is top-r5's synthesis (the synthesis results in the build folder were up 
 
 The clock report at the tree stage (placement estimates) is given in the following table.
 
-==============================  ===========  ===========
-Figure                          SS           FF
-==============================  ===========  ===========
-Insertion, both levels          577.7 ps     387.9 ps
-Skew, both levels               99.3 ps      69.4 ps
-Top registers                   491.9 to 567.3 ps, mean 530.4   322.2 to 387.9 ps, mean 348.2
-Bank clock pins                 337.4 to 352.2 ps                226.8 to 240.0 ps
-``core_clk_north``              +75.2 ps from the mean top register   +60.7 ps
-``core_clk_east``               +56.2 ps                          +44.6 ps
-==============================  ===========  ===========
+==============================  ========================================  ========================================
+Figure                          SS                                        FF
+==============================  ========================================  ========================================
+Insertion, both levels          577.7 ps                                  387.9 ps
+Skew, both levels               99.3 ps                                   69.4 ps
+Top registers                   491.9 to 567.3 ps, mean 530.4 ps          322.2 to 387.9 ps, mean 348.2 ps
+Bank clock pins                 337.4 to 352.2 ps                         226.8 to 240.0 ps
+``core_clk_north``              +75.2 ps from the mean top register       +60.7 ps
+``core_clk_east``               +56.2 ps                                  +44.6 ps
+==============================  ========================================  ========================================
 
 The slack through the global-routing stage is given in the following table, from the flow's corner report.
 
