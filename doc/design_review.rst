@@ -72,12 +72,12 @@ The findings are listed in the following table.
      - An RVT trunk at 0.5 ps/um over about 620 um, with the mux and a bank tree, gives 615 ps against the 595 ps insertion limit.
      - serious
      - SLVT trunk buffers at about 0.37 ps/um and a budget of 40, 240 and 270 ps with 45 ps of margin.
-     - flat clock insertion and skew script after the top clock tree (not run yet)
+     - clock report of both levels after the top's tree: 577.7 ps insertion and 99.3 ps skew at SS with placement estimates (top-r6, sixth top run record, section 4); flat timing of a routed top with the designed trunk not run yet (routed top-r3, without it, read 1163.1 ps)
    * - DR-12
      - Scan, tree and repair growth and about 5,000 SRAM hold buffers push a 122 x 120 um bank to 55 to 60% utilization.
      - moderate
      - 30% growth plus the hold buffers, bank outline 126 x 124 um, in-flight depth set from the placed count.
-     - scripts/check_floorplan.py at placement (bank-p3, 52%) and after routing (not run yet)
+     - scripts/check_floorplan.py at placement (bank-p3, 52%); after routing the own layout check reads 56.6% on bank-r2, outside its 54% +- 2% band (listed as pending)
    * - DR-13
      - One reply beat per cycle and 1.5 requests per cycle together need more response messages than two ports carry.
      - moderate
@@ -87,17 +87,17 @@ The findings are listed in the following table.
      - The clock trunk was planned east-west on M7, which is a vertical layer in this kit.
      - moderate
      - Trunk north on M7 in the west column and east on M6 along the spine.
-     - top clock tree run record (not run yet)
+     - top clock tree run records (fourth, fifth and sixth top runs): the designed trunk runs north in the west column and east along the spine with double width and spacing; the router is not bound to M7 and M6, so the layers are not enforced
    * - DR-15
      - In shift both trees carry ``ref_clk``, the register block's flops clock about 400 ps before the core's, and a chain that steps between them races.
      - moderate
      - Chain 11 holds only the register block's flops.
-     - scan shift simulation and shift-mode hold at FF (not run yet)
+     - scan shift simulation: 12 of 12 top chains pass on routed top-r3's netlist; shift-mode hold at FF on a routed top with the designed trunk not run yet
    * - DR-16
      - A single via stack from the M8 grid to the PLL's M5 supply pin drops about 85 mV at 3 mA.
      - minor
      - A local M5 to M7 mesh outside the banks and at least 48 cuts at every via level of each PLL supply pin.
-     - PLL pin drop script on the routed top (not run yet)
+     - own IR check at the PLL pins: 12.7 mV VDD and 18.1 mV VSS against 7.0 mV on routed top-r3 and on top-r5's tree database (miss); the M5 stripes between the open M6 bands and the point where the analysis draws the current cause it (sixth top run record, section 2), and a third open band read 3.4 / 6.7 mV on a trial grid (commit 7e5c78f, not on main)
 
 2 Second review
 ===============
