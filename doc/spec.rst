@@ -416,15 +416,15 @@ Total                             595 ps   The insertion limit
 
 The top's registers are balanced to the banks' registers, not to the bank clock pins, so that skew across both levels stays within 100 ps. Hold between top and bank registers is the tight case, and the bank's port registers carry it (section 7.4).
 
-The core clock leaves the slice on ``core_clk_north`` and ``core_clk_east``. Each is a leaf of the tree at the port register group that it serves, so its phase against those registers is known at every corner. Its delay from the mean arrival at those registers is given in the following table. The figures are pending until the top's clock tree is built and timed.
+The core clock leaves the slice on ``core_clk_north`` and ``core_clk_east``. Each is a leaf of the tree at the port register group that it serves, so its phase against those registers is known at every corner. Its delay from the mean arrival at those registers is given in the following table, from the clock report of top-r6 after its tree (placement estimates, the routed bank's views). Figures of the routed top are pending.
 
 ===================  ======  ===================================
 Clock                Corner  Delay from mean register arrival
 ===================  ======  ===================================
-``core_clk_north``   SS      (measured figure pending)
-``core_clk_north``   FF      (measured figure pending)
-``core_clk_east``    SS      (measured figure pending)
-``core_clk_east``    FF      (measured figure pending)
+``core_clk_north``   SS      +75.2 ps
+``core_clk_north``   FF      +60.7 ps
+``core_clk_east``    SS      +56.2 ps
+``core_clk_east``    FF      +44.6 ps
 ===================  ======  ===================================
 
 7.2 Acquire latency
