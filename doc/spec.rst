@@ -390,7 +390,7 @@ Bank placed, depth 16            bank-p2                          18,102 cells, 
 Bank synthesized, depth 24       bank-p3                          20,312 cells with the nine macros
 Bank placed, depth 24            bank-p3                          20,803 cells, 52% utilization, 13.1% SLVT
 Top synthesized                  top synthesis at commit 57931b9  31,604 cells (29,226 logic cells), 13,682 flops, 76 clock gates, 5,829 um2
-Top placed                       pending                          (measured figure pending)
+Top placed                       top-r6 at bbb37f2                35,798 cells without taps or macros; 68% utilization with banks and taps
 Slice                            estimate                         About 198,000 cells from eight placed banks and the synthesized top, against the planned 207,000
 ===============================  ===============================  =============================================================
 
