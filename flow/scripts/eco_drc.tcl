@@ -94,6 +94,10 @@ foreach violation $violations {
     if { $net == "NULL" } {
       set net [$block findNet [string map {\\ {}} $name]]
     }
+    # The report drops the escapes of a hierarchical name's brackets
+    if { $net == "NULL" } {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
     if { $net == "NULL" } {
       utl::error FLW 784 "Net $name of a violation is not in the database."
     }
