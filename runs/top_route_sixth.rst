@@ -81,3 +81,26 @@ Setup repair before global routing reached +20.8 ps; the 7,934 hold buffers that
 =============================
 
 ``eco_timing.tcl`` had run only to its start before. It was run on the bank's routed eco database with the clock at 1,100 ps in place of 1,111 ps, so that extraction reads -8.0 ps of setup (two threads, while top-r6 routed). The repair resized 9 cells, 5 of them left with another master or place, and the script routed their 11 nets again with every other net held. 8 of the 11 had no route guide: incremental global routing gives guides only to the nets that the repair's own journal marks, and the bank's final database keeps none. Detailed routing left them unrouted, and the script stopped on its routed-design check (FLW-0774), as it should. Global routing now runs again on the nets to route, with the others held as special nets (61ce6aa). The same run then routed all 11 with 0 violations in five iterations and read +1.2 ps setup at SS and +14.1 ps hold at FF after the second extraction, in 25 min.
+
+6 top-r6 detailed routing and the route-violation ECO
+=====================================================
+
+Detailed routing ran on 14 threads at bf0ef26 and took 4 h 32 min for its nine iterations (``DETAILED_ROUTE_END_ITERATION = 8``). The violations after each iteration are given in the following table, with top-r5's where it got that far.
+
+=========  ==========  ==========  ================
+Iteration  top-r6      top-r5      top-r6 time
+=========  ==========  ==========  ================
+0          26,092      26,945      44.2 min
+1          5,241       5,103       43.4 min
+2          3,837       4,313       26.7 min
+3          929         1,391       26.4 min
+4          604         --          about 25 min
+5          529         --          about 25 min
+6          445         --          24.7 min
+7          371         --          21.5 min
+8          331         --          about 30 min
+=========  ==========  ==========  ================
+
+Iteration 0 ran while CI and the timing ECO's trial shared the machine. Antenna checks found no violation. The route stage wrote ``5_route.odb`` with 331 violations left, so top-r6 has no clean routed database.
+
+The route-violation ECO (``eco_drc.tcl``) first stopped on a net named with escaped brackets in the database but not in the router's report (FLW-0784); bd4d094 makes ``eco_drc.tcl`` try the escaped name. Run again, it took every net of the 331 violations and every net with metal within 1 um of one, 2,689 nets, and routed them with 51,129 nets held: 12,605 violations after its first iteration and 4,499 after its second, about 40 min each. It was stopped there, since it was not converging toward a clean database within the session; no ECO database, timing ECO, GDS or sign-off of top-r6 exists. A window of 1 um around violations that cluster in the spine takes in far more nets than the violations name; the next step is more iterations of the flow's own detailed route, or the ECO with the violations' own nets only.

@@ -6,7 +6,7 @@ Lenok-DIR is one lazy release-coherence directory slice of a chiplet GPU, built 
 
 ![Routed top level with its eight banks, top-r3](runs/lenok_dir_routed.png)
 
-The design is **not signed off**. The bank `dir_bank` is signed off: its routed database after the slew ECO (the eco variant of bank-r2) read SIGNOFF PASS in a whole sign-off run (so-bank-4), and again after it was rebuilt from a clean build folder, where it repeated bank-r2 exactly (so-bank-5). The top `lenok_dir` is routed with no router violation and has a GDS with the banks merged in (top-r3), and its first whole sign-off run (so-top-1) fails on timing, clocks, electrical limits, IR drop, crossings and unread inputs. Global routing detoured a first-level clock net and about 30 spine nets, which nothing repaired, so the routed top misses setup by 0.9 ns and hold by 0.4 ns. A designed core-clock trunk meets insertion and skew at the tree stage (top-r4), but its global route overflowed in the spine. The cause was found since: global routing gave M7 no capacity over the banks, so the north ports could cross the north row only through the channels. With M7 open to global routing over the banks and a 64 um spine, top-r5 routed globally with zero overflow in 152 s and met setup and hold at SS and FF with global-routing parasitics (+19.6 ps setup, +10.0 ps hold). top-r6, the same flow with the grid's bank halo at 0.54 um, did the same (zero overflow in 146 s, +20.0 ps setup, +9.8 ps hold at SS, +9.4 ps hold at FF) and is in detailed routing; no top since top-r3 has a routed database, GDS or sign-off run. The state of each target is in the table below and the open items in section "Open items".
+The design is **not signed off**. The bank `dir_bank` is signed off: its routed database after the slew ECO (the eco variant of bank-r2) read SIGNOFF PASS in a whole sign-off run (so-bank-4), and again after it was rebuilt from a clean build folder, where it repeated bank-r2 exactly (so-bank-5). The top `lenok_dir` is routed with no router violation and has a GDS with the banks merged in (top-r3), and its first whole sign-off run (so-top-1) fails on timing, clocks, electrical limits, IR drop, crossings and unread inputs. Global routing detoured a first-level clock net and about 30 spine nets, which nothing repaired, so the routed top misses setup by 0.9 ns and hold by 0.4 ns. A designed core-clock trunk meets insertion and skew at the tree stage (top-r4), but its global route overflowed in the spine. The cause was found since: global routing gave M7 no capacity over the banks, so the north ports could cross the north row only through the channels. With M7 open to global routing over the banks and a 64 um spine, top-r5 routed globally with zero overflow in 152 s and met setup and hold at SS and FF with global-routing parasitics (+19.6 ps setup, +10.0 ps hold). top-r6, the same flow with the grid's bank halo at 0.54 um, did the same (zero overflow in 146 s, +20.0 ps setup, +9.8 ps hold at SS, +9.4 ps hold at FF) but its detailed route ended after nine iterations (4 h 32 min) with 331 violations, and the route-violation ECO on them did not converge (4,499 after two iterations) and was stopped; no top since top-r3 has a clean routed database, GDS or sign-off run. The state of each target is in the table below and the open items in section "Open items".
 
 ## Targets and measured results
 
@@ -37,7 +37,7 @@ The design is **not signed off**. The bank `dir_bank` is signed off: its routed 
 | Core clock skew, both levels | <= 100 ps | 99.3 ps at SS, 69.4 ps at FF (top-r6, tree stage); 97.7 / 74.4 ps in top-r5; 91.0 / 72.6 ps in top-r4; 660.0 ps flat on routed top-r3 | same | bf0ef26, 11c3c2a, 7269ee4, d7a8112 |
 | Top setup and hold before global routing | >= 0 at SS and FF | -83.6 ps setup (SS, one endpoint), +11.2 ps (SS) and -45.7 ps (FF) hold, 7,934 hold buffers (top-r6); top-r5: +19.7, +5.3, -33.7 ps, 4,977 buffers; top-r4: +8.1, +8.3, -55.3 ps, 1,147 buffers | top-r6, top-r5, top-r4, after repair | bf0ef26, 11c3c2a, 7269ee4 |
 | Top global routing | no overflow | 0 in 146 s, 1,149,264 um, then +20.0 ps setup and +9.8 ps hold at SS, +9.4 ps hold at FF after the repair with global-routing parasitics (top-r6); top-r5: 0 in 152 s, +19.6 / +10.0 / +10.0 ps; top-r3: 0 after two rounds of extra iterations (2 h); top-r4 stopped with 1,902 | top-r6, top-r5, top-r3, top-r4 | bf0ef26, fe47a9f, a0a8f90, 7269ee4 |
-| Top detailed routing | 0 violations | 0 after iteration 8 (29,021 after iteration 0, 14 after 7), 0 antenna violations | top-r3 | 7269ee4 |
+| Top detailed routing | 0 violations | 331 after iteration 8 (26,092 after iteration 0), 0 antenna violations (top-r6); top-r3: 0 after iteration 8 | top-r6, top-r3 | bf0ef26, 7269ee4 |
 | Top setup and hold, routed | >= 0 at SS and FF | -899.0 ps setup and -411.7 ps hold at SS, -419.6 and -390.0 ps at FF (final report, extracted); sign-off reads -680 ps setup and -412 ps hold at SS | top-r3 final, so-top-1 | 7269ee4, d7a8112 |
 | Static IR at the PLL pins | <= 1% (7.0 mV) | 12.7 mV VDD, 18.1 mV VSS (routed top, modelled bumps); 3.4 / 6.7 mV with a third open M6 band in the PLL's abstract, on a trial grid over top-r5's tree database (not on main yet, see Open items) | `make ir-check` on top-r3; own IR check on the trial grid | d7a8112, 7e5c78f |
 | Bank and top drop per rail | <= 2.5% (17.5 mV) | 212.3 mV VDD, 45.7 mV VSS (one M1 rail segment near (369, 182.8) um reads 210 mV; sign-off: 17.9% VDD at (373.5, 182.8) um, 3.9% VSS) | same, so-top-1 | d7a8112 |
@@ -107,7 +107,7 @@ The project's own checks stand beside `signoff` only for targets that it does no
 
 ## Open items
 
-- top-r6 (top-r5's flow with the grid's bank halo at 0.54 um, synthesis to placement at bbb37f2, tree and global routing at bf0ef26) met setup and hold with global-routing parasitics and is in detailed routing. Its hold repair before global routing took 7,934 delay cells (top-r5: 4,977), and its first detailed-routing iteration left 26,092 violations in 44 min, so its route converges no faster than top-r5's, which was stopped in its fourth iteration. The two ECO stages (router violations, then setup and hold on the extracted database, `flow/scripts/eco_timing.tcl`), GDS, own checks and whole sign-off of a routed top are still to come. The timing ECO has run once, on the bank's routed database with a tighter clock, where it found and now avoids nets left without route guides (61ce6aa). Its tree puts `core_clk_north` 75.2 ps and `core_clk_east` 56.2 ps after the mean top register at SS, and its skew of 99.3 ps leaves 0.7 ps of the limit. See `runs/top_route_sixth.rst`.
+- top-r6 (top-r5's flow with the grid's bank halo at 0.54 um, synthesis to placement at bbb37f2, tree and global routing at bf0ef26) met setup and hold with global-routing parasitics. Its hold repair before global routing took 7,934 delay cells (top-r5: 4,977). Detailed routing left 26,092, 5,241, 3,837, 929 and finally 331 violations after its nine iterations (4 h 32 min, 14 threads). The route-violation ECO took the 2,689 nets within 1 um of those violations and read 12,605 and 4,499 after two iterations of about 40 min; it was stopped. More iterations of the flow's detailed route, or an ECO limited to the violations' own nets, is the next step. The two ECO stages (router violations, then setup and hold on the extracted database, `flow/scripts/eco_timing.tcl`), GDS, own checks and whole sign-off of a routed top are still to come. The timing ECO has run once, on the bank's routed database with a tighter clock, where it found and now avoids nets left without route guides (61ce6aa). Its tree puts `core_clk_north` 75.2 ps and `core_clk_east` 56.2 ps after the mean top register at SS, and its skew of 99.3 ps leaves 0.7 ps of the limit. See `runs/top_route_sixth.rst`.
 - The top's grid misses its IR targets at the PLL pins (12.7 / 18.1 mV against 7.0 mV) and at the banks' supply nodes (up to 28.8 mV against 12.6 mV for the top alone). Both were traced to where the drop analysis draws a macro's current: at the middle of the PLL's 27 um M5 stripes, 7.3 um from the nearest vias, and at the middle of each bank M6 supply stripe, up to 10.2 um from the top's M7 straps. Commit 7e5c78f (branch `next-grid`, not on main, because top-r6 is built with the present abstract) opens a third M6 band in the PLL's abstract and moves the banks' M7 straps into the banks' own grid with a pair on each centre line; on a trial grid over top-r5's tree database that reads 3.4 / 6.7 mV at the PLL pins, 15.1 / 17.6 mV top worst (limit 12.6 mV) and 17.4 / 20.0 mV bank and top (limit 17.5 mV). It is neither routed nor checked for DRC. The weak edge rails of the spine (91.9 mV VSS in top-r5's tree database, 210 mV VDD in routed top-r3) came from straps that stopped short of them; with the grid's halo around the banks at 0.54 um (be6db1b) the worst standard cell reads 12.7 mV.
 - The routed top (top-r3, no router violation) misses timing badly: global routing detoured the first-level core clock net `clknet_1_1_0_net554` (471.9 um of wire for two cells 83.3 um apart, 76 fF, 962 ps of slew) and about 30 spine nets, and the flow repairs nothing after global routing, so the final report reads -899.0 ps setup and -411.7 ps hold at SS, flat timing -1002.7 / -412.0 ps with 1163.1 ps of insertion and 660.0 ps of skew. A timing ECO on the routed database and a less crowded spine are the next steps. The top's DRC markers in the first 89 of 378 windows lie mostly in rules that the command does not judge; the rules of 10,343 of them were not read. See `runs/top_route_third.rst`.
 - The designed core-clock trunk (top-r4, from top-r3's placement) meets insertion (566.1 ps) and skew (91.0 ps) at the tree stage with placement estimates and cut hold buffers from 5,608 to 1,147, with -55.3 ps of hold left at FF on scan inputs. Its global route stopped after three rounds of extra iterations with an overflow of 1,902 (GRT-0116) over the response hub, where top-r3 already detoured, so the spine needs room before the trunk can be routed. The trunk's layers are not enforced, only its double width and spacing. See `runs/top_route_fourth.rst`.
