@@ -59,6 +59,11 @@ ECO_ORFS         := $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_WINDOW_UM    ?= 1.0
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 5
+# 1 keeps the detailed route's violations and goes on to the timing ECO,
+# fill and GDS, for a pass that may stay dirty
+ECO_KEEP_VIOLATIONS ?= 0
+# 0 leaves the extracted setup and hold misses unrepaired, for the same
+ECO_TIMING_REPAIR ?= 1
 
 eco: $(ECO_RESULTS)/5_route.odb
 
@@ -68,13 +73,14 @@ final: route
 $(ECO_RESULTS)/5_3_eco_drc.odb: $(RESULTS)/5_route.odb $(SCRIPTS)/eco_drc.tcl $(SCRIPTS)/eco_procs.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco_drc.tcl RUN_LOG_NAME_STEM=5_4_eco_drc \
 	  ECO_SOURCE_DB=$< ECO_ROUTE_LOG=$(LOGS)/5_2_route.log ECO_DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
-	  ECO_WINDOW_UM=$(ECO_WINDOW_UM) ECO_DB=$@
+	  ECO_WINDOW_UM=$(ECO_WINDOW_UM) ECO_KEEP_VIOLATIONS=$(ECO_KEEP_VIOLATIONS) ECO_DB=$@
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_3_eco_drc.odb $(SCRIPTS)/eco_timing.tcl $(SCRIPTS)/eco_procs.tcl | $(bank_files)
 	$(ECO_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_5_eco_timing ECO_SOURCE_NAME=5_3_eco_drc.odb ECO_SDC_NAME=5_route.sdc \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DB=$@
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_TIMING_REPAIR=$(ECO_TIMING_REPAIR) ECO_DB=$@
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb | $(bank_files)
 	$(ECO_ORFS) do-finish

@@ -168,7 +168,7 @@ proc delay_chain { pin count } {
     set inst [odb::dbInst_create $block $delay_master $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_clk]
     $output setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $output
@@ -250,7 +250,7 @@ foreach group $groups {
   set tap [odb::dbInst_create $block $trunk_master $name]
   $tap setLocation $gate_x $gate_y
   $tap setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   [$tap findITerm A] connect $source
   [$tap findITerm Y] connect $net

@@ -57,6 +57,15 @@ if { [llength $violations] != $expected } {
 }
 utl::info FLW 783 "$expected violations from detailed routing."
 
+# A pass that is allowed to stay dirty (ECO_KEEP_VIOLATIONS = 1) keeps
+# the flow's routing as it is, violations and all, so that the finishing
+# stages and sign-off run on it; the count stands in the log.
+if { $expected > 0 && [info exists ::env(ECO_KEEP_VIOLATIONS)] && $::env(ECO_KEEP_VIOLATIONS) } {
+  utl::warn FLW 776 "$expected router violations kept unrepaired (ECO_KEEP_VIOLATIONS = 1)."
+  file copy -force $::env(ECO_SOURCE_DB) $::env(ECO_DB)
+  exit
+}
+
 # -----------------------------------------------------------------
 # Routed database
 # -----------------------------------------------------------------

@@ -122,3 +122,26 @@ proc clear_pin_access { block } {
     odb::dbAccessPoint_destroy $access_point
   }
 }
+
+# A net that has the name of an instance makes its SPEF ambiguous: the
+# reader takes each internal node NAME:N for pin N of instance NAME and
+# drops it (STA-1652), so that net is timed without its parasitics. Such
+# nets get the suffix _clk (all of them are clock nets of the designed
+# trunk) before extraction. Returns the number renamed.
+proc rename_instance_named_nets { block } {
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$block findInst $name] == "NULL" } {
+      continue
+    }
+    set new ${name}_clk
+    if { [$block findNet $new] != "NULL" || [$block findInst $new] != "NULL" } {
+      utl::error FLW 788 "Net $name can't be renamed: $new is taken."
+    }
+    $net rename $new
+    incr renamed
+  }
+  utl::info FLW 789 "$renamed nets named as an instance renamed with the suffix _clk."
+  return $renamed
+}

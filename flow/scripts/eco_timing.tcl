@@ -27,6 +27,7 @@ if { [env_var_exists_and_non_empty HOLD_DELAY_CELLS] } {
 }
 
 set block [ord::get_db_block]
+rename_instance_named_nets $block
 
 proc read_extracted { spef } {
   foreach scene [sta::scenes] {
@@ -53,6 +54,14 @@ set hold_worst  [worst min]
 utl::info FLW 770 [format "Extracted worst slack: setup %.1f ps, hold %.1f ps." $setup_worst $hold_worst]
 
 if { $setup_worst >= 0 && $hold_worst >= 0 } {
+  write_db $::env(ECO_DB)
+  exit
+}
+# A pass that may stay dirty (ECO_TIMING_REPAIR = 0) writes the database
+# with the misses above left as they are.
+if { [info exists ::env(ECO_TIMING_REPAIR)] && !$::env(ECO_TIMING_REPAIR) } {
+  utl::warn FLW 775 [format "Timing misses kept unrepaired (ECO_TIMING_REPAIR = 0): setup %.1f ps, hold %.1f ps." \
+                       $setup_worst $hold_worst]
   write_db $::env(ECO_DB)
   exit
 }
