@@ -390,7 +390,7 @@ Bank placed, depth 16            bank-p2                          18,102 cells, 
 Bank synthesized, depth 24       bank-p3                          20,312 cells with the nine macros
 Bank placed, depth 24            bank-p3                          20,803 cells, 52% utilization, 13.1% SLVT
 Top synthesized                  top synthesis at commit 57931b9  31,604 cells (29,226 logic cells), 13,682 flops, 76 clock gates, 5,829 um2
-Top placed                       pending                          (measured figure pending)
+Top placed                       top-r6 at bbb37f2                35,798 cells without taps or macros; 68% utilization with banks and taps
 Slice                            estimate                         About 198,000 cells from eight placed banks and the synthesized top, against the planned 207,000
 ===============================  ===============================  =============================================================
 
@@ -416,15 +416,15 @@ Total                             595 ps   The insertion limit
 
 The top's registers are balanced to the banks' registers, not to the bank clock pins, so that skew across both levels stays within 100 ps. Hold between top and bank registers is the tight case, and the bank's port registers carry it (section 7.4).
 
-The core clock leaves the slice on ``core_clk_north`` and ``core_clk_east``. Each is a leaf of the tree at the port register group that it serves, so its phase against those registers is known at every corner. Its delay from the mean arrival at those registers is given in the following table. The figures are pending until the top's clock tree is built and timed.
+The core clock leaves the slice on ``core_clk_north`` and ``core_clk_east``. Each is a leaf of the tree at the port register group that it serves, so its phase against those registers is known at every corner. Its delay from the mean arrival at those registers is given in the following table, from the clock report of top-r6 after its tree (placement estimates, the routed bank's views). Figures of the routed top are pending.
 
 ===================  ======  ===================================
 Clock                Corner  Delay from mean register arrival
 ===================  ======  ===================================
-``core_clk_north``   SS      (measured figure pending)
-``core_clk_north``   FF      (measured figure pending)
-``core_clk_east``    SS      (measured figure pending)
-``core_clk_east``    FF      (measured figure pending)
+``core_clk_north``   SS      +75.2 ps
+``core_clk_north``   FF      +60.7 ps
+``core_clk_east``    SS      +56.2 ps
+``core_clk_east``    FF      +44.6 ps
 ===================  ======  ===================================
 
 7.2 Acquire latency
