@@ -167,13 +167,17 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASA
 # on the mux output instead, and balancing counts the banks' insertion
 # from their views. Otherwise it is turned off, and the tree does not
 # count the insertion inside the banks.
+# The trees' own nets get no non-default rule (-apply_ndr none): in top-r6
+# the double-spaced root nets of the response hub's slot gates crowded one
+# spot of the spine, and 81 of the 331 violations left by detailed routing
+# named a tree net. The designed trunk keeps its own rule (cts_trunk.tcl).
 export CTS_BALANCE           ?= 0
 ifeq ($(CTS_BALANCE),1)
 export CTS_CORE_ROOT_PIN      = u_core_clock_mux.u_mux/Y
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                                 -buf_list "$(CTS_BUF_LIST)"
 else
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -apply_ndr none \
                                 -buf_list "$(CTS_BUF_LIST)"
 endif
 export CTS_FORWARDED_PORTS    = core_clk_north core_clk_east
