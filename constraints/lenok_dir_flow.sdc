@@ -3,6 +3,19 @@
 # =================================================================
 # Times are in ps and capacitances in fF.
 
+# Hold across the core and register clock domains
+# In functional mode the two clocks are asynchronous and their crossings
+# have no hold check. In shift mode one scan clock drives both trees,
+# whose insertion differs by about 320 ps, so crossings from the register
+# domain into the core domain (synchronizer first stages, the qualified
+# data beside them, the scan_out port of the register chain) miss hold
+# there: -358 ps at SS in sign-off run so-top-2 on top-r6. The flow
+# therefore times hold across the two clocks (the functional SDC leaves
+# out its hold false paths when cross_domain_hold is set). Their periods
+# of 1111 and 2000 ps share the edge at 0, which makes the hold
+# requirement 0 ps, as in shift mode.
+set cross_domain_hold 1
+
 set project_root [expr { [info exists ::env(PROJECT_ROOT)] ? $::env(PROJECT_ROOT) : [pwd] }]
 source [file join $project_root constraints lenok_dir_func.sdc]
 
@@ -11,3 +24,4 @@ source [file join $project_root constraints lenok_dir_func.sdc]
 # buffer tree, and hold repair skips the scan paths. The flow therefore
 # times both values; sign-off holds it by case analysis in each mode.
 unset_case_analysis [get_ports scan_en]
+

@@ -82,5 +82,9 @@ set_port_budget $core_ports {scan_in* scan_out*} 100
 # checked.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# The flow's own SDC sets cross_domain_hold to time hold across them as
+# shift mode does (lenok_dir_flow.sdc); sign-off never sets it.
+if { ![info exists cross_domain_hold] } {
+  set_false_path -hold -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
+  set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+}

@@ -111,6 +111,39 @@ proc snake { entries rows } {
   return $order
 }
 
+# A band's flops grouped by the clock net that reaches them (at this
+# stage each clock gate drives its flops directly): the groups follow one
+# another in the snake order of their mean position, and the flops of a
+# group keep their snake order. A step from one group to the next crosses
+# between branches of the tree that are not balanced against each other
+# and needs hold repair; within a group it does not. In top-r6, with the
+# snake alone, hold repair on scan inputs took most of 8,603 delay cells.
+proc by_clock_group { order } {
+  set index 0
+  set groups [dict create]
+  foreach inst $order {
+    set clock [[$inst findITerm CLK] getNet]
+    set key [expr { $clock == "NULL" ? "" : [$clock getName] }]
+    dict lappend groups $key [list $index $inst]
+    incr index
+  }
+  set ranked {}
+  dict for {key members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend ranked [list [expr { double($sum) / [llength $members] }] $key $members]
+  }
+  set result {}
+  foreach group [lsort -real -index 0 [lsort -index 1 $ranked]] {
+    foreach member [lindex $group 2] {
+      lappend result [lindex $member 1]
+    }
+  }
+  return $result
+}
+
 # A synchronizer's first stage must not end a chain, because its output
 # would then reach a port. Such a tail trades places with the nearest
 # flop before it that no SCAN_TAIL_EXCLUDE pattern matches.
@@ -268,7 +301,7 @@ foreach group $groups {
   foreach chain $chains {
     set first [expr { $band * $count / [llength $chains] }]
     set last  [expr { ($band + 1) * $count / [llength $chains] - 1 }]
-    set order [safe_tail [snake [lrange $entries $first $last] $rows]]
+    set order [safe_tail [by_clock_group [snake [lrange $entries $first $last] $rows]]]
     incr band
 
     # Port to the first flop through a buffer
@@ -285,6 +318,8 @@ foreach group $groups {
 
     # Each SI to the QN before it
     set wire 0
+    set steps 0
+    set last_clock {}
     set last_point {}
     foreach inst $order {
       set si [$inst findITerm SI]
@@ -295,6 +330,11 @@ foreach group $groups {
       }
       $si connect $previous
       set previous [[$inst findITerm QN] getNet]
+      set clock [[$inst findITerm CLK] getNet]
+      if { $last_clock != {} && $clock != $last_clock } {
+        incr steps
+      }
+      set last_clock $clock
       set point [inst_centre $inst]
       if { $last_point != {} } {
         set wire [expr { $wire + abs([lindex $point 0] - [lindex $last_point 0]) \
@@ -317,8 +357,8 @@ foreach group $groups {
 
     puts $report [format "%-6d %-9s %7d %10.1f  %-50s %s" $chain $tree [llength $order] \
       [expr { $wire / double($dbu) }] [[lindex $order 0] getName] [[lindex $order end] getName]]
-    utl::info FLW 849 [format "Scan chain %d (%s tree): %d flops, %.0f um between flops." \
-      $chain $tree [llength $order] [expr { $wire / double($dbu) }]]
+    utl::info FLW 849 [format "Scan chain %d (%s tree): %d flops, %.0f um between flops, %d steps between clock nets." \
+      $chain $tree [llength $order] [expr { $wire / double($dbu) }] $steps]
   }
 }
 close $report
