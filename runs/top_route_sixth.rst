@@ -104,3 +104,69 @@ Iteration  top-r6      top-r5      top-r6 time
 Iteration 0 ran while CI and the timing ECO's trial shared the machine. Antenna checks found no violation. The route stage wrote ``5_route.odb`` with 331 violations left, so top-r6 has no clean routed database.
 
 The route-violation ECO (``eco_drc.tcl``) first stopped on a net named with escaped brackets in the database but not in the router's report (FLW-0784); bd4d094 makes ``eco_drc.tcl`` try the escaped name. Run again, it took every net of the 331 violations and every net with metal within 1 um of one, 2,689 nets, and routed them with 51,129 nets held: 12,605 violations after its first iteration and 4,499 after its second, about 40 min each. It was stopped there, since it was not converging toward a clean database within the session; no ECO database, timing ECO, GDS or sign-off of top-r6 exists. A window of 1 um around violations that cluster in the spine takes in far more nets than the violations name; the next step is more iterations of the flow's own detailed route, or the ECO with the violations' own nets only.
+
+7 Where the violations lie, and two ways tried to clear them
+============================================================
+
+Of the 331 violations in ``5_route_drc.rpt``, 202 lie within one 10 x 10 um square of the spine, (330, 165) to (340, 175) um, and the rest are scattered, none more than eight within 5 um. By rule they are Rect Only 129, Metal Spacing 84, Lef58EolKeepOut 64, Short 31, Lef58SpacingEndOfLine 11, Lef58CutSpacingTable 10 and Cut Short 2; by layer M2 101, M4 93, M5 61, M3 55, M6 9 and vias 12. 81 name a net of the clock trees, 67 of them the root net of a response-hub slot gate's tree (``clknet_0_u_response_hub.g_bank[*].u_queue*.g_slot[*].u_slot_gate.gated_clk``), and others the trunk net ``core_trunk_east_3``.
+
+A script read the cells within (326, 162) to (342, 178) um from ``5_2_route.odb``: 164 um2 of the 256 um2 is cells (fill excluded), among them 218 scan flops of the response hub's eight bank queues, 187 HB4xp67 delay cells of hold repair and 14 clock gates with their trees. In the tree database 199 nets carry a non-default rule: the 33 nets of the designed trunk (rule ``core_trunk``) and the root and first level of each of the 82 trees that the tree builder made (``CTS_NDR_*``, double spacing); the slot gates' trees are among them, so this spot holds a dozen double-spaced clock nets beside the trunk.
+
+Two ways to clear the violations without a new placement were tried on ``5_2_route.odb`` and stopped:
+
+* The flow's own detailed route run again on the routed database (6 threads, the flow's arguments, up to 40 iterations): its first iteration read 415 violations at 30% of the die after 35 minutes, more than it started from, and it was stopped.
+* The timing ECO (section 8) repaired hold on 691 endpoints, almost all scan inputs in the same square, and rerouted 1,556 nets with 53,026 held: its router read 1,758 violations at 60% of its first iteration, and it was stopped.
+
+The next top run therefore changes the cause instead: trees without the double-spaced root rule, and scan chains that step between clock gates' branches far less often (``top_route_seventh.rst``).
+
+8 top-r6 finished with its violations
+=====================================
+
+To reach a GDS and a whole sign-off run of the top, the ECO stages got two switches for a pass that may stay dirty (24aabf1): ``ECO_KEEP_VIOLATIONS = 1`` makes the route-violation ECO keep the router's violations and copy the database, and ``ECO_TIMING_REPAIR = 0`` makes the timing ECO write the database with its extracted slack unrepaired. Both are 0 and 1 by default, so ``make`` still stops on violations. The run was::
+
+    make -C flow/lenok_dir .../eco/6_final.gds ECO_KEEP_VIOLATIONS=1 ECO_TIMING_REPAIR=0 DETAIL_ROUTE_CORES=8
+
+Reading the extracted SPEF, the timing ECO's first session printed STA-1652 for internal nodes of 605 nets: every net of the designed trunk and its delay chains has the name of the buffer that drives it (``core_trunk_*``, ``core_clock_delay_*``), so the reader takes ``NAME:N`` for pin N of instance NAME and drops the node, and those nets were timed without their parasitics. That session read -85.6 ps setup and -57.7 ps hold at SS. The ECO now renames every net that is named as an instance with the suffix ``_clk`` before extraction (FLW-0789, 605 nets on top-r6), and ``cts_trunk.tcl`` and ``cts_trunk_finish.tcl`` name them so from the tree on. With the names apart the same database read:
+
+=======================  ==========  ==========  ==========  ==========
+Figure                   SS setup    SS hold     FF setup    FF hold
+=======================  ==========  ==========  ==========  ==========
+Slack (ps)               -63.1       -15.1       +183.1      -42.8
+Total negative (ps)      -93.2       -27.9       0           -5,335.6
+=======================  ==========  ==========  ==========  ==========
+
+These are the final report's figures (extracted, one SPEF read for each corner), with no timing repair after global routing's. The hold misses at FF are scan inputs of the response hub, in and around the square of section 7, where global routing's estimate had read +9.4 ps. The final database has 126,888 um2 of design area (69%); the GDS with the banks' layout merged in is 143 MB. Fill, final report and GDS took about 25 minutes.
+
+A slip worth noting: ``file copy`` keeps the source's date, so make took the copied ECO database for stale and, asked for the layout picture, started the route-violation ECO without the switch; it was stopped before it wrote anything, and the script now sets the copy's date.
+
+9 Own checks on routed top-r6
+=============================
+
+=================  =======  ==================================================================================
+Check              Result   Detail
+=================  =======  ==================================================================================
+Layout, top        PASS     9 targets: channels 11.664 um, outline 1.815, SLVT 9.5% of cells, PLL keep-out,
+                            blockage and no signal wire over the PLL (``make layout-check``)
+Layout, bank       MISS     utilization 56.6% against 54% +- 2% (bank-eco, unchanged)
+Clock report       MISS     SS: insertion 620.4 ps (limit 595), skew 130.2 ps (limit 100); FF: 448.6 / 106.6 ps
+Flat timing        MISS     see the table below
+IR                 MISS     PLL pins 12.70 / 18.05 mV (limit 7.0); top 28.00 / 28.80 mV (12.6); bank and top
+                            30.27 / 31.24 mV (17.5), VDD / VSS (``make ir-check``)
+Scan shift         PASS     12 of 12 chains, 48,012 scan flops, 18,109 shift cycles, no miss or unknown bit
+                            (``make scan-sim-top``, 423 s)
+=================  =======  ==================================================================================
+
+Flat timing (``make flat``, both levels' final netlists, each bank copy's SPEF):
+
+======  ======  ===========  ==========  ==========  ==========  ================
+Mode    Corner  Setup        Hold        Insertion   Skew        Budget misses
+======  ======  ===========  ==========  ==========  ==========  ================
+func    SS      -66.9 ps     -4.6 ps     629.8 ps    129.3 ps    141
+func    FF      +170.3 ps    -42.8 ps    448.6 ps    106.6 ps    330
+shift   SS      +836.1 ps    -358.1 ps   --          --          160
+shift   FF      +957.2 ps    -273.8 ps   --          --          298
+======  ======  ===========  ==========  ==========  ==========  ================
+
+Against top-r3's routed figures (-1002.7 ps setup, -412.0 ps hold, 1163.1 ps insertion, 660.0 ps skew at SS in functional mode) the designed trunk brought functional timing to within 67 ps. Every session counts 78 drivers without parasitics, and the joined SPEF has no net for the bank port ``out_reply_last`` at any of the eight banks; neither was traced further. The shift-mode hold misses are crossings from the register domain into the core domain (section 10).
+
+The clock report at SS places the top's 13,393 registers at 500.5 to 620.4 ps and the banks' clock pins at 349.2 to 390.5 ps, so the banks' registers at 490.2 to 615.9 ps; the two forwarded clocks sit +37.0 ps (north) and +50.2 ps (east) from the mean top register.

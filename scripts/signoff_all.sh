@@ -9,6 +9,10 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 make=${MAKE:-make}
+# Settings for the top's flow, e.g. TOP_FLOW_ARGS="ECO_KEEP_VIOLATIONS=1
+# ECO_TIMING_REPAIR=0" for a pass that goes on to GDS and sign-off with
+# the router's violations and the extracted timing misses left in
+read -r -a top_flow_args <<< "${TOP_FLOW_ARGS:-}"
 log_dir=build/logs/signoff_all
 mkdir -p "$log_dir"
 
@@ -36,7 +40,7 @@ step() {
 # levels check finds its run
 step bank_flow       $make bank-views
 step bank_signoff    signoff run signoff/dir_bank.toml
-step top_flow        $make -C flow/lenok_dir final picture WORK_HOME="$root/build/lenok_dir"
+step top_flow        $make -C flow/lenok_dir final picture WORK_HOME="$root/build/lenok_dir" "${top_flow_args[@]}"
 step top_signoff     signoff run signoff/lenok_dir.toml
 
 # Own checks

@@ -4,7 +4,7 @@ Lenok-DIR is one lazy release-coherence directory slice of a chiplet GPU, built 
 
 ![Routed bank partition, bank-r2](runs/dir_bank_routed.png)
 
-![Routed top level with its eight banks, top-r3](runs/lenok_dir_routed.png)
+![Routed top level with its eight banks, top-r6f (331 router violations left)](runs/lenok_dir_routed.png)
 
 The design is **not signed off**. The bank `dir_bank` is signed off: its routed database after the slew ECO (the eco variant of bank-r2) read SIGNOFF PASS in a whole sign-off run (so-bank-4), and again after it was rebuilt from a clean build folder, where it repeated bank-r2 exactly (so-bank-5). The top `lenok_dir` is routed with no router violation and has a GDS with the banks merged in (top-r3), and its first whole sign-off run (so-top-1) fails on timing, clocks, electrical limits, IR drop, crossings and unread inputs. Global routing detoured a first-level clock net and about 30 spine nets, which nothing repaired, so the routed top misses setup by 0.9 ns and hold by 0.4 ns. A designed core-clock trunk meets insertion and skew at the tree stage (top-r4), but its global route overflowed in the spine. The cause was found since: global routing gave M7 no capacity over the banks, so the north ports could cross the north row only through the channels. With M7 open to global routing over the banks and a 64 um spine, top-r5 routed globally with zero overflow in 152 s and met setup and hold at SS and FF with global-routing parasitics (+19.6 ps setup, +10.0 ps hold). top-r6, the same flow with the grid's bank halo at 0.54 um, did the same (zero overflow in 146 s, +20.0 ps setup, +9.8 ps hold at SS, +9.4 ps hold at FF) but its detailed route ended after nine iterations (4 h 32 min) with 331 violations, and the route-violation ECO on them did not converge (4,499 after two iterations) and was stopped; no top since top-r3 has a clean routed database, GDS or sign-off run. The state of each target is in the table below and the open items in section "Open items".
 
