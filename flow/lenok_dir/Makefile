@@ -53,7 +53,7 @@ route: grt
 # cells again. Its fill, final report and GDS (the banks' layout merged
 # in) are the top's results. The base results are never written.
 
-ECO_VARIANT      := eco
+ECO_VARIANT      ?= eco
 ECO_RESULTS      := $(work_home)/results/asap7/lenok_dir/$(ECO_VARIANT)
 ECO_ORFS         := $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_WINDOW_UM    ?= 1.0
@@ -76,9 +76,17 @@ $(ECO_RESULTS)/5_3_eco_drc.odb: $(RESULTS)/5_route.odb $(SCRIPTS)/eco_drc.tcl $(
 	  ECO_WINDOW_UM=$(ECO_WINDOW_UM) ECO_KEEP_VIOLATIONS=$(ECO_KEEP_VIOLATIONS) ECO_DB=$@
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_3_eco_drc.odb $(SCRIPTS)/eco_timing.tcl $(SCRIPTS)/eco_procs.tcl | $(bank_files)
+# Extraction rewrites the wires, so the database is named and written
+# first and the timing ECO reads it with the SPEF in a session of its own
+$(ECO_RESULTS)/5_3_eco_named.odb: $(ECO_RESULTS)/5_3_eco_drc.odb $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco_procs.tcl | $(bank_files)
+	$(ECO_ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract \
+	  ECO_SOURCE_NAME=5_3_eco_drc.odb ECO_SDC_NAME=5_route.sdc \
+	  ECO_NAMED_DB=$@ ECO_SPEF=$(ECO_RESULTS)/5_3_eco_timing_before.spef
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_3_eco_named.odb $(SCRIPTS)/eco_timing.tcl $(SCRIPTS)/eco_procs.tcl | $(bank_files)
 	$(ECO_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/eco_timing.tcl \
-	  RUN_LOG_NAME_STEM=5_5_eco_timing ECO_SOURCE_NAME=5_3_eco_drc.odb ECO_SDC_NAME=5_route.sdc \
+	  RUN_LOG_NAME_STEM=5_6_eco_timing ECO_SOURCE_NAME=5_3_eco_named.odb ECO_SDC_NAME=5_route.sdc \
+	  ECO_SPEF=$(ECO_RESULTS)/5_3_eco_timing_before.spef \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_TIMING_REPAIR=$(ECO_TIMING_REPAIR) ECO_DB=$@
 

@@ -63,6 +63,8 @@ utl::info FLW 783 "$expected violations from detailed routing."
 if { $expected > 0 && [info exists ::env(ECO_KEEP_VIOLATIONS)] && $::env(ECO_KEEP_VIOLATIONS) } {
   utl::warn FLW 776 "$expected router violations kept unrepaired (ECO_KEEP_VIOLATIONS = 1)."
   file copy -force $::env(ECO_SOURCE_DB) $::env(ECO_DB)
+  # The copy keeps the source's date, which make would take as out of date
+  file mtime $::env(ECO_DB) [clock seconds]
   exit
 }
 

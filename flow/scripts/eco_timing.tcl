@@ -1,12 +1,14 @@
 # =================================================================
 # eco_timing.tcl  setup and hold repair on the routed database
 # =================================================================
-# The routed database is extracted and read at every corner. Where
-# setup or hold misses remain, repair_timing works on those paths, the
-# new and changed cells are legalized, and only the nets whose pins were
-# added, moved or resized lose their wires and are routed again, while
-# all other wiring is held (eco_procs.tcl). With no miss, the database
-# is written unchanged.
+# The routed database, named and extracted by eco_extract.tcl, is read
+# with its SPEF at every corner. Where setup or hold misses remain,
+# repair_timing works on those paths, the new and changed cells are
+# legalized, and only the nets whose pins were added, moved or resized
+# lose their wires and are routed again, while all other wiring is held
+# (eco_procs.tcl). With no miss, the database is written unchanged. No
+# database is written after extract_parasitics in the same session,
+# since extraction rewrites the wires (see eco_extract.tcl).
 
 source $::env(FLOW_SCRIPTS)/eco_procs.tcl
 source $::env(FLOW_SCRIPTS)/report_corners.tcl
@@ -27,7 +29,6 @@ if { [env_var_exists_and_non_empty HOLD_DELAY_CELLS] } {
 }
 
 set block [ord::get_db_block]
-rename_instance_named_nets $block
 
 proc read_extracted { spef } {
   foreach scene [sta::scenes] {
@@ -35,11 +36,7 @@ proc read_extracted { spef } {
   }
 }
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(RESULTS_DIR) 5_3_eco_timing_before.spef]
-write_spef $spef
-read_extracted $spef
+read_extracted $::env(ECO_SPEF)
 report_corner_slack eco_before
 
 proc worst { side } {
@@ -186,16 +183,18 @@ if { ![design_is_routed -verbose] } {
   utl::error FLW 774 "The design has unrouted nets after the timing ECO."
 }
 
-# Slack of the new routing, extracted again
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(RESULTS_DIR) 5_3_eco_timing_after.spef]
-write_spef $spef
-read_extracted $spef
-report_corner_slack eco_after
-
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
 report_design_area
 write_db $::env(ECO_DB)
+
+# Slack of the new routing, extracted again after the database is
+# written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(RESULTS_DIR) 5_3_eco_timing_after.spef]
+write_spef $spef
+read_extracted $spef
+report_corner_slack eco_after
