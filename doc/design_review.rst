@@ -72,7 +72,7 @@ The findings are listed in the following table.
      - An RVT trunk at 0.5 ps/um over about 620 um, with the mux and a bank tree, gives 615 ps against the 595 ps insertion limit.
      - serious
      - SLVT trunk buffers at about 0.37 ps/um and a budget of 40, 240 and 270 ps with 45 ps of margin.
-     - clock report of both levels after the top's tree: 577.7 ps insertion and 99.3 ps skew at SS with placement estimates (top-r6, sixth top run record, section 4); flat timing of a routed top with the designed trunk not run yet (routed top-r3, without it, read 1163.1 ps)
+     - clock report of both levels after the top's tree: 577.7 ps insertion and 99.3 ps skew at SS with placement estimates (top-r6, sixth top run record, section 4); flat timing of routed top-r6f with the designed trunk: 629.8 ps insertion and 129.3 ps skew at SS (miss; sixth top run record, section 9); routed top-r3, without the trunk, read 1163.1 ps
    * - DR-12
      - Scan, tree and repair growth and about 5,000 SRAM hold buffers push a 122 x 120 um bank to 55 to 60% utilization.
      - moderate
@@ -92,12 +92,12 @@ The findings are listed in the following table.
      - In shift both trees carry ``ref_clk``, the register block's flops clock about 400 ps before the core's, and a chain that steps between them races.
      - moderate
      - Chain 11 holds only the register block's flops.
-     - scan shift simulation: 12 of 12 top chains pass on routed top-r3's netlist; shift-mode hold at FF on a routed top with the designed trunk not run yet
+     - scan shift simulation: 12 of 12 top chains pass on routed top-r3's and top-r6f's netlists; on routed top-r6f no chain step misses hold between the trees, but functional crossings from the register domain into the core domain (synchronizer first stages and the data qualified by them) and chain 11's ``scan_out[11]`` port miss hold in shift mode, by up to 358 ps at SS (sign-off run so-top-2, flat timing; sixth top run record, sections 9 and 10); the next top run's flow times hold across the two domains (seventh top run record)
    * - DR-16
      - A single via stack from the M8 grid to the PLL's M5 supply pin drops about 85 mV at 3 mA.
      - minor
      - A local M5 to M7 mesh outside the banks and at least 48 cuts at every via level of each PLL supply pin.
-     - own IR check at the PLL pins: 12.7 mV VDD and 18.1 mV VSS against 7.0 mV on routed top-r3 and on top-r5's tree database (miss); the M5 stripes between the open M6 bands and the point where the analysis draws the current cause it (sixth top run record, section 2), and a third open band read 3.4 / 6.7 mV on a trial grid (commit 7e5c78f, not on main)
+     - own IR check at the PLL pins: 12.7 mV VDD and 18.1 mV VSS against 7.0 mV on routed top-r3 and on top-r5's tree database (miss); the M5 stripes between the open M6 bands and the point where the analysis draws the current cause it (sixth top run record, section 2), and a third open band read 3.4 / 6.7 mV on a trial grid (commit 7e5c78f) and on top-r7a's globally routed database (seventh top run record); routed top-r6f, with the old abstract, reads 12.70 / 18.05 mV and sign-off run so-top-2 3.57% / 3.70% at the PLL against 1.8%
 
 2 Second review
 ===============
@@ -127,7 +127,7 @@ The changes that followed the first review were reviewed again in the same way. 
      - The 900 MHz ports had no clock at the block boundary, so no neighbour could meet the port budgets.
      - serious
      - Fixed. ``core_clk_north`` and ``core_clk_east`` are forwarded and balanced to the port registers (design specification, section 7.1).
-     - forwarded clocks core_clk_north and core_clk_east in the RTL and SDC; their balance and per-corner delay after the top clock tree (not run yet)
+     - forwarded clocks core_clk_north and core_clk_east in the RTL and SDC; at the top's tree stage (top-r6) +75.2 / +60.7 ps and +56.2 / +44.6 ps from the mean top register at SS / FF, on routed top-r6f +37.0 ps (north) and +50.2 ps (east) at SS (clock report; sixth top run record, sections 4 and 9)
    * - R2-4
      - A core reset loses released data that is still dirty in the L2s.
      - serious

@@ -170,3 +170,30 @@ shift   FF      +957.2 ps    -273.8 ps   --          --          298
 Against top-r3's routed figures (-1002.7 ps setup, -412.0 ps hold, 1163.1 ps insertion, 660.0 ps skew at SS in functional mode) the designed trunk brought functional timing to within 67 ps. Every session counts 78 drivers without parasitics, and the joined SPEF has no net for the bank port ``out_reply_last`` at any of the eight banks; neither was traced further. The shift-mode hold misses are crossings from the register domain into the core domain (section 10).
 
 The clock report at SS places the top's 13,393 registers at 500.5 to 620.4 ps and the banks' clock pins at 349.2 to 390.5 ps, so the banks' registers at 490.2 to 615.9 ps; the two forwarded clocks sit +37.0 ps (north) and +50.2 ps (east) from the mean top register.
+
+10 Sign-off run so-top-2 on top-r6f
+===================================
+
+The whole sign-off run so-top-2 (``signoff run signoff/lenok_dir.toml -j 8 --record``, signoff 1.6d, clean working tree at 24aabf1) took 1 h 46 min (its last check, drc, ended 6,382 s after the start) and ended SIGNOFF FAIL: 22 checks passed, seven failed, and frozen, antenna, rebuilt, faults and record had nothing to judge (record wrote 17 figures to ``runs/signoff.csv``). levels passed on so-bank-5's report, and goals passed.
+
+=============  =======  ==========================================================================================
+Check          Result   Detail
+=============  =======  ==========================================================================================
+electrical     FAIL     slew: 36 pins over 0.32 ns at SS, worst ``_36489_/A2`` 0.352 ns; 18 at TT and FF
+slack          FAIL     func SS setup -63.1 ps (5 endpoints, ``u_bank4/out_rsp_msg[4]`` into the response hub's
+                        port 1); func hold -13.0 ps SS, -10.2 ps TT, -42.8 ps FF (399 endpoints, response-hub scan
+                        inputs); shift hold -358.1 ps SS (25 endpoints), -298.6 TT, -273.8 FF (424); shift output
+                        hold at ``scan_out[11]`` -214.2 ps SS
+clocks         FAIL     clock slew 196 ps at TT against 60 ps, 61 of 13,682 pins, request lane 1's slot 1 flops
+ir             FAIL     3.57% VDD (25.0 mV) and 3.70% VSS (25.9 mV) at the PLL against 1.8%, fed at every M9 pin
+routing        FAIL     46,197 markers of the router's checker on the layout read back from DEF: Min Area 39,957,
+                        Corner Spacing 6,020, and the rest in the spine's square (27 shorts)
+lvs            FAIL     19 wires or vias of the database missing from the GDS (M2), 17 shorts
+drc            FAIL     40,131 judged markers in 378 of 1,888 windows: V1.M2.EN.2 36,384, M3.S.6 3,037, M2.S.6 506,
+                        M4.W.3 92 and others; 202,948 markers in 21 rules that stock blocks break too, not judged
+others         PASS     lock, size, structure, design, placement, crossings, equiv, parasitics, corners, grid,
+                        bench, power, coverage, macros, exceptions, constrained, sdc, gatesim, rtl, mutants,
+                        levels, goals
+=============  =======  ==========================================================================================
+
+The routing, lvs and drc figures are not those of the routed database alone. Reading the router's own check (``drt::check_drc``) over a box of 40 x 40 um, (0, 60) to (40, 100) um, the route stage's ``5_2_route.odb`` and the ECO's ``5_3_eco_drc.odb`` show no marker, and the timing ECO's ``5_route.odb`` (the database of so-top-2) shows 290 (184 Short, 72 Rect Only, 34 Min Area). The same session written before and after ``extract_parasitics`` gives 0 and 290: extraction changes the wires in memory, and the timing ECO wrote its database after extracting. 728e544 moves the extraction into a stage of its own (``eco_extract.tcl``), which writes the named database first, and the timing ECO writes its database before it extracts the new routing. The database was built again with it (variant eco2, the same switches), and its ``5_route.odb`` and ``6_final.odb`` read no marker in the same box.

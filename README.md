@@ -33,16 +33,16 @@ The design is **not signed off**. The bank `dir_bank` is signed off: its routed 
 | Top SLVT share | <= 25% | 8.7% of cells (4,379 of 50,510) routed; 17.3% after top-r1's tree | `make layout-check` on top-r3 | d7a8112 |
 | Channels between banks | <= 12 um | 11.664 um | `make layout-check` on top-r3 | d7a8112 |
 | PLL keep-out and routing blockage | no cell within 8 um, no signal wire over the PLL | 0 cells, 0 shapes, blockage on all 10 routing layers | same | d7a8112 |
-| Core clock insertion | <= 595 ps | 577.7 ps at SS, 387.9 ps at FF with the designed trunk (top-r6, tree stage, placement estimates); 573.7 / 392.0 ps in top-r5; 566.1 ps in top-r4; 1163.1 ps flat on routed top-r3 (807.7 ps at its tree stage) | `make -C flow/lenok_dir clock-report` on top-r6, top-r5 and top-r4, `make flat` on top-r3 | bf0ef26, 11c3c2a, 7269ee4, d7a8112 |
-| Core clock skew, both levels | <= 100 ps | 99.3 ps at SS, 69.4 ps at FF (top-r6, tree stage); 97.7 / 74.4 ps in top-r5; 91.0 / 72.6 ps in top-r4; 660.0 ps flat on routed top-r3 | same | bf0ef26, 11c3c2a, 7269ee4, d7a8112 |
+| Core clock insertion | <= 595 ps | routed top-r6f: 629.8 ps at SS, 448.6 ps at FF in flat timing (clock report 620.4 / 448.6 ps); 577.7 ps at SS, 387.9 ps at FF at top-r6's tree stage (placement estimates); 573.7 / 392.0 ps in top-r5; 566.1 ps in top-r4; 1163.1 ps flat on routed top-r3 (807.7 ps at its tree stage) | `make flat` and `make -C flow/lenok_dir clock-report` on top-r6f; clock report on top-r6, top-r5 and top-r4 at the tree stage; `make flat` on top-r3 | 24aabf1, bf0ef26, 11c3c2a, 7269ee4, d7a8112 |
+| Core clock skew, both levels | <= 100 ps | routed top-r6f: 129.3 ps at SS, 106.6 ps at FF in flat timing (clock report 130.2 / 106.6 ps); 99.3 ps at SS, 69.4 ps at FF (top-r6, tree stage); 97.7 / 74.4 ps in top-r5; 91.0 / 72.6 ps in top-r4; 660.0 ps flat on routed top-r3 | same | 24aabf1, bf0ef26, 11c3c2a, 7269ee4, d7a8112 |
 | Top setup and hold before global routing | >= 0 at SS and FF | -83.6 ps setup (SS, one endpoint), +11.2 ps (SS) and -45.7 ps (FF) hold, 7,934 hold buffers (top-r6); top-r5: +19.7, +5.3, -33.7 ps, 4,977 buffers; top-r4: +8.1, +8.3, -55.3 ps, 1,147 buffers | top-r6, top-r5, top-r4, after repair | bf0ef26, 11c3c2a, 7269ee4 |
 | Top global routing | no overflow | 0 in 146 s, 1,149,264 um, then +20.0 ps setup and +9.8 ps hold at SS, +9.4 ps hold at FF after the repair with global-routing parasitics (top-r6); top-r5: 0 in 152 s, +19.6 / +10.0 / +10.0 ps; top-r3: 0 after two rounds of extra iterations (2 h); top-r4 stopped with 1,902 | top-r6, top-r5, top-r3, top-r4 | bf0ef26, fe47a9f, a0a8f90, 7269ee4 |
-| Top detailed routing | 0 violations | 331 after iteration 8 (26,092 after iteration 0), 0 antenna violations (top-r6); top-r3: 0 after iteration 8 | top-r6, top-r3 | bf0ef26, 7269ee4 |
-| Top setup and hold, routed | >= 0 at SS and FF | -899.0 ps setup and -411.7 ps hold at SS, -419.6 and -390.0 ps at FF (final report, extracted); sign-off reads -680 ps setup and -412 ps hold at SS | top-r3 final, so-top-1 | 7269ee4, d7a8112 |
-| Static IR at the PLL pins | <= 1% (7.0 mV) | 12.7 mV VDD, 18.1 mV VSS (routed top, modelled bumps); 3.4 / 6.7 mV with a third open M6 band in the PLL's abstract, on a trial grid over top-r5's tree database (not on main yet, see Open items) | `make ir-check` on top-r3; own IR check on the trial grid | d7a8112, 7e5c78f |
-| Bank and top drop per rail | <= 2.5% (17.5 mV) | 212.3 mV VDD, 45.7 mV VSS (one M1 rail segment near (369, 182.8) um reads 210 mV; sign-off: 17.9% VDD at (373.5, 182.8) um, 3.9% VSS) | same, so-top-1 | d7a8112 |
-| Flat timing across both levels | closes | misses: func SS -1002.7 ps setup, -412.0 ps hold; FF -476.8 / -390.1 ps; bank budgets missed at up to 2,967 pins; the bank alone closes (+4.0 ps setup SS, +13.9 ps hold FF) | `make flat` on top-r3, `make flat-bank` | d7a8112, f43e8fe |
-| Scan shift, every chain | passes | bank: 8 of 8 chains on bank-eco's routed netlist; top: 12 of 12 chains (48,012 scan flops, 18,109 shift cycles) on routed top-r3's netlist | `make scan-sim-bank`, `make scan-sim-top` | f43e8fe, d7a8112 |
+| Top detailed routing | 0 violations | 331 after iteration 8 (26,092 after iteration 0), 0 antenna violations (top-r6), 202 of them in one 10 um square of the spine; kept in top-r6f; top-r3: 0 after iteration 8 | top-r6, top-r3 | bf0ef26, 7269ee4 |
+| Top setup and hold, routed | >= 0 at SS and FF | top-r6f (no repair after global routing): -63.1 ps setup and -15.1 ps hold at SS, -42.8 ps hold at FF (final report, extracted); sign-off so-top-2: -63.1 ps setup SS, -42.8 ps hold FF in func, -358.1 ps hold SS in shift; top-r3: -899.0 / -411.7 ps at SS | top-r6f final, so-top-2; top-r3 final | 24aabf1, 7269ee4 |
+| Static IR at the PLL pins | <= 1% (7.0 mV) | 12.70 mV VDD, 18.05 mV VSS on routed top-r6f, as on top-r3 (modelled bumps); sign-off so-top-2, fed at every M9 pin: 3.57% VDD, 3.70% VSS at the PLL against 1.8%; 3.4 / 6.7 mV with a third open M6 band in the PLL's abstract, on a trial grid over top-r5's tree database (in the next top run, see Open items) | `make ir-check` on top-r6f and top-r3; own IR check on the trial grid | 24aabf1, d7a8112, 7e5c78f |
+| Bank and top drop per rail | <= 2.5% (17.5 mV) | 30.27 mV VDD, 31.24 mV VSS on routed top-r6f (top alone 28.00 / 28.80 mV against 12.6 mV); top-r3: 212.3 / 45.7 mV | `make ir-check` on top-r6f and top-r3 | 24aabf1, d7a8112 |
+| Flat timing across both levels | closes | misses on top-r6f: func SS -66.9 ps setup, -4.6 ps hold; func FF -42.8 ps hold; shift SS -358.1 ps hold, shift FF -273.8 ps; bank budgets missed at 141 to 330 pins; top-r3: -1002.7 / -412.0 ps at SS; the bank alone closes (+4.0 ps setup SS, +13.9 ps hold FF) | `make flat` on top-r6f and top-r3, `make flat-bank` | 24aabf1, d7a8112, f43e8fe |
+| Scan shift, every chain | passes | bank: 8 of 8 chains on bank-eco's routed netlist; top: 12 of 12 chains (48,012 scan flops, 18,109 shift cycles) on routed top-r6f's netlist, as on top-r3 | `make scan-sim-bank`, `make scan-sim-top` | f43e8fe, 24aabf1 |
 
 Figures come from the runs recorded in `runs/runs.rst`. The IR figures of the top come from the project's own check with the bumps of the specification and a bank power of 52.5 mW; sign-off's own ir check of the top feeds every M9 strap instead.
 
