@@ -56,5 +56,5 @@ The runs that decided something have a record each.
 * ``top_route_third.rst``: top-r3 and top-r3b, the tree builder's crash, global routing to zero overflow, the routed top and its first sign-off run.
 * ``top_route_fourth.rst``: top-r4, the designed core-clock trunk at the tree stage.
 * ``top_route_fifth.rst``: the bank's rebuild, the trials top-b1 and top-b2, global routing over the banks, the 64 um spine, top-r5 and the drop at the spine's edge rails.
-* ``top_route_seventh.rst``: top-r7a and top-r7b to global routing, the scan order by clock gate, hold across the clock domains and the own IR check on the new grid.
 * ``top_route_sixth.rst``: top-r6, the cells of the hold repair, the cause of the drop at the PLL's pins and the banks' supply nodes and the grid trials, the first run of the timing ECO, where the route left its violations, the finished top-r6f with its own checks, and sign-off run so-top-2.
+* ``top_route_seventh.rst``: top-r7a and top-r7b to global routing, the scan order by clock gate, hold across the clock domains and the own IR check on the new grid.
