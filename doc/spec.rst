@@ -525,7 +525,7 @@ Chains    Content                                               Clock tree      
 11        The register block's flops                            fabric          289
 ========  ====================================================  ==============  ==========================
 
-In shift both trees carry ``ref_clk``, but the register block's flops are clocked well ahead of the core flops, so no chain crosses between the two trees. The step from one bank's chain to the next crosses the spine between banks whose clocks may differ by up to the skew limit, and the top's hold repair covers it, so no lock-up latch is inserted. The six flops of the reset synchronizers stay plain flops, because no ASAP7 scan flop has an asynchronous reset. No chain ends on the first stage of a synchronizer. The kit's scan flop has only an inverted output, so a chain may invert the shifted data, and the shift simulation takes each chain's parity from the netlist. The lengths of chains 8 to 11 are those of the first top run (top-r1).
+In shift both trees carry ``ref_clk``, but the register block's flops are clocked well ahead of the core flops, so no chain crosses between the two trees. The functional paths that cross from the register domain into the core domain (the synchronizers' first stages and the data they qualify) are timed for hold in shift mode, and the implementation flow repairs them, although functional mode takes hold out between the two asynchronous clocks. Within a chain's band the flops are taken clock gate by clock gate, so that a chain steps between gated branches of the core tree, which are not balanced against each other, about 150 times in all instead of about 10,000. The step from one bank's chain to the next crosses the spine between banks whose clocks may differ by up to the skew limit, and the top's hold repair covers it, so no lock-up latch is inserted. The six flops of the reset synchronizers stay plain flops, because no ASAP7 scan flop has an asynchronous reset. No chain ends on the first stage of a synchronizer. The kit's scan flop has only an inverted output, so a chain may invert the shifted data, and the shift simulation takes each chain's parity from the netlist. The lengths of chains 8 to 11 are those of the first top run (top-r1).
 
 10 Port drivers and loads
 =========================
