@@ -35,8 +35,8 @@ The design is **not signed off**. The bank `dir_bank` is signed off: its routed 
 | PLL keep-out and routing blockage | no cell within 8 um, no signal wire over the PLL | 0 cells, 0 shapes, blockage on all 10 routing layers | same | d7a8112 |
 | Core clock insertion | <= 595 ps | routed top-r6f: 629.8 ps at SS, 448.6 ps at FF in flat timing (clock report 620.4 / 448.6 ps); 577.7 ps at SS, 387.9 ps at FF at top-r6's tree stage (placement estimates); 573.7 / 392.0 ps in top-r5; 566.1 ps in top-r4; 1163.1 ps flat on routed top-r3 (807.7 ps at its tree stage) | `make flat` and `make -C flow/lenok_dir clock-report` on top-r6f; clock report on top-r6, top-r5 and top-r4 at the tree stage; `make flat` on top-r3 | 24aabf1, bf0ef26, 11c3c2a, 7269ee4, d7a8112 |
 | Core clock skew, both levels | <= 100 ps | routed top-r6f: 129.3 ps at SS, 106.6 ps at FF in flat timing (clock report 130.2 / 106.6 ps); 99.3 ps at SS, 69.4 ps at FF (top-r6, tree stage); 97.7 / 74.4 ps in top-r5; 91.0 / 72.6 ps in top-r4; 660.0 ps flat on routed top-r3 | same | 24aabf1, bf0ef26, 11c3c2a, 7269ee4, d7a8112 |
-| Top setup and hold before global routing | >= 0 at SS and FF | -83.6 ps setup (SS, one endpoint), +11.2 ps (SS) and -45.7 ps (FF) hold, 7,934 hold buffers (top-r6); top-r5: +19.7, +5.3, -33.7 ps, 4,977 buffers; top-r4: +8.1, +8.3, -55.3 ps, 1,147 buffers | top-r6, top-r5, top-r4, after repair | bf0ef26, 11c3c2a, 7269ee4 |
-| Top global routing | no overflow | 0 in 146 s, 1,149,264 um, then +20.0 ps setup and +9.8 ps hold at SS, +9.4 ps hold at FF after the repair with global-routing parasitics (top-r6); top-r5: 0 in 152 s, +19.6 / +10.0 / +10.0 ps; top-r3: 0 after two rounds of extra iterations (2 h); top-r4 stopped with 1,902 | top-r6, top-r5, top-r3, top-r4 | bf0ef26, fe47a9f, a0a8f90, 7269ee4 |
+| Top setup and hold before global routing | >= 0 at SS and FF | +20.9 ps setup, +22.1 ps (SS) and +8.9 ps (FF) hold, 1,458 hold buffers (top-r7b); top-r6: -83.6 ps setup (SS, one endpoint), +11.2 ps (SS) and -45.7 ps (FF) hold, 7,934 hold buffers (top-r6); top-r5: +19.7, +5.3, -33.7 ps, 4,977 buffers; top-r4: +8.1, +8.3, -55.3 ps, 1,147 buffers | top-r7b, top-r6, top-r5, top-r4, after repair | b690145, bf0ef26, 11c3c2a, 7269ee4 |
+| Top global routing | no overflow | top-r7b: 0 after extra iterations in 486 s, 1,215,593 um, then +20.3 ps setup, +13.9 ps hold at SS, -17.1 ps hold at FF; top-r6: 0 in 146 s, 1,149,264 um, then +20.0 ps setup and +9.8 ps hold at SS, +9.4 ps hold at FF after the repair with global-routing parasitics (top-r6); top-r5: 0 in 152 s, +19.6 / +10.0 / +10.0 ps; top-r3: 0 after two rounds of extra iterations (2 h); top-r4 stopped with 1,902 | top-r7b, top-r6, top-r5, top-r3, top-r4 | b690145, bf0ef26, fe47a9f, a0a8f90, 7269ee4 |
 | Top detailed routing | 0 violations | 331 after iteration 8 (26,092 after iteration 0), 0 antenna violations (top-r6), 202 of them in one 10 um square of the spine; kept in top-r6f; top-r3: 0 after iteration 8 | top-r6, top-r3 | bf0ef26, 7269ee4 |
 | Top setup and hold, routed | >= 0 at SS and FF | top-r6f (no repair after global routing): -63.1 ps setup and -15.1 ps hold at SS, -42.8 ps hold at FF (final report, extracted); sign-off so-top-2: -63.1 ps setup SS, -42.8 ps hold FF in func, -358.1 ps hold SS in shift; top-r3: -899.0 / -411.7 ps at SS | top-r6f final, so-top-2; top-r3 final | 24aabf1, 7269ee4 |
 | Static IR at the PLL pins | <= 1% (7.0 mV) | 12.70 mV VDD, 18.05 mV VSS on routed top-r6f, as on top-r3 (modelled bumps); sign-off so-top-2, fed at every M9 pin: 3.57% VDD, 3.70% VSS at the PLL against 1.8%; 3.4 / 6.7 mV with a third open M6 band in the PLL's abstract, on a trial grid over top-r5's tree database (in the next top run, see Open items) | `make ir-check` on top-r6f and top-r3; own IR check on the trial grid | 24aabf1, d7a8112, 7e5c78f |
@@ -58,6 +58,9 @@ The whole sign-off runs made so far are listed in the following table.
 | so-bank-4 | `dir_bank`, bank-eco | SIGNOFF PASS, 27 passed | none | 950873b |
 | so-bank-5 | `dir_bank`, bank-eco rebuilt | SIGNOFF PASS, 27 passed | none | 11c3c2a |
 | so-top-1 | `lenok_dir`, top-r3 | SIGNOFF FAIL | see below | d7a8112 |
+| so-top-2 | `lenok_dir`, top-r6f | SIGNOFF FAIL, 22 passed | electrical, slack, clocks, ir, routing, lvs, drc | 24aabf1 |
+
+so-top-2 was run in a clean working tree at 24aabf1 with `-j 8 --record` on top-r6f (top-r6's routing with its 331 router violations and no timing repair) and took 1 h 46 min; levels and goals passed, and its 17 figures stand in `runs/signoff.csv`. Its routing, lvs and drc figures come from a database that the timing ECO wrote after extraction (see Open items); the partial run of those three checks on the rebuilt database top-r6g is recorded in `runs/top_route_sixth.rst`, section 10.
 
 so-top-1 was run in the working tree at d7a8112 with `-j 6 --record` and stopped in its drc check after 84 of 378 windows (65 min, about three hours left), so it has no verdict and wrote no record; every other check ran. It failed structure and crossings, which lacked configuration entries (added since; `--only structure,crossings` now passes), and electrical, slack, clocks and ir, whose figures are in the table above and in `runs/top_route_third.rst`; the 89 DRC windows it started hold 97,564 markers, 87,221 of them in rules that the command counts as broken by stock blocks too and does not judge (via arrays under wide straps, LIG.S.4-5, M4.S.5, V1.S.4); the rules of the other 10,343 were not read. It passed size, placement, design, parasitics, corners, equiv, grid, lvs, bench, power, exceptions, constrained, sdc, rtl, coverage, macros, gatesim and routing.
 
@@ -107,12 +110,14 @@ The project's own checks stand beside `signoff` only for targets that it does no
 
 ## Open items
 
-- top-r6 (top-r5's flow with the grid's bank halo at 0.54 um, synthesis to placement at bbb37f2, tree and global routing at bf0ef26) met setup and hold with global-routing parasitics. Its hold repair before global routing took 7,934 delay cells (top-r5: 4,977). Detailed routing left 26,092, 5,241, 3,837, 929 and finally 331 violations after its nine iterations (4 h 32 min, 14 threads). The route-violation ECO took the 2,689 nets within 1 um of those violations and read 12,605 and 4,499 after two iterations of about 40 min; it was stopped. More iterations of the flow's detailed route, or an ECO limited to the violations' own nets, is the next step. The two ECO stages (router violations, then setup and hold on the extracted database, `flow/scripts/eco_timing.tcl`), GDS, own checks and whole sign-off of a routed top are still to come. The timing ECO has run once, on the bank's routed database with a tighter clock, where it found and now avoids nets left without route guides (61ce6aa). Its tree puts `core_clk_north` 75.2 ps and `core_clk_east` 56.2 ps after the mean top register at SS, and its skew of 99.3 ps leaves 0.7 ps of the limit. See `runs/top_route_sixth.rst`.
-- The top's grid misses its IR targets at the PLL pins (12.7 / 18.1 mV against 7.0 mV) and at the banks' supply nodes (up to 28.8 mV against 12.6 mV for the top alone). Both were traced to where the drop analysis draws a macro's current: at the middle of the PLL's 27 um M5 stripes, 7.3 um from the nearest vias, and at the middle of each bank M6 supply stripe, up to 10.2 um from the top's M7 straps. Commit 7e5c78f (branch `next-grid`, not on main, because top-r6 is built with the present abstract) opens a third M6 band in the PLL's abstract and moves the banks' M7 straps into the banks' own grid with a pair on each centre line; on a trial grid over top-r5's tree database that reads 3.4 / 6.7 mV at the PLL pins, 15.1 / 17.6 mV top worst (limit 12.6 mV) and 17.4 / 20.0 mV bank and top (limit 17.5 mV). It is neither routed nor checked for DRC. The weak edge rails of the spine (91.9 mV VSS in top-r5's tree database, 210 mV VDD in routed top-r3) came from straps that stopped short of them; with the grid's halo around the banks at 0.54 um (be6db1b) the worst standard cell reads 12.7 mV.
+- **No clean routed top yet.** top-r6 (placed at bbb37f2, tree and global routing at bf0ef26) left 331 router violations after nine iterations of detailed routing (4 h 32 min, 14 threads), 202 of them in one 10 um square of the spine where the response hub's slot gates and their double-spaced tree root nets sit beside the east trunk. Neither a route ECO on the nets around them nor the flow's detailed route run again on the routed database converged (sixth top run record, section 7). top-r6 was finished to GDS with the violations kept and no timing repair (`ECO_KEEP_VIOLATIONS=1 ECO_TIMING_REPAIR=0`): top-r6f, signed off as so-top-2 (SIGNOFF FAIL, 22 passed; electrical, slack, clocks, ir, routing, lvs, drc failed), and top-r6g, the same database rebuilt after the fix below, whose layout checks were run again (section 10 of the record).
+- A database written after `extract_parasitics` in the same session read 290 router-check violations in a 40 um box where the database before it read none; the timing ECO wrote its database so, and so-top-2's routing, lvs and drc figures (46,197 and 40,131 markers) come from it. 728e544 extracts in a stage of its own after writing. The ECO also found 605 trunk nets named as their driving buffers, which the SPEF reader dropped (STA-1652); they are renamed before extraction and named apart from the tree on.
+- Routed top-r6 misses: func SS -63.1 ps setup (bank 4's response outputs into the hub's port), func FF hold -42.8 ps on the hub's scan inputs, shift hold -358 ps on crossings from the register domain into the core domain and -214 ps at `scan_out[11]`, 36 pins over the slew limit, clock slew 196 ps at TT on one request slot, insertion 629.8 ps and skew 129.3 ps in flat timing, IR at the PLL.
+- **Next top: top-r7b** (b690145, now on main) builds the trees without their root rule, orders each scan chain's band by clock gate (147 steps between clock nets for about 10,000; chain wire 88,004 um for 34,793 um) and times hold across the clock domains in the flow. To global routing it needed 1,465 hold cells instead of 10,455 (top-r7a) or 8,603 (top-r6), with +20.3 ps setup, +13.9 ps hold at SS and -17.1 ps at FF on one response-hub slot's data inputs; global routing reached zero overflow only after its extra iterations (486 s, 1,215,593 um). Its database to global routing is in the build folder; detailed routing, the timing ECO, GDS and sign-off are the next steps. See `runs/top_route_seventh.rst`.
+- The grid of top-r7a and top-r7b (third open M6 band in the PLL's abstract, the banks' M7 straps centred on each bank) reads 3.41 / 6.66 mV at the PLL pins (limit 7.0 mV), 15.10 / 17.60 mV top worst (limit 12.6 mV) and 17.37 / 20.04 mV bank and top (limit 17.5 mV) in the own check on top-r7a's globally routed database; the rest of the top's drop lies in M8 and M9 between the bumps. It has not been through detailed routing or DRC. Routed top-r6f, with the old abstract, reads 12.70 / 18.05 mV and 28.00 / 28.80 mV.
 - The routed top (top-r3, no router violation) misses timing badly: global routing detoured the first-level core clock net `clknet_1_1_0_net554` (471.9 um of wire for two cells 83.3 um apart, 76 fF, 962 ps of slew) and about 30 spine nets, and the flow repairs nothing after global routing, so the final report reads -899.0 ps setup and -411.7 ps hold at SS, flat timing -1002.7 / -412.0 ps with 1163.1 ps of insertion and 660.0 ps of skew. A timing ECO on the routed database and a less crowded spine are the next steps. The top's DRC markers in the first 89 of 378 windows lie mostly in rules that the command does not judge; the rules of 10,343 of them were not read. See `runs/top_route_third.rst`.
 - The designed core-clock trunk (top-r4, from top-r3's placement) meets insertion (566.1 ps) and skew (91.0 ps) at the tree stage with placement estimates and cut hold buffers from 5,608 to 1,147, with -55.3 ps of hold left at FF on scan inputs. Its global route stopped after three rounds of extra iterations with an overflow of 1,902 (GRT-0116) over the response hub, where top-r3 already detoured, so the spine needs room before the trunk can be routed. The trunk's layers are not enforced, only its double width and spacing. See `runs/top_route_fourth.rst`.
 - Earlier top runs: top-r1 missed the clock budget (796.8 ps insertion, 277.6 ps skew), because the core clock mux was placed 300 um from the PLL and the tree builder's latency balancing crashed, so gated branches and the banks' own insertion are unbalanced. Its 8,409 hold buffers and the response hub crowded the spine, and global routing kept an overflow of 1,814 to 3,498. top-r2 fixed the mux's place, buffers `scan_en` and spreads the hub, and reached +8.9 ps of setup after repair before global routing, with -47.5 ps (SS) and -87.0 ps (FF) of hold left; its tree still read 797.3 ps and 273.5 ps, because five repeaters that placement repair put on the mux's output net before the tree take 240 ps. Its global routing reached zero overflow after 30 extra iterations, but the slew repair after it inserted 362 buffers and its incremental route ended the stage with congestion (GRT-0116), so top-r2 has no detailed route. The tree's balancing and a designed trunk are still open.
-- Routed top-r3's own IR check read 12.7 / 18.1 mV at the PLL pins and bank plus top 212.3 / 45.7 mV against 17.5 mV.
 - bank-r2's utilization of 56.6% misses the 54% +- 2% band of the own layout check (listed in `signoff/pending`).
 - The bank's slew ECO holds every untouched net as special wiring while it routes; it was checked by a wire-by-wire comparison with the base, by eco-check at three corners and by the whole sign-off run so-bank-4, but the held nets lose their route guides, so a second ECO on the eco database would need new guides.
 - The slice's mutants check passes at ecc2b7e but one mutant survives, `u_response_hub.g_bank[4].u_queue1.count_down[1]` stuck at 0 (`rtl/top/lenok_response_queue.sv`). No bench case can kill it: bit 1 of `count - 1` matters only at a count of 0 or 3, a pop at 0 needs an arrival, and the credits of each bank and port, with the messages in flight and in the hub queue, always add up to the depth of 2, so the count never reaches 3. `make formal` proves that sum, the bound of 2 and `count_down[1] = 0` on every pop without an arrival, by k-induction on the hub and the eight banks' response queues as RTL (11 s; the bank's lookup and L3 side are free inputs, and the clock gate is a latch-and-AND model of the kit cell). `make formal-fault`, the same proof with a bank reset that the hub does not see, fails with a counterexample at step 7 as it must. The mutants check itself still lists the survivor.
