@@ -39,7 +39,7 @@ bank-r1 and top-r1 give the slack after the clock tree, with propagated clocks: 
 
 bank-eco is the slew ECO on bank-r2's routed database (four buffers split ``net2734``); its whole sign-off run so-bank-3 passed every check but the pending row that it made stale. top-r3b is top-r3's placement with the tree's latency balancing (``CTS_BALANCE = 1``), stopped in global routing; its figures are after repair before global routing. top-r3 is recorded in ``top_route_third.rst``: its figures are the final report's with extracted parasitics, flow a0a8f90 to global routing and 7269ee4 from detailed routing on. top-r4 is top-r3's placement with the designed core-clock trunk, recorded in ``top_route_fourth.rst``; its figures are after repair before global routing, which stopped with overflow (GRT-0116).
 
-top-b1 and top-b2 are trial tops with stand-in bank views from the bank's tree stage and a 64 um spine (top-b2 with its north ports narrowed to 120 um), recorded in ``top_route_fifth.rst``; top-b1's row is its global-routing stage run again with the repair after global routing (top-b1i), and top-b2's global routing was only tried in trial sessions, where it reached zero overflow once M7 was open over the banks. top-r5 is the top from synthesis on the rebuilt bank's views; its figures are those of its global-routing stage. top-r6 is top-r5's synthesis with the grid's bank halo at 0.54 um, placed at bbb37f2 and taken from the tree on at bf0ef26, recorded in ``top_route_sixth.rst``; its slack is that of its global-routing stage, and its DRC figure the violations left by its detailed route. top-r6f is top-r6's routed database finished to GDS with its 331 router violations kept and no timing repair after global routing's (``ECO_KEEP_VIOLATIONS = 1``, ``ECO_TIMING_REPAIR = 0``); its slack is the final report's, extracted, and it is the database of sign-off run so-top-2. top-r7a and top-r7b are tops from synthesis with the next grid and trees without their root rule, top-r7b also with scan chains ordered by clock gate and hold timed across the clock domains, recorded in ``top_route_seventh.rst``; their figures are those of the global-routing stage.
+top-b1 and top-b2 are trial tops with stand-in bank views from the bank's tree stage and a 64 um spine (top-b2 with its north ports narrowed to 120 um), recorded in ``top_route_fifth.rst``; top-b1's row is its global-routing stage run again with the repair after global routing (top-b1i), and top-b2's global routing was only tried in trial sessions, where it reached zero overflow once M7 was open over the banks. top-r5 is the top from synthesis on the rebuilt bank's views; its figures are those of its global-routing stage. top-r6 is top-r5's synthesis with the grid's bank halo at 0.54 um, placed at bbb37f2 and taken from the tree on at bf0ef26, recorded in ``top_route_sixth.rst``; its slack is that of its global-routing stage, and its DRC figure the violations left by its detailed route. top-r6f is top-r6's routed database finished to GDS with its 331 router violations kept and no timing repair after global routing's (``ECO_KEEP_VIOLATIONS = 1``, ``ECO_TIMING_REPAIR = 0``); its slack is the final report's, extracted, and it is the database of sign-off run so-top-2. Its timing ECO wrote the database after extracting it, which changed the wires; top-r6g is the same database rebuilt at 728e544, with the same slack, on which routing, lvs and drc were run again. top-r7a and top-r7b are tops from synthesis with the next grid and trees without their root rule, top-r7b also with scan chains ordered by clock gate and hold timed across the clock domains, recorded in ``top_route_seventh.rst``; their figures are those of the global-routing stage.
 
 Hold before the clock tree is read with ideal clocks at the merge files' write-data pins and is left to hold repair after the tree.
 

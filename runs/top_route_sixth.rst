@@ -197,3 +197,17 @@ others         PASS     lock, size, structure, design, placement, crossings, equ
 =============  =======  ==========================================================================================
 
 The routing, lvs and drc figures are not those of the routed database alone. Reading the router's own check (``drt::check_drc``) over a box of 40 x 40 um, (0, 60) to (40, 100) um, the route stage's ``5_2_route.odb`` and the ECO's ``5_3_eco_drc.odb`` show no marker, and the timing ECO's ``5_route.odb`` (the database of so-top-2) shows 290 (184 Short, 72 Rect Only, 34 Min Area). The same session written before and after ``extract_parasitics`` gives 0 and 290: extraction changes the wires in memory, and the timing ECO wrote its database after extracting. 728e544 moves the extraction into a stage of its own (``eco_extract.tcl``), which writes the named database first, and the timing ECO writes its database before it extracts the new routing. The database was built again with it (variant eco2, the same switches), and its ``5_route.odb`` and ``6_final.odb`` read no marker in the same box.
+
+The rebuilt database is top-r6g; it was finished with the same switches (fill, final report and GDS from 728e544's ECO stages) and took the place of top-r6f in the build folder. ``signoff run signoff/lenok_dir.toml --only routing,lvs,drc -j 12 --out build/so_top_layout`` ran on it from 17:51 to 18:58 (the working tree moved to 90be286 during the run, which changes only the PLL abstract's M6 obstruction, and the PLL is a black box taken as its LEF pins):
+
+=============  ===========================================  ===========================================
+Check          so-top-2 on top-r6f                          top-r6g
+=============  ===========================================  ===========================================
+routing        46,197 markers (Min Area 39,957)             279 markers, 31 shorts, at the router's
+                                                            violations (Rect Only 129, EOL keep-out 64)
+lvs            19 wires missing from the GDS, 17 shorts     0 wires missing, 18 shorts
+drc            40,131 judged markers (V1.M2.EN.2 36,384)    189 judged markers, M4.W.3 81, M5.W.3 34,
+                                                            M5.AUX.3 28, M4.AUX.3 24, and others
+=============  ===========================================  ===========================================
+
+The drc check ran on 378 of the die's 1,888 windows in both runs; on top-r6g every judged marker lies at the router's violations, most within (330, 168) to (337, 174) um, and 204,503 markers lie in 19 rules that the command counts among those that stock blocks break too. Flat timing and the clock report on top-r6g gave the figures of section 9 to the tenth of a picosecond. ``--only sdc,exceptions,constrained`` on top-r6f with the functional SDC of 90be286 (hold false paths behind ``cross_domain_hold``) passed 21, 3 and 19 items.

@@ -37,7 +37,7 @@ The design is **not signed off**. The bank `dir_bank` is signed off: its routed 
 | Core clock skew, both levels | <= 100 ps | routed top-r6f: 129.3 ps at SS, 106.6 ps at FF in flat timing (clock report 130.2 / 106.6 ps); 99.3 ps at SS, 69.4 ps at FF (top-r6, tree stage); 97.7 / 74.4 ps in top-r5; 91.0 / 72.6 ps in top-r4; 660.0 ps flat on routed top-r3 | same | 24aabf1, bf0ef26, 11c3c2a, 7269ee4, d7a8112 |
 | Top setup and hold before global routing | >= 0 at SS and FF | +20.9 ps setup, +22.1 ps (SS) and +8.9 ps (FF) hold, 1,458 hold buffers (top-r7b); top-r6: -83.6 ps setup (SS, one endpoint), +11.2 ps (SS) and -45.7 ps (FF) hold, 7,934 hold buffers (top-r6); top-r5: +19.7, +5.3, -33.7 ps, 4,977 buffers; top-r4: +8.1, +8.3, -55.3 ps, 1,147 buffers | top-r7b, top-r6, top-r5, top-r4, after repair | b690145, bf0ef26, 11c3c2a, 7269ee4 |
 | Top global routing | no overflow | top-r7b: 0 after extra iterations in 486 s, 1,215,593 um, then +20.3 ps setup, +13.9 ps hold at SS, -17.1 ps hold at FF; top-r6: 0 in 146 s, 1,149,264 um, then +20.0 ps setup and +9.8 ps hold at SS, +9.4 ps hold at FF after the repair with global-routing parasitics (top-r6); top-r5: 0 in 152 s, +19.6 / +10.0 / +10.0 ps; top-r3: 0 after two rounds of extra iterations (2 h); top-r4 stopped with 1,902 | top-r7b, top-r6, top-r5, top-r3, top-r4 | b690145, bf0ef26, fe47a9f, a0a8f90, 7269ee4 |
-| Top detailed routing | 0 violations | 331 after iteration 8 (26,092 after iteration 0), 0 antenna violations (top-r6), 202 of them in one 10 um square of the spine; kept in top-r6f; top-r3: 0 after iteration 8 | top-r6, top-r3 | bf0ef26, 7269ee4 |
+| Top detailed routing | 0 violations | 331 after iteration 8 (26,092 after iteration 0), 0 antenna violations (top-r6), 202 of them in one 10 um square of the spine; kept in top-r6g, where sign-off's routing check reads 279 markers, lvs 18 shorts and drc 189 judged markers in 378 of 1,888 windows (`--only routing,lvs,drc`); top-r3: 0 after iteration 8 | top-r6, top-r3 | bf0ef26, 7269ee4 |
 | Top setup and hold, routed | >= 0 at SS and FF | top-r6f (no repair after global routing): -63.1 ps setup and -15.1 ps hold at SS, -42.8 ps hold at FF (final report, extracted); sign-off so-top-2: -63.1 ps setup SS, -42.8 ps hold FF in func, -358.1 ps hold SS in shift; top-r3: -899.0 / -411.7 ps at SS | top-r6f final, so-top-2; top-r3 final | 24aabf1, 7269ee4 |
 | Static IR at the PLL pins | <= 1% (7.0 mV) | 12.70 mV VDD, 18.05 mV VSS on routed top-r6f, as on top-r3 (modelled bumps); sign-off so-top-2, fed at every M9 pin: 3.57% VDD, 3.70% VSS at the PLL against 1.8%; 3.4 / 6.7 mV with a third open M6 band in the PLL's abstract, on a trial grid over top-r5's tree database (in the next top run, see Open items) | `make ir-check` on top-r6f and top-r3; own IR check on the trial grid | 24aabf1, d7a8112, 7e5c78f |
 | Bank and top drop per rail | <= 2.5% (17.5 mV) | 30.27 mV VDD, 31.24 mV VSS on routed top-r6f (top alone 28.00 / 28.80 mV against 12.6 mV); top-r3: 212.3 / 45.7 mV | `make ir-check` on top-r6f and top-r3 | 24aabf1, d7a8112 |
