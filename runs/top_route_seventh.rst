@@ -52,7 +52,12 @@ Bank and top                       17.37 mV      20.04 mV      17.5 mV
 
 These equal the trial grid's figures on top-r5's tree database. The PLL's pins pass; the top's own worst drop and the VSS sum still miss, with the drop left in M8 and M9 between the bumps.
 
-4 Not run
+4 Scan shift on top-r7b
+=======================
+
+``scripts/scan_sim/run.sh --out build/scan_sim/top_r7b top`` on top-r7b's globally routed database with the bank-eco netlist traced 12 of 12 chains (48,012 scan flops) and shifted a flush and a pattern through each of them without a miss or an unknown bit (18,109 shift cycles, 480 s), so the order by clock gate keeps every chain whole.
+
+5 Not run
 =========
 
-Neither run was routed in detail, finished or signed off; the next step is detailed routing of top-r7b (its database to global routing is in the build folder) and the timing ECO for the FF hold left above. top-r7b's scan chains were not simulated. The FF hold left on the response hub's data inputs, the chain wire and the M8/M9 drop are open.
+Neither run was routed in detail, finished or signed off; the next step is detailed routing of top-r7b (its database to global routing is in the build folder) and the timing ECO for the FF hold left above. The FF hold left on the response hub's data inputs, the chain wire and the M8/M9 drop are open.
