@@ -35,7 +35,7 @@ After that repair: hold SS / FF            +9.8 / +9.4 ps       +8.2 / +9.1 ps  
 Design area after global routing           --                   --                   126,213 um2 (69%)
 =========================================  ===================  ===================  ===================
 
-top-r7b's -327.3 ps before repair are the crossings that the flow now times. Its hold cells fell from 10,455 to 1,458 and its FF hold after the tree is positive for the first time. After global routing, repair left -17.1 ps at FF (-63.7 ps in all) on data inputs of one slot of the response hub's bank-1 queue 0 (``u_response_hub.g_bank[1].u_queue0.g_slot[1].entry[*]``), with RSZ-0064 (unable to repair within the margin). The chains' wire grew by 53,211 um and the global-routing wire by 65,087 um, and global routing needed its extra iterations to reach zero overflow, so the spine is more crowded than in top-r7a; whether detailed routing gains from the cleaner clock nets or loses to the longer chains has not been run.
+top-r7b's -327.3 ps before repair are the crossings that the flow now times. Its hold cells fell from 10,455 to 1,458 and its FF hold after the tree is positive for the first time. After global routing, repair left -17.1 ps at FF (-63.7 ps in all) on data inputs of one slot of the response hub's bank-1 queue 0 (``u_response_hub.g_bank[1].u_queue0.g_slot[1].entry[*]``), with RSZ-0064 (unable to repair within the margin). A session on top-r7b's ``5_1_grt.odb`` with global-routing parasitics traced the worst of them: bank 1's output ``out_rsp_msg[45]`` drives six hub flops directly (18.65 fF), arrives at 399.8 ps at FF against a capture clock of 432.1 ps, and has 910.2 ps of setup slack at SS, so delay fits on that net; why the repair left it was not found. The chains' wire grew by 53,211 um and the global-routing wire by 65,087 um, and global routing needed its extra iterations to reach zero overflow, so the spine is more crowded than in top-r7a; whether detailed routing gains from the cleaner clock nets or loses to the longer chains has not been run.
 
 3 The grid on top-r7a
 =====================
