@@ -25,3 +25,14 @@ source [file join $project_root constraints lenok_dir_func.sdc]
 # times both values; sign-off holds it by case analysis in each mode.
 unset_case_analysis [get_ports scan_en]
 
+
+# AHB outputs in shift mode
+# In shift mode the AHB ports keep their budgets against the mean arrival
+# of scan_clk, which the core tree's registers set, while the register
+# tree launches the AHB outputs some 350 ps earlier: the partial sign-off
+# run on top-r8 read -203 ps of output hold at SS there (34 endpoints).
+# The flow therefore adds that requirement to the functional one: a zero
+# minimum output delay against the core clock's mean register arrival,
+# timed across the two clocks as above, so that hold repair delays these
+# outputs. No setup check comes with it.
+set_output_delay {*}$core_ports -min -add_delay 0 [get_ports -filter "direction == output" ahb_*]

@@ -58,7 +58,10 @@ ECO_RESULTS      := $(work_home)/results/asap7/lenok_dir/$(ECO_VARIANT)
 ECO_ORFS         := $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_WINDOW_UM    ?= 1.0
 ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN  ?= 5
+# Sign-off read hold at input-port paths up to 12.8 ps worse than this
+# ECO did on top-r8 (-7.4 ps at SS on req1_data[37] against +5.4 ps), so
+# hold is repaired to 10 ps
+ECO_HOLD_MARGIN  ?= 10
 # 1 keeps the detailed route's violations and goes on to the timing ECO,
 # fill and GDS, for a pass that may stay dirty
 ECO_KEEP_VIOLATIONS ?= 0

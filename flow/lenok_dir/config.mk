@@ -160,7 +160,17 @@ export SLEW_MARGIN            = 10
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts_trunk.tcl
 export CTS_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_SL
 export CTS_TRUNK_SEGMENT      = 130
+# After global routing the trunk is bound to its wide layers and routed
+# with double spacing on the signal layers and double width only on the
+# wide layers (route_trunk.tcl)
+export CTS_TRUNK_LAYERS       = M2 M3 M4 M5 M6 M7
+export CTS_TRUNK_WIDE_LAYERS  = M6 M7
+# The next width in the kit's width table of M6 and M7 after 0.032 um
+export CTS_TRUNK_WIDE_WIDTH   = 0.16
 export CTS_TAP_BUFFER         = BUFx12_ASAP7_75t_SL
+# A leaf buffer further than this from its registers' centre gets a
+# buffer beside them (cts_trunk_finish.tcl)
+export CTS_LEAF_MAX_UM        = 30
 export CTS_DELAY_BUFFER       = BUFx2_ASAP7_75t_SL
 export CTS_DELAY_STEP_PS      = 20
 export CTS_LATE_GATE_PS       = 40
@@ -209,6 +219,16 @@ export ROUTE_LAYER_ADJUSTMENTS ?= M7 0.10
 # from -13.6 ps setup and -20.7 ps hold (FF) to +21.7 and +7.1 ps.
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_hold.tcl
+# Delay cells of their own after global routing go only to endpoints
+# that the flow's repair leaves under GRT_HOLD_MARGIN (route_hold.tcl).
+# top-r10's trials of a wider margin there were stopped: at 15 ps the
+# hook gave a delay cell to every endpoint that the repair had left
+# between 10 and 15 ps (over a thousand); with the repair itself aimed at
+# 20 ps, it stopped with RSZ-0064 at -154.0 ps (SS) and -190.9 ps (FF) on
+# the first stage of a synchronizer into the core domain, which it had
+# met at 10 ps.
+export GRT_HOLD_MARGIN        = 5
+export ROUTE_TRUNK_TCL        = $(TOP_FLOW)/route_trunk.tcl
 
 # Detailed routing of the top left 14 violations in the spine after its
 # sixth and seventh iterations, and its stubborn-tile passes after them

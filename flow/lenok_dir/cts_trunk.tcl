@@ -247,6 +247,11 @@ foreach tap [lsort [dict keys $taps]] {
 # Trunk wiring rule
 # =================================================================
 
+# Double width and spacing on every layer while the tree is built and
+# timed: the placement estimate scales a net's wire resistance by the
+# width of its rule's first layer, and the trunk is aimed with that. Once
+# global routing is done, route_trunk.tcl binds the trunk to its wide
+# layers and gives it a rule of double width there only.
 create_ndr -name core_trunk -width {*2} -spacing {*2}
 foreach net [$block getNets] {
   if { [string match core_trunk_* [$net getName]] } {

@@ -19,6 +19,70 @@ read_sdc $::env(TIMING_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# =================================================================
+# Leaf buffers beside their registers
+# =================================================================
+# The builder left a few leaf buffers far from the registers that they
+# clock: in top-r8 the leaf nets of request lane 1's slot gates ran
+# 87 um from a BUFx12 to eleven registers, and sign-off read 109.5 ps of
+# clock slew at TT there (at most 60). Every leaf net whose driver lies
+# more than CTS_LEAF_MAX_UM (Manhattan) from its registers' centre gets
+# a buffer of CTS_TAP_BUFFER at that centre, which then drives them. The
+# registers are aimed below with the buffer in place.
+
+proc place_leaf_buffers { limit_um master } {
+  set by_net [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    # The banks' clock pins are no leaves of the top's trees
+    if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net != {} } {
+      dict lappend by_net [get_full_name $net] $pin
+    }
+  }
+  set count 0
+  dict for {name pins} $by_net {
+    set net [get_nets $name]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $drivers] != 1 } {
+      continue
+    }
+    set driver [sta::sta_to_db_pin [lindex $drivers 0]]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set dx [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set dy [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set sx 0
+    set sy 0
+    foreach pin $pins {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set sx [expr { $sx + ([$box xMin] + [$box xMax]) / 2 }]
+      set sy [expr { $sy + ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    set n [llength $pins]
+    set cx [expr { $sx / $n }]
+    set cy [expr { $sy / $n }]
+    set distance [ord::dbu_to_microns [expr { abs($cx - $dx) + abs($cy - $dy) }]]
+    if { $distance <= $limit_um } {
+      continue
+    }
+    insert_buffer -buffer_cell $master -net $net -load_pins $pins \
+      -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
+      -buffer_name core_clock_leaf_$count -net_name core_clock_leaf_net_$count
+    utl::info FLW 887 [format "Leaf buffer core_clock_leaf_%d for %d registers of %s, %.1f um from its driver." \
+                         $count $n $name $distance]
+    incr count
+  }
+  utl::info FLW 888 "$count leaf buffers placed beside their registers."
+}
+
+place_leaf_buffers $::env(CTS_LEAF_MAX_UM) $::env(CTS_TAP_BUFFER)
+estimate_parasitics -placement
+
 proc arrival { pin } {
   return [get_property $pin arrival_max_rise]
 }

@@ -46,3 +46,8 @@ if { $inserted > 0 } {
 utl::info FLW 903 [format "%d delay cells after global routing; worst slack: setup %.1f ps, hold %.1f ps." \
                      $inserted [worst max] [worst min]]
 report_corner_slack global_route
+
+# The trunk's nets go to their wide layers (route_trunk.tcl), after
+# every global route of this stage
+source $::env(ROUTE_TRUNK_TCL)
+write_guides $::env(RESULTS_DIR)/route.guide
