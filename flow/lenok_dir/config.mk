@@ -236,6 +236,10 @@ export ROUTE_TRUNK_TCL        = $(TOP_FLOW)/route_trunk.tcl
 # those passes, and the route ECO clears what is left.
 export DETAILED_ROUTE_END_ITERATION ?= 8
 
+# The timing ECO takes out power vias that stand out of their straps on
+# these layers (eco_procs.tcl): two rows of V7 at the north bank row's
+# edge in top-r8 (V7.AUX.1 in sign-off's drc)
+export ECO_POWER_VIA_LAYERS   = M7 M8 M9
 export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/final_setup.tcl
 export FINAL_LAYER_RESISTANCE = M8 8.4e-3 M9 8.9e-3
 export POST_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_corners.tcl

@@ -219,3 +219,82 @@ proc insert_hold_delay_cells { lib_cell margin min_setup prefix } {
                        $count $lib_cell [expr { $short - $skipped }] $margin $skipped $min_setup]
   return $count
 }
+
+# Power vias outside their straps
+# Where a strap of the top's grid ends a few nanometres inside a strap of
+# the next layer, the grid builder still draws a via array there, which
+# then stands out of one strap. In top-r8 two M7 to M8 arrays of VSS
+# reached 4 nm beyond their M8 strap at the north bank row's edge
+# (y = 191.88 um), and sign-off's drc flagged their 14 cuts (V7.AUX.1).
+# A via between two of the given layers that overlaps a wire of its net
+# on one of them without lying wholly inside one joins nothing that the
+# grid's other vias do not, so it is taken out. Only the top's own upper
+# layers are judged: below them, the rails' vias stand out of the rails
+# by design.
+proc remove_stray_power_vias { layers } {
+  set block [ord::get_db_block]
+  set removed 0
+  set kept 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      continue
+    }
+    set wires [dict create]
+    set vias {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] } {
+          lappend vias $box
+        } else {
+          dict lappend wires [[$box getTechLayer] getName] \
+            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach box $vias {
+      set via [$box getBlockVia]
+      if { $via == "NULL" } {
+        set via [$box getTechVia]
+      }
+      if { [[$via getBottomLayer] getName] ni $layers || [[$via getTopLayer] getName] ni $layers } {
+        continue
+      }
+      # Judged only on a layer where the via touches a wire of its net:
+      # on the banks' pins, which are no wires of the top, it is kept
+      set stray 0
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        set name [$layer getName]
+        if { ![dict exists $wires $name] } {
+          continue
+        }
+        set touches 0
+        set inside 0
+        foreach rect [dict get $wires $name] {
+          lassign $rect x0 y0 x1 y1
+          if { [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0 } {
+            set touches 1
+            if { [$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1 } {
+              set inside 1
+              break
+            }
+          }
+        }
+        if { $touches && !$inside } {
+          set stray 1
+        }
+      }
+      if { !$stray } {
+        incr kept
+        continue
+      }
+      utl::info FLW 912 [format "Removed %s via %s at (%.3f, %.3f) to (%.3f, %.3f) um." \
+                           [$net getName] [$via getName] \
+                           [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                           [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+  utl::info FLW 913 "$removed power vias outside their straps removed, $kept kept."
+  return $removed
+}

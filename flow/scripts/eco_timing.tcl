@@ -14,6 +14,11 @@ source $::env(FLOW_SCRIPTS)/eco_procs.tcl
 source $::env(FLOW_SCRIPTS)/report_corners.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_SOURCE_NAME) $::env(ECO_SDC_NAME)
+# Power vias that stand out of their straps on the level's upper grid
+# layers (ECO_POWER_VIA_LAYERS, where the level has them)
+if { [info exists ::env(ECO_POWER_VIA_LAYERS)] && $::env(ECO_POWER_VIA_LAYERS) != "" } {
+  remove_stray_power_vias $::env(ECO_POWER_VIA_LAYERS)
+}
 source $::env(FASTROUTE_TCL)
 # The level's own global-routing setup, where it has one
 if { [info exists ::env(GLOBAL_ROUTE_BANKS_TCL)] } {

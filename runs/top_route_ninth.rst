@@ -1,0 +1,52 @@
+====================================================================
+Ninth top run: whole sign-off of top-r8, the trunk bound to M6 and M7
+====================================================================
+
+The build folder of the eighth run was still in place, so the routed top-r8 was signed off as a whole first, and top-r10 was built from top-r8's placement with the trunk, shift-hold and clock-leaf changes that the run and its sign-off called for.
+
+1 Whole sign-off run so-top-3 on top-r8
+=======================================
+
+``signoff run signoff/lenok_dir.toml -j 8 --record`` on a clean tree at c42f318, with top-r8's eco variant (``6_final.odb``, ``6_final.gds``) and the bank-eco views, took 64 min; drc was the longest check (3,224 s). Its log is ``runs/so_top_3.log``.
+
+The verdict was SIGNOFF FAIL: 22 checks passed, crossings failed, and routing, drc, lvs, slack, clocks and electrical were open under their pending rows; frozen, antenna, rebuilt, faults and record had nothing to judge. It wrote 17 figures to ``runs/signoff.csv``: setup slack +6.8 ps, hold slack -203.0 ps (the shift-mode output hold at the AHB outputs), 1,087,980 um of wire, 443.2 mW.
+
+===========  ======  =====================================================================================
+Check        Result  Figures
+===========  ======  =====================================================================================
+crossings    FAIL    chain 11 now ends on ``u_register_block.error_second``, and its entry named
+                     ``error_first``: one unlisted crossing, one entry matching nothing
+routing      open    199 + 30 router violations of top-r8 (Rect Only 6 / 57 / 108 on M2 / M4 / M5, metal
+                     spacing 1 / 1 / 12 / 9 on M2 to M5, shorts 28 on M2, 4 on M6); 32 shorts
+drc          open    judged markers: M4.W.3 87, M5.W.3 44, M6.W.3 16, M7.W.3 6 (a width that is an even
+                     multiple of the minimum), M4.AUX.3 20 and M5.AUX.3 58 (bends), V7.AUX.1 14 (V7 outside
+                     M7 at y = 191.88 um, at x = 68.2 and 111.4 um), M3.S.6 1
+lvs          open    27 shorts (the router's and the timing ECO's)
+slack        open    func hold -7.4 ps at SS on ``req1_data[37]``; shift output hold -203.0 / -170.4 /
+                     -157.7 ps (SS / TT / FF) at the 34 AHB outputs; shift hold -17.8 ps at SS
+clocks       open    clock slew 109.5 ps at TT on 24 flops of request lane 1's slot gates (at most 60)
+electrical   open    slew: 50 pins at SS (0.354 ns), 9 at TT, 11 at FF (at most 0.32 ns)
+===========  ======  =====================================================================================
+
+Three findings decided the next run:
+
+* The drc deck allows only the widths of each layer's width table (M6 and M7: 0.032, 0.16, 0.288, 0.416 and 0.544 um; M4: 0.024, 0.12, ...). The trunk rule's double width (0.064 um on M6 and M7, 0.048 um on M4 and M5) is none of them, so every trunk wire broke W.3 on its layer, and its via ends broke AUX.3 and the router's Rect Only. The router does not check the width table.
+* The shift-mode output hold at the AHB outputs comes from the port budgets: in shift mode they count from the mean arrival of scan_clk, which the core tree's 13,000 registers set at about 506 ps at SS, while the register tree launches the AHB outputs at about 145 ps.
+* The clock slew is on the leaf nets of request lane 1's slot gates, whose BUFx12 stood 87 um from its eleven registers after the tree.
+
+Chain 11's crossing entry now names ``error_second``; ``--only crossings`` (46 s, 6fbc953) passed 9 of 9.
+
+2 Changes for top-r10
+=====================
+
+* Trunk bound to M6 and M7 (``route_trunk.tcl``, sourced at the end of the global-routing stage). The global router has no layer range of its own for a net: its clock range binds every clock net that drives no register, and that includes the 600 delay-chain nets of the top registers. So, once the stage's global routes are final, each trunk net's guides are moved to the wide layers along the same course (horizontal runs to M6, vertical ones to M7, a one-cell guide to both, each run one cell wider on either side), with a stack of guides from the pin layer up at every pin. The eight nets from a trunk buffer to a bank clock pin, each a few microns long, keep their guides. The nets then take a rule of 0.16 um on M6 and M7, the next width of the table, the default width below, and double spacing on M2 to M7. The tree is built and timed, and routed globally, with the old rule of double width and spacing, so that the trunk is aimed as in top-r8.
+* AHB outputs in shift mode (``constraints/lenok_dir_flow.sdc``): the flow's SDC adds a zero minimum output delay on the AHB outputs against the core clock's mean register arrival, timed across the two clocks as the flow already does for hold, so that hold repair delays them. The sign-off SDCs are unchanged.
+* Leaf buffers beside their registers (``cts_trunk_finish.tcl``): every leaf net whose driver lies more than 30 um (``CTS_LEAF_MAX_UM``) from the centre of its registers gets a BUFx12 at that centre. On top-r8's tree database this found five nets, 39.1 to 87.6 um off; the banks' clock pins are left out.
+* The timing ECO repairs hold to 10 ps instead of 5 (``ECO_HOLD_MARGIN``).
+
+3 Trials stopped on the way
+===========================
+
+* The first tree stage built the rule with M6 and M7 first, taking from the placement estimate's source that it scales a net's resistance by the width of the rule's first layer. The estimate did not follow the order: the bank clock pins came out at 379.6 to 381.0 ps (as in top-r9) instead of 327.4 to 328.2 ps, and the registers were aimed at 563.5 ps. The stage was stopped in global routing, and the tree stage now keeps the rule of double width everywhere (the second tree stage repeated top-r8's 327.4 to 328.2 ps and aim of 511.0 ps).
+* A hold margin of 15 ps for the delay-cell hook after global routing (``GRT_HOLD_MARGIN``) gave a delay cell to every endpoint that the flow's repair had left between 10 and 15 ps: over a thousand had gone in, one at a time, when the stage was stopped.
+* The repair before global routing aimed at 20 ps of hold instead of 10 stopped with RSZ-0064 at -154.0 ps (SS) and -190.9 ps (FF) on ``u_core_status.u_snapshot_sync.first_stage`` after 870 hold buffers, where the same repair at 10 ps met it (+10.8 / +9.8 ps in the first stage of this run). It was stopped, and the margins are top-r8's again.

@@ -61,6 +61,9 @@ The whole sign-off runs made so far are listed in the following table.
 | so-top-1 | `lenok_dir`, top-r3 | SIGNOFF FAIL | see below | d7a8112 |
 | so-top-2 | `lenok_dir`, top-r6f | SIGNOFF FAIL, 22 passed | electrical, slack, clocks, ir, routing, lvs, drc | 24aabf1 |
 | so-top-r8-partial (not whole) | `lenok_dir`, top-r8, 12 checks | SIGNOFF FAIL, 6 passed | ir (stale pending row only; drop 0.66% / 0.70%), slack, clocks, electrical, routing | 3381698 |
+| so-top-3 | `lenok_dir`, top-r8 | SIGNOFF FAIL, 22 passed | crossings (chain 11's entry named the wrong last register; fixed in 6fbc953, `--only crossings` passes); open: routing, drc, lvs, slack, clocks, electrical | c42f318 |
+
+so-top-3 was run in a clean working tree at c42f318 with `-j 8 --record` on top-r8 (64 min, drc 54 min of it) and wrote the present top figures in `runs/signoff.csv`; its log is `runs/so_top_3.log` and its figures are in `runs/top_route_ninth.rst`, section 1. Its drc found the trunk's double-width wires outside the kit's width tables (W.3 on M4 to M7) with bends at their via ends (AUX.3 on M4 and M5), and 14 V7 cuts standing out of their M8 strap at the north bank row's edge; lvs found 27 shorts.
 
 so-top-2 was run in a clean working tree at 24aabf1 with `-j 8 --record` on top-r6f (top-r6's routing with its 331 router violations and no timing repair) and took 1 h 46 min; levels and goals passed, and its 17 figures stand in `runs/signoff.csv`. Its routing, lvs and drc figures come from a database that the timing ECO wrote after extraction (see Open items); the partial run of those three checks on the rebuilt database top-r6g is recorded in `runs/top_route_sixth.rst`, section 10.
 
