@@ -50,3 +50,13 @@ Chain 11's crossing entry now names ``error_second``; ``--only crossings`` (46 s
 * The first tree stage built the rule with M6 and M7 first, taking from the placement estimate's source that it scales a net's resistance by the width of the rule's first layer. The estimate did not follow the order: the bank clock pins came out at 379.6 to 381.0 ps (as in top-r9) instead of 327.4 to 328.2 ps, and the registers were aimed at 563.5 ps. The stage was stopped in global routing, and the tree stage now keeps the rule of double width everywhere (the second tree stage repeated top-r8's 327.4 to 328.2 ps and aim of 511.0 ps).
 * A hold margin of 15 ps for the delay-cell hook after global routing (``GRT_HOLD_MARGIN``) gave a delay cell to every endpoint that the flow's repair had left between 10 and 15 ps: over a thousand had gone in, one at a time, when the stage was stopped.
 * The repair before global routing aimed at 20 ps of hold instead of 10 stopped with RSZ-0064 at -154.0 ps (SS) and -190.9 ps (FF) on ``u_core_status.u_snapshot_sync.first_stage`` after 870 hold buffers, where the same repair at 10 ps met it (+10.8 / +9.8 ps in the first stage of this run). It was stopped, and the margins are top-r8's again.
+
+4 top-r10 to detailed routing
+=============================
+
+top-r10 was built in a folder of its own (``WORK_HOME=build/lenok_dir_r10``) so that so-top-3 could read top-r8 meanwhile; the flow SDC's change made it synthesize again, which gave top-r8's netlist and placement to the byte (same ``1_2_yosys.v`` and ``3_place.odb``). Once routed it took top-r8's place as ``build/lenok_dir``.
+
+* Tree (4 min 18 s, six threads): bank clock pins 327.4 to 328.2 ps, registers aimed at 511.0 ps, 501.2 to 565.1 ps after placement, as in top-r8; five leaf buffers (39.1 to 87.6 um from their old drivers). Repair before global routing: +23.6 ps setup, +10.8 ps hold at SS, +9.8 ps at FF (top-r8: +22.7 / +10.7 / +9.8), now with the AHB outputs' shift hold in the flow's SDC.
+* Global routing: zero overflow after nine extra iterations, 1,192,711 um; after the flow's repair +21.2 ps setup, +18.0 ps hold at SS, +10.0 ps at FF, and no delay cell needed. The hook then bound 30 trunk nets to M6 and M7 (FLW-0910) and gave the 38 trunk nets the routing rule of 0.16 um on M6 and M7.
+* Detailed routing (14 threads, 50 min 3 s): 24,784, 4,332, 3,019, 195, 63, 18, 13, 13 and 3 violations after iterations 0 to 8 (top-r8: 25,822 to 199). The three left are Rect Only on M4 on one net, ``net17241``, which the tree stage had cut from the trunk to feed the late clock gates of the response hub's port 0 and bank 7's queues: named apart, it kept the tree stage's rule of double width. The trunk runs on its wide layers: the root 113 um north on M7, the east trunk 88 to 130 um per segment on M6, the column trunks on M7 and the column taps on M6 and M7; the eight nets to the bank clock pins stay a few microns on M3 to M5.
+* The route ECO gives every net that still has the tree stage's rule the routing rule and routes it again (``ECO_NDR_REPLACE``); a first start of the ECO without that was stopped.

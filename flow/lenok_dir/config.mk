@@ -240,6 +240,9 @@ export DETAILED_ROUTE_END_ITERATION ?= 8
 # these layers (eco_procs.tcl): two rows of V7 at the north bank row's
 # edge in top-r8 (V7.AUX.1 in sign-off's drc)
 export ECO_POWER_VIA_LAYERS   = M7 M8 M9
+# Nets that still carry the trunk's rule of the tree stage take its
+# routing rule in the route ECO (eco_drc.tcl)
+export ECO_NDR_REPLACE        = core_trunk core_trunk_wide
 export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/final_setup.tcl
 export FINAL_LAYER_RESISTANCE = M8 8.4e-3 M9 8.9e-3
 export POST_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_corners.tcl

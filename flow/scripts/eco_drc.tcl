@@ -148,6 +148,30 @@ foreach net [$block getNets] {
   }
 }
 
+# A routing rule that the level replaces before detailed routing
+# (ECO_NDR_REPLACE, "old new") may remain on a net that a repair split
+# off and named apart: in top-r10 one net of the trunk's old rule, cut
+# from the trunk to feed late clock gates, kept double width and left
+# the route's last three Rect Only violations. Such nets take the new
+# rule and are routed again.
+if { [info exists ::env(ECO_NDR_REPLACE)] && $::env(ECO_NDR_REPLACE) != "" } {
+  lassign $::env(ECO_NDR_REPLACE) old_rule new_rule
+  set rule [$block findNonDefaultRule $new_rule]
+  if { $rule == "NULL" } {
+    utl::error FLW 914 "Routing rule $new_rule of ECO_NDR_REPLACE is not in the database."
+  }
+  foreach net [$block getNets] {
+    set current [$net getNonDefaultRule]
+    if { $current != "NULL" && [$current getName] == $old_rule } {
+      $net setNonDefaultRule $rule
+      if { [routed_net $net] } {
+        dict set reroute [$net getName] $net
+      }
+      utl::info FLW 915 "[$net getName] takes routing rule $new_rule instead of $old_rule."
+    }
+  }
+}
+
 dict for {name net} $reroute {
   odb::dbWire_destroy [$net getWire]
 }
