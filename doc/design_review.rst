@@ -72,7 +72,7 @@ The findings are listed in the following table.
      - An RVT trunk at 0.5 ps/um over about 620 um, with the mux and a bank tree, gives 615 ps against the 595 ps insertion limit.
      - serious
      - SLVT trunk buffers at about 0.37 ps/um and a budget of 40, 240 and 270 ps with 45 ps of margin.
-     - clock report of both levels after the top's tree: 577.7 ps insertion and 99.3 ps skew at SS with placement estimates (top-r6, sixth top run record, section 4); flat timing of routed top-r6f with the designed trunk: 629.8 ps insertion and 129.3 ps skew at SS (miss; sixth top run record, section 9); routed top-r3, without the trunk, read 1163.1 ps
+     - clock report of both levels after the top's tree: 577.7 ps insertion and 99.3 ps skew at SS with placement estimates (top-r6, sixth top run record, section 4); flat timing of routed top-r6f with the designed trunk: 629.8 ps insertion and 129.3 ps skew at SS (miss; sixth top run record, section 9); routed top-r10, trunk on M7 and M6: 590.4 ps insertion (pass) and 121.4 ps skew (miss) at SS in flat timing (ninth top run record, section 6); routed top-r3, without the trunk, read 1163.1 ps
    * - DR-12
      - Scan, tree and repair growth and about 5,000 SRAM hold buffers push a 122 x 120 um bank to 55 to 60% utilization.
      - moderate
@@ -87,12 +87,12 @@ The findings are listed in the following table.
      - The clock trunk was planned east-west on M7, which is a vertical layer in this kit.
      - moderate
      - Trunk north on M7 in the west column and east on M6 along the spine.
-     - top clock tree run records (fourth, fifth and sixth top runs): the designed trunk runs north in the west column and east along the spine with double width and spacing; the router is not bound to M7 and M6, so the layers are not enforced
+     - top clock tree run records (fourth to eighth top runs): the designed trunk runs north in the west column and east along the spine; up to top-r8 the router was not bound to M7 and M6 and ran the trunk mostly on M4 and M5. Since top-r10 its route guides are moved to M7 and M6 after global routing and it is routed there with 0.16 um wires: the routed root runs 113 um north on M7 and the east trunk 88 to 130 um per segment on M6 (ninth top run record, section 4)
    * - DR-15
      - In shift both trees carry ``ref_clk``, the register block's flops clock about 400 ps before the core's, and a chain that steps between them races.
      - moderate
      - Chain 11 holds only the register block's flops.
-     - scan shift simulation: 12 of 12 top chains pass on routed top-r3's and top-r6f's netlists; on routed top-r6f no chain step misses hold between the trees, but functional crossings from the register domain into the core domain (synchronizer first stages and the data qualified by them) and chain 11's ``scan_out[11]`` port miss hold in shift mode, by up to 358 ps at SS (sign-off run so-top-2, flat timing; sixth top run record, sections 9 and 10); the next top run's flow times hold across the two domains (seventh top run record)
+     - scan shift simulation: 12 of 12 top chains pass on routed top-r3's and top-r6f's netlists; on routed top-r6f no chain step misses hold between the trees, but functional crossings from the register domain into the core domain (synchronizer first stages and the data qualified by them) and chain 11's ``scan_out[11]`` port miss hold in shift mode, by up to 358 ps at SS (sign-off run so-top-2, flat timing; sixth top run record, sections 9 and 10); the next top run's flow times hold across the two domains (seventh top run record); the AHB outputs, launched by chain 11's register tree and timed in shift against the core tree's mean arrival, missed output hold by 203.0 ps at SS on routed top-r8 (so-top-3), and by 21.9 ps at FF in flat timing of top-r10, whose flow adds that requirement (ninth top run record)
    * - DR-16
      - A single via stack from the M8 grid to the PLL's M5 supply pin drops about 85 mV at 3 mA.
      - minor

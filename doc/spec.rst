@@ -402,7 +402,7 @@ At 16 entries the placed bank had 18,102 cells and at 24 it has 20,803, so the l
 7.1 Core clock tree
 -------------------
 
-``u_pll/clk_out`` drives the core mux, which drives a trunk of SLVT buffers routed with a non-default rule, north on M7 in the west column and east on M6 along the spine. From the trunk the tree is balanced to the eight bank clock pins and to the top's registers. The farthest bank clock pin lies about 114 um north and 486 um east of the mux, about 600 um of route. The insertion budget from the PLL output pin is split as in the following table.
+``u_pll/clk_out`` drives the core mux, which drives a trunk of SLVT buffers routed with a non-default rule, north on M7 in the west column and east on M6 along the spine. The rule gives the trunk 0.16 um wires on M6 and M7, the next width that the kit's width table allows there, and double spacing; after global routing the trunk's route guides are moved to those two layers, since the global router binds no single net to a layer range. From the trunk the tree is balanced to the eight bank clock pins and to the top's registers. The farthest bank clock pin lies about 114 um north and 486 um east of the mux, about 600 um of route. The insertion budget from the PLL output pin is split as in the following table.
 
 ================================  =======  ==============================================
 Segment                           Budget   Basis
@@ -416,16 +416,16 @@ Total                             595 ps   The insertion limit
 
 The top's registers are balanced to the banks' registers, not to the bank clock pins, so that skew across both levels stays within 100 ps. Hold between top and bank registers is the tight case, and the bank's port registers carry it (section 7.4).
 
-The core clock leaves the slice on ``core_clk_north`` and ``core_clk_east``. Each is a leaf of the tree at the port register group that it serves, so its phase against those registers is known at every corner. Its delay from the mean arrival at those registers is given in the following table, from the clock report of top-r6 after its tree (placement estimates, the routed bank's views). Figures of the routed top are pending.
+The core clock leaves the slice on ``core_clk_north`` and ``core_clk_east``. Each is a leaf of the tree at the port register group that it serves, so its phase against those registers is known at every corner. Its delay from the mean arrival at those registers is given in the following table, from the clock report of routed top-r10 (extracted, the routed bank's views; ninth top run record, section 6), with top-r6's after its tree (placement estimates) beside it.
 
-===================  ======  ===================================
-Clock                Corner  Delay from mean register arrival
-===================  ======  ===================================
-``core_clk_north``   SS      +75.2 ps
-``core_clk_north``   FF      +60.7 ps
-``core_clk_east``    SS      +56.2 ps
-``core_clk_east``    FF      +44.6 ps
-===================  ======  ===================================
+===================  ======  ================================  ======================
+Clock                Corner  Delay from mean register arrival  top-r6, tree stage
+===================  ======  ================================  ======================
+``core_clk_north``   SS      +58.8 ps                          +75.2 ps
+``core_clk_north``   FF      +46.0 ps                          +60.7 ps
+``core_clk_east``    SS      +26.0 ps                          +56.2 ps
+``core_clk_east``    FF      +20.8 ps                          +44.6 ps
+===================  ======  ================================  ======================
 
 7.2 Acquire latency
 -------------------

@@ -60,3 +60,38 @@ top-r10 was built in a folder of its own (``WORK_HOME=build/lenok_dir_r10``) so 
 * Global routing: zero overflow after nine extra iterations, 1,192,711 um; after the flow's repair +21.2 ps setup, +18.0 ps hold at SS, +10.0 ps at FF, and no delay cell needed. The hook then bound 30 trunk nets to M6 and M7 (FLW-0910) and gave the 38 trunk nets the routing rule of 0.16 um on M6 and M7.
 * Detailed routing (14 threads, 50 min 3 s): 24,784, 4,332, 3,019, 195, 63, 18, 13, 13 and 3 violations after iterations 0 to 8 (top-r8: 25,822 to 199). The three left are Rect Only on M4 on one net, ``net17241``, which the tree stage had cut from the trunk to feed the late clock gates of the response hub's port 0 and bank 7's queues: named apart, it kept the tree stage's rule of double width. The trunk runs on its wide layers: the root 113 um north on M7, the east trunk 88 to 130 um per segment on M6, the column trunks on M7 and the column taps on M6 and M7; the eight nets to the bank clock pins stay a few microns on M3 to M5.
 * The route ECO gives every net that still has the tree stage's rule the routing rule and routes it again (``ECO_NDR_REPLACE``); a first start of the ECO without that was stopped.
+
+5 top-r10 route and timing ECOs, GDS
+====================================
+
+* Route ECO (``make -C flow/lenok_dir .../eco/6_final.gds``): ``net17241`` took the routing rule (FLW-0915), and 116 nets, it and every net within 1 um of the three violations, were routed again with all other wiring held: 1,108, 223, 185, 75, 38, 29, 29, 5, 1 and 0 violations. The route is then clean.
+* Extraction read -44.4 ps setup and -12.1 ps hold at SS, -31.4 ps hold at FF. The timing ECO (hold to 10 ps) left +10.3 ps setup and -12.3 ps hold in its own count, resized, moved or added 419 cells, and routed 840 nets again. That route read 3,014, 500, 291, 80, 65, 65, 34, 34, 33, 33, 33, 32 and 32 violations and was stopped: it was not converging. Run again as a dirty pass (``ECO_KEEP_VIOLATIONS=1``, bounded to eight iterations) it kept 33 violations (FLW-0905), all shorts, 32 on M2 and one on M3, between new hold buffers' nets and their neighbours in the spine from y = 130 to 190 um, among them the response hub's bank inputs, as in top-r8. The ECO took out the five VSS via rows of V7 that stood out of their M8 strap (FLW-0912, FLW-0913).
+* Final report (extracted, every corner's SPEF): -3.7 ps setup at SS (one endpoint, ``u_response_hub.u_port0.u_output.out_data[19]``), +13.9 ps hold at SS, +173.1 ps setup and -12.4 ps hold at FF, the hold miss at the AHB outputs against the flow's shift-mode requirement (``ahb_hrdata[26]``), where the ECO's delay cells do not reach, since they serve register and macro pins only. Design area 126,229 um2 (69%). GDS 152 MB with the banks' GDS.
+
+6 Own checks on routed top-r10
+==============================
+
+Each check ran on the eco variant's ``6_final`` database, SPEF and netlist, with the bank-eco netlist and views, while so-top-4 ran.
+
+===================================  =======================================================================  ======
+Check                                Figures                                                                  Result
+===================================  =======================================================================  ======
+Flat timing (``make flat``)          func SS -6.8 ps setup (3 endpoints), +19.9 ps hold; func FF +170.2 /     FAIL
+                                     +2.3 ps; shift SS +839.6 / +17.6 ps (top-r8: -228.2 ps hold); shift FF
+                                     +957.6 / -21.9 ps (5 endpoints, the AHB outputs; top-r8: -181.0 ps);
+                                     insertion 590.4 ps (top-r8: 624.0), skew 121.4 ps (108.7) at SS; 77
+                                     drivers without parasitics; bank budgets missed at 103 pins at SS
+                                     (worst -85.6 ps at ``u_bank3/out_rsp_msg[4]``) and 27 at FF (-21.3 ps)
+Clock report                         SS: 583.0 ps insertion, 120.6 ps skew; bank clock pins 321.4 to 322.7   FAIL
+(``make -C flow/lenok_dir            ps (banks 0, 1, 6, 7) and 350.4 to 351.1 ps (banks 2 to 5), top
+clock-report``)                      registers 469.0 to 583.0 ps; FF: 403.6 / 89.4 ps; ``core_clk_north``
+                                     +58.8 / +46.0 ps, ``core_clk_east`` +26.0 / +20.8 ps from the mean top
+                                     register (SS / FF)
+IR (``make ir-check``)               PLL pins 1.99 / 3.41 mV, top worst 9.00 / 9.55 mV, bank and top         PASS
+                                     11.27 / 11.99 mV
+Scan shift (``make scan-sim-top``)   12 of 12 chains (196 s)                                                  PASS
+Layout (``make layout-check``)       top: 9 of 9 targets (SLVT 11.1% of cells); bank-r2 utilization 56.6%    FAIL
+                                     (bank)
+===================================  =======================================================================  ======
+
+The trunk on its wide layers took about 40 ps out of the insertion, but left the bank clock pins 29 ps apart between the west and the east columns, where the tree stage's estimate had them within 0.8 ps: the trunk is now faster than the estimate that aimed it, and by different amounts on its two halves. The registers were aimed with that estimate, so the skew across both levels stays over 100 ps; aiming them with the routed trunk is the next step.
