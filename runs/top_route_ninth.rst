@@ -95,3 +95,33 @@ Layout (``make layout-check``)       top: 9 of 9 targets (SLVT 11.1% of cells); 
 ===================================  =======================================================================  ======
 
 The trunk on its wide layers took about 40 ps out of the insertion, but left the bank clock pins 29 ps apart between the west and the east columns, where the tree stage's estimate had them within 0.8 ps: the trunk is now faster than the estimate that aimed it, and by different amounts on its two halves. The registers were aimed with that estimate, so the skew across both levels stays over 100 ps; aiming them with the routed trunk is the next step.
+
+7 Trial: a route ECO on the timing ECO's shorts
+===============================================
+
+While so-top-4 ran, the route ECO (``eco_drc.tcl``, six threads, a variant folder of its own) was run on the timing ECO's database with its 33 kept violations, to see whether they can be cleared. It routed 2,301 nets again, every net within 1 um of a violation, with the rest held: 677, 34, 9, 4, 4 and 0 violations. It then stopped with FLW-0777: over a thousand nets had no wires (ODB-0232), the first of them ``bank_reply_record`` nets between bank 1 and the data hub, which had wires before. The timing ECO held every net that it did not route as special wiring, and those nets lost their route guides, so the incremental global route gave the destroyed nets none and detailed routing left them open. The shorts can be cleared, but a second route ECO on the timing ECO's database needs new guides for the nets that it destroys; that is the next step, and the finished database of top-r10 keeps the 33 shorts.
+
+8 Whole sign-off run so-top-4 on top-r10
+========================================
+
+``signoff run signoff/lenok_dir.toml -j 8 --record`` on a clean tree at c784713, with top-r10's eco variant and the bank-eco views, took 53 min while the own checks and the trial of section 7 ran beside it; its log is ``runs/so_top_4.log``. The verdict was SIGNOFF FAIL: 23 checks passed; drc and clocks failed only because nothing failed under their pending rows any more; routing, lvs, slack and electrical were open. It wrote 17 figures to ``runs/signoff.csv``: setup slack -3.7 ps, hold slack -13.5 ps, 1,089,570 um of wire, 443.3 mW.
+
+===========  ======  =====================================================================================
+Check        Result  Figures (so-top-3 on top-r8 in brackets)
+===========  ======  =====================================================================================
+crossings    pass    9 of 9 (failed: chain 11's entry)
+routing      open    33 shorts, 32 on M2 and one on M3, all of the timing ECO's route; no Rect Only, no
+                     spacing violation (229 router violations)
+drc          pass    no judged marker in the 378 windows that the deck ran on (W.3 and AUX.3 on the
+                     trunk's wires, V7.AUX.1 on the grid, M3.S.6); 252,277 markers in 17 rules that
+                     stock blocks break too are not judged
+lvs          open    31 shorts (27)
+slack        open    func setup -3.7 ps at SS (one endpoint); func hold -1.1 ps at SS, -6.3 ps at FF;
+                     shift hold -12.1 / -3.6 / -13.5 ps at SS / TT / FF, at the request and response
+                     ports' first registers; the shift-mode output hold at the AHB outputs passes
+                     (-203.0 ps)
+clocks       pass    every item; clock slew within 60 ps at TT (109.5 ps on 24 flops)
+electrical   open    slew: 58 pins at SS (0.379 ns), 27 at TT, 45 at FF (50, 9, 11)
+===========  ======  =====================================================================================
+
+The pending rows of drc and clocks were removed after the run, and the others carry top-r10's figures. ``--only clocks --out build/so_top_4_clocks`` was run with the new rows.

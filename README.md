@@ -62,6 +62,9 @@ The whole sign-off runs made so far are listed in the following table.
 | so-top-2 | `lenok_dir`, top-r6f | SIGNOFF FAIL, 22 passed | electrical, slack, clocks, ir, routing, lvs, drc | 24aabf1 |
 | so-top-r8-partial (not whole) | `lenok_dir`, top-r8, 12 checks | SIGNOFF FAIL, 6 passed | ir (stale pending row only; drop 0.66% / 0.70%), slack, clocks, electrical, routing | 3381698 |
 | so-top-3 | `lenok_dir`, top-r8 | SIGNOFF FAIL, 22 passed | crossings (chain 11's entry named the wrong last register; fixed in 6fbc953, `--only crossings` passes); open: routing, drc, lvs, slack, clocks, electrical | c42f318 |
+| so-top-4 | `lenok_dir`, top-r10 | SIGNOFF FAIL, 23 passed | drc and clocks, only for their pending rows, under which nothing failed any more (removed since); open: routing (33 shorts), lvs (31 shorts), slack (-3.7 ps setup, -13.5 ps hold), electrical (58 slew pins at SS) | c784713 |
+
+so-top-4 was run in a clean working tree at c784713 with `-j 8 --record` on top-r10 (53 min) and wrote the present top figures in `runs/signoff.csv`; its log is `runs/so_top_4.log` and its figures are in `runs/top_route_ninth.rst`, section 8. Its drc judged no marker in the 378 of 1,888 windows that the deck ran on, its clocks check passed every item, and the shift-mode output hold at the AHB outputs passed; what stays open is the 33 shorts of the timing ECO's route (routing, lvs), a few picoseconds of setup and hold at SS and FF, and slew on 58 pins at SS.
 
 so-top-3 was run in a clean working tree at c42f318 with `-j 8 --record` on top-r8 (64 min, drc 54 min of it) and wrote the present top figures in `runs/signoff.csv`; its log is `runs/so_top_3.log` and its figures are in `runs/top_route_ninth.rst`, section 1. Its drc found the trunk's double-width wires outside the kit's width tables (W.3 on M4 to M7) with bends at their via ends (AUX.3 on M4 and M5), and 14 V7 cuts standing out of their M8 strap at the north bank row's edge; lvs found 27 shorts.
 
