@@ -124,4 +124,4 @@ clocks       pass    every item; clock slew within 60 ps at TT (109.5 ps on 24 f
 electrical   open    slew: 58 pins at SS (0.379 ns), 27 at TT, 45 at FF (50, 9, 11)
 ===========  ======  =====================================================================================
 
-The pending rows of drc and clocks were removed after the run, and the others carry top-r10's figures. ``--only clocks --out build/so_top_4_clocks`` was run with the new rows.
+The pending rows of drc and clocks were removed after the run, and the others carry top-r10's figures. ``--only clocks --out build/so_top_4_clocks`` with the new rows passed 13 of 13 items (485 s). drc was not run again with its row removed (it takes 50 min).
