@@ -171,7 +171,21 @@ if { $setup_warnings > 0 } {
 }
 
 # A driver whose output is left open, such as a dummy clock load that
-# the tree builder adds, has no net to annotate and is not counted.
+# the tree builder adds, has no net to annotate and is not counted; nor
+# is an input port whose net reaches no pin, such as the unused upper
+# bits of the request data ports, which the router gives no wire and
+# the extractor no parasitics (77 such ports on top-r10).
+proc net_has_loads { net } {
+  set loads 0
+  set pins [$net connected_pin_iterator]
+  while { [$pins has_next] } {
+    if { [[$pins next] is_load] } {
+      incr loads
+    }
+  }
+  $pins finish
+  return [expr { $loads > 0 }]
+}
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 set stream [open $out/annotation.rpt]
 set lines [split [read $stream] \n]
@@ -179,6 +193,7 @@ close $stream
 set unannotated 0
 set partial 0
 set open_drivers 0
+set unloaded_ports 0
 set understood 0
 set listed unannotated
 foreach line $lines {
@@ -199,6 +214,8 @@ foreach line $lines {
       fail "annotation report names an unknown pin [string trim $line]"
     } elseif { $net == "NULL" } {
       incr open_drivers
+    } elseif { [$pin is_top_level_port] && ![net_has_loads $net] } {
+      incr unloaded_ports
     } else {
       incr $listed
     }
@@ -210,6 +227,7 @@ if { $understood != 2 } {
 record unannotated $unannotated
 record partially_annotated $partial
 record open_drivers $open_drivers
+record unloaded_ports $unloaded_ports
 if { $unannotated + $partial > 0 } {
   fail "$unannotated unannotated and $partial partially annotated drivers"
 }

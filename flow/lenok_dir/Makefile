@@ -55,6 +55,8 @@ route: grt
 
 ECO_VARIANT      ?= eco
 ECO_RESULTS      := $(work_home)/results/asap7/lenok_dir/$(ECO_VARIANT)
+ECO_REPORTS      := $(work_home)/reports/asap7/lenok_dir/$(ECO_VARIANT)
+ECO_LOGS         := $(work_home)/logs/asap7/lenok_dir/$(ECO_VARIANT)
 ECO_ORFS         := $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_WINDOW_UM    ?= 1.0
 ECO_SETUP_MARGIN ?= 5
@@ -67,6 +69,15 @@ ECO_HOLD_MARGIN  ?= 10
 ECO_KEEP_VIOLATIONS ?= 0
 # 0 leaves the extracted setup and hold misses unrepaired, for the same
 ECO_TIMING_REPAIR ?= 1
+# The timing ECO's own route stops after ECO_TIMING_ROUTE_ITERATIONS
+# and leaves what is left to the second route ECO below: in top-r10 it
+# read 32 to 34 violations from its sixth to its thirteenth iteration,
+# with every other net held, and in the clock-balanced pass of top-r10
+# 77 after iterations 5 and 6; iteration 7, the first on stubborn tiles,
+# took over 41 GB at 30% and was killed for want of memory, twice. The
+# router's last iteration is the one numbered as the bound.
+ECO_TIMING_KEEP_VIOLATIONS  ?= 1
+ECO_TIMING_ROUTE_ITERATIONS ?= 6
 
 eco: $(ECO_RESULTS)/5_route.odb
 
@@ -86,12 +97,29 @@ $(ECO_RESULTS)/5_3_eco_named.odb: $(ECO_RESULTS)/5_3_eco_drc.odb $(SCRIPTS)/eco_
 	  ECO_SOURCE_NAME=5_3_eco_drc.odb ECO_SDC_NAME=5_route.sdc \
 	  ECO_NAMED_DB=$@ ECO_SPEF=$(ECO_RESULTS)/5_3_eco_timing_before.spef
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_3_eco_named.odb $(SCRIPTS)/eco_timing.tcl $(SCRIPTS)/eco_procs.tcl | $(bank_files)
+$(ECO_RESULTS)/5_6_eco_timing.odb: $(ECO_RESULTS)/5_3_eco_named.odb $(SCRIPTS)/eco_timing.tcl $(SCRIPTS)/eco_procs.tcl | $(bank_files)
 	$(ECO_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_6_eco_timing ECO_SOURCE_NAME=5_3_eco_named.odb ECO_SDC_NAME=5_route.sdc \
 	  ECO_SPEF=$(ECO_RESULTS)/5_3_eco_timing_before.spef \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_TIMING_REPAIR=$(ECO_TIMING_REPAIR) ECO_KEEP_VIOLATIONS=$(ECO_KEEP_VIOLATIONS) ECO_DB=$@
+	  ECO_TIMING_REPAIR=$(ECO_TIMING_REPAIR) ECO_KEEP_VIOLATIONS=$(ECO_TIMING_KEEP_VIOLATIONS) \
+	  DETAILED_ROUTE_END_ITERATION=$(ECO_TIMING_ROUTE_ITERATIONS) ECO_DB=$@
+
+# Where the timing ECO's route kept violations, the route ECO runs again
+# on its database, around those violations; with none, the database is
+# written unchanged. ECO_SECOND_KEEP_VIOLATIONS = 1 lets this pass stay
+# dirty too.
+ECO_SECOND_KEEP_VIOLATIONS ?= 0
+# Rounds of the second route ECO, each stopped after this many iterations
+# (eco_drc.tcl), before the stubborn-tile iterations
+ECO_ROUNDS           ?= 4
+ECO_ROUND_ITERATIONS ?= 6
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_6_eco_timing.odb $(RESULTS)/5_route.odb $(SCRIPTS)/eco_drc.tcl $(SCRIPTS)/eco_procs.tcl | $(bank_files)
+	$(ECO_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/eco_drc.tcl \
+	  RUN_LOG_NAME_STEM=5_7_eco_drc ECO_DRC_STEM=5_7_eco_drc ECO_SOURCE_DB=$< \
+	  ECO_ROUTE_LOG=$(ECO_LOGS)/5_6_eco_timing.log ECO_DRC_REPORT=$(ECO_REPORTS)/5_3_eco_timing_drc.rpt \
+	  ECO_GUIDE_DB=$(RESULTS)/5_route.odb ECO_ROUNDS=$(ECO_ROUNDS) ECO_ROUND_ITERATIONS=$(ECO_ROUND_ITERATIONS) \
+	  ECO_WINDOW_UM=$(ECO_WINDOW_UM) ECO_KEEP_VIOLATIONS=$(ECO_SECOND_KEEP_VIOLATIONS) ECO_DB=$@
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb | $(bank_files)
 	$(ECO_ORFS) do-finish

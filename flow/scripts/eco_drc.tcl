@@ -5,6 +5,13 @@
 # violations left in the crowded spine. The nets named in each remaining
 # violation, and every net with metal within ECO_WINDOW_UM of one, lose
 # their wires and are routed again while all other wiring is held.
+#
+# The same script runs a second time on the timing ECO's database, when
+# that ECO's own route kept violations (ECO_KEEP_VIOLATIONS = 1): its
+# log then gives the count on an FLW-0772 line and its report lists
+# them. The nets that the timing ECO held have no route guides left,
+# so the nets to route take those of the flow's routed database
+# (ECO_GUIDE_DB).
 
 source $::env(FLOW_SCRIPTS)/eco_procs.tcl
 
@@ -18,15 +25,17 @@ source $::env(FLOW_SCRIPTS)/eco_procs.tcl
 set stream [open $::env(ECO_ROUTE_LOG)]
 set route_log [read $stream]
 close $stream
-set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+set counts [regexp -all -inline \
+              {(?:Number of violations =|Router violations after the timing ECO:) (\d+)} $route_log]
 if { [llength $counts] == 0 } {
   utl::error FLW 780 "No violation count in $::env(ECO_ROUTE_LOG)."
 }
 set expected [lindex $counts end]
 
-set violations {}
-if { $expected > 0 } {
-  set stream [open $::env(ECO_DRC_REPORT)]
+# Violations of a router report, as dicts of type, nets and box
+proc read_violations { report } {
+  set violations {}
+  set stream [open $report]
   set lines [split [read $stream] "\n"]
   close $stream
   set current {}
@@ -48,9 +57,15 @@ if { $expected > 0 } {
       dict set current box [list $x0 $y0 $x1 $y1]
       lappend violations $current
     } else {
-      utl::error FLW 781 "Unparsed line in $::env(ECO_DRC_REPORT): $line"
+      utl::error FLW 781 "Unparsed line in $report: $line"
     }
   }
+  return $violations
+}
+
+set violations {}
+if { $expected > 0 } {
+  set violations [read_violations $::env(ECO_DRC_REPORT)]
 }
 if { [llength $violations] != $expected } {
   utl::error FLW 782 "$::env(ECO_DRC_REPORT) lists [llength $violations] violations, the log $expected."
@@ -95,57 +110,63 @@ global_route -start_incremental
 # -----------------------------------------------------------------
 # Nets to route again
 # -----------------------------------------------------------------
+# The nets named in the violations, and every routed net with metal
+# within window_um of one, as a dict of name and net
 
-set reroute {}
-set boxes {}
-set window [expr { round($::env(ECO_WINDOW_UM) * $dbu) }]
-foreach violation $violations {
-  foreach name [dict get $violation nets] {
-    set net [$block findNet $name]
-    if { $net == "NULL" } {
-      set net [$block findNet [string map {\\ {}} $name]]
+proc nets_near_violations { block violations window_um } {
+  set dbu [$block getDbUnitsPerMicron]
+  set reroute {}
+  set boxes {}
+  set window [expr { round($window_um * $dbu) }]
+  foreach violation $violations {
+    foreach name [dict get $violation nets] {
+      set net [$block findNet $name]
+      if { $net == "NULL" } {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      # The report drops the escapes of a hierarchical name's brackets
+      if { $net == "NULL" } {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+      }
+      if { $net == "NULL" } {
+        utl::error FLW 784 "Net $name of a violation is not in the database."
+      }
+      if { [routed_net $net] } {
+        dict set reroute [$net getName] $net
+      }
     }
-    # The report drops the escapes of a hierarchical name's brackets
-    if { $net == "NULL" } {
-      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-    }
-    if { $net == "NULL" } {
-      utl::error FLW 784 "Net $name of a violation is not in the database."
-    }
-    if { [routed_net $net] } {
-      dict set reroute [$net getName] $net
-    }
+    lassign [dict get $violation box] x0 y0 x1 y1
+    lappend boxes [list [expr { round($x0 * $dbu) - $window }] [expr { round($y0 * $dbu) - $window }] \
+                        [expr { round($x1 * $dbu) + $window }] [expr { round($y1 * $dbu) + $window }]]
   }
-  lassign [dict get $violation box] x0 y0 x1 y1
-  lappend boxes [list [expr { round($x0 * $dbu) - $window }] [expr { round($y0 * $dbu) - $window }] \
-                      [expr { round($x1 * $dbu) + $window }] [expr { round($y1 * $dbu) + $window }]]
-}
 
-set wire_path  [odb::dbWirePath]
-set wire_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  if { ![routed_net $net] || [dict exists $reroute [$net getName]] } {
-    continue
-  }
-  set shapes [odb::dbWirePathItr]
-  $shapes begin [$net getWire]
-  set near 0
-  while { !$near && [$shapes getNextPath $wire_path] } {
-    while { !$near && [$shapes getNextShape $wire_shape] } {
-      set shape [$wire_shape cget -shape]
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if { [$shape xMax] > $x0 && [$shape xMin] < $x1
-             && [$shape yMax] > $y0 && [$shape yMin] < $y1 } {
-          set near 1
-          break
+  set wire_path  [odb::dbWirePath]
+  set wire_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if { ![routed_net $net] || [dict exists $reroute [$net getName]] } {
+      continue
+    }
+    set shapes [odb::dbWirePathItr]
+    $shapes begin [$net getWire]
+    set near 0
+    while { !$near && [$shapes getNextPath $wire_path] } {
+      while { !$near && [$shapes getNextShape $wire_shape] } {
+        set shape [$wire_shape cget -shape]
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if { [$shape xMax] > $x0 && [$shape xMin] < $x1
+               && [$shape yMax] > $y0 && [$shape yMin] < $y1 } {
+            set near 1
+            break
+          }
         }
       }
     }
+    if { $near } {
+      dict set reroute [$net getName] $net
+    }
   }
-  if { $near } {
-    dict set reroute [$net getName] $net
-  }
+  return $reroute
 }
 
 # A routing rule that the level replaces before detailed routing
@@ -154,6 +175,7 @@ foreach net [$block getNets] {
 # from the trunk to feed late clock gates, kept double width and left
 # the route's last three Rect Only violations. Such nets take the new
 # rule and are routed again.
+set renamed {}
 if { [info exists ::env(ECO_NDR_REPLACE)] && $::env(ECO_NDR_REPLACE) != "" } {
   lassign $::env(ECO_NDR_REPLACE) old_rule new_rule
   set rule [$block findNonDefaultRule $new_rule]
@@ -165,23 +187,26 @@ if { [info exists ::env(ECO_NDR_REPLACE)] && $::env(ECO_NDR_REPLACE) != "" } {
     if { $current != "NULL" && [$current getName] == $old_rule } {
       $net setNonDefaultRule $rule
       if { [routed_net $net] } {
-        dict set reroute [$net getName] $net
+        dict set renamed [$net getName] $net
       }
       utl::info FLW 915 "[$net getName] takes routing rule $new_rule instead of $old_rule."
     }
   }
 }
 
-dict for {name net} $reroute {
-  odb::dbWire_destroy [$net getWire]
-}
-utl::info FLW 785 "Routing [dict size $reroute] nets again: [lsort [dict keys $reroute]]"
-
-global_route -end_incremental
 
 # -----------------------------------------------------------------
-# Detailed route
+# Detailed route, in rounds
 # -----------------------------------------------------------------
+# Each round routes the nets around the violations left by the one
+# before it (the flow's or the timing ECO's route for the first) with
+# every other net held, within a window that grows by ECO_WINDOW_UM a
+# round, so that a later round frees nets that an earlier one held. Up
+# to ECO_ROUNDS rounds run, each stopped after ECO_ROUND_ITERATIONS
+# iterations where that is set. On the timing ECO's database of top-r10
+# one round of 2,301 nets read 10,345, 2,931, 2,442, 560, 316, 226, 153,
+# 150 and 93 violations in its first nine iterations, and its tenth, the
+# first on stubborn tiles, had not ended after ten minutes.
 
 set route_args ""
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -191,13 +216,48 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-file delete -force $drc_report
+set stem [expr { [info exists ::env(ECO_DRC_STEM)] ? $::env(ECO_DRC_STEM) : "5_4_eco_drc" }]
+set drc_report $::env(REPORTS_DIR)/$stem.rpt
+set rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1 }]
+set guide_db [expr { [info exists ::env(ECO_GUIDE_DB)] ? $::env(ECO_GUIDE_DB) : "" }]
 
-clear_pin_access $block
-set held [hold_routed_nets $block $reroute]
-detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
-release_held_nets $held
+for { set round 1 } { $round <= $rounds } { incr round } {
+  set reroute [nets_near_violations $block $violations [expr { $round * $::env(ECO_WINDOW_UM) }]]
+  dict for {name net} $renamed {
+    if { [routed_net $net] } {
+      dict set reroute $name $net
+    }
+  }
+  set renamed {}
+  dict for {name net} $reroute {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 785 "Round $round: routing [dict size $reroute] nets again: [lsort [dict keys $reroute]]"
+  if { $round == 1 } {
+    global_route -end_incremental
+  }
+  # Nets that an earlier ECO held may have no guides left (eco_procs.tcl)
+  restore_route_guides $block $reroute $guide_db
+
+  set round_args $route_args
+  if { [info exists ::env(ECO_ROUND_ITERATIONS)] && $::env(ECO_ROUND_ITERATIONS) != "" } {
+    append round_args " -droute_end_iter $::env(ECO_ROUND_ITERATIONS)"
+  }
+  file delete -force $drc_report
+  clear_pin_access $block
+  set held [hold_routed_nets $block $reroute]
+  detailed_route -output_drc $drc_report -verbose 1 {*}$round_args
+  release_held_nets $held
+
+  set violations {}
+  if { [file exists $drc_report] } {
+    set violations [read_violations $drc_report]
+  }
+  utl::info FLW 931 "Round $round: [llength $violations] router violations left."
+  if { [llength $violations] == 0 } {
+    break
+  }
+}
 
 # Antenna repair, as the flow's routing step
 set antenna_rounds 0
@@ -209,7 +269,7 @@ while { [check_antennas] && $antenna_rounds < 3 } {
   release_held_nets $held
   incr antenna_rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 
 set remaining 0
 if { [file exists $drc_report] } {

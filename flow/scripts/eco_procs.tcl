@@ -8,8 +8,9 @@
 # of its wire as special wires, so that the router sees it as fixed
 # metal only. The router destroys the wires of special nets, so each
 # wire is detached from its net while the net is held and attached again
-# afterwards. The held nets give up their route guides, which nothing
-# after detailed routing reads.
+# afterwards. The held nets give up their route guides while the router
+# runs, and take them back when they are released, so that a later ECO
+# on the database can route any of them again.
 
 proc routed_net { net } {
   if { [$net isSpecial] || [$net getWire] == "NULL" } {
@@ -77,10 +78,15 @@ proc hold_routed_nets { block keep } {
       }
     }
 
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
     $wire detach
     $net clearGuides
     $net setSpecial
-    lappend held [list $net $wire]
+    lappend held [list $net $wire $guides]
   }
   utl::info FLW 787 "Holding [llength $held] routed nets as special nets."
   return $held
@@ -88,12 +94,18 @@ proc hold_routed_nets { block keep } {
 
 proc release_held_nets { held } {
   foreach item $held {
-    lassign $item net wire
+    lassign $item net wire guides
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
     $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested jumper to_term
+      set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $to_term
+    }
   }
 }
 
@@ -297,4 +309,69 @@ proc remove_stray_power_vias { layers } {
   }
   utl::info FLW 913 "$removed power vias outside their straps removed, $kept kept."
   return $removed
+}
+
+# Route guides for nets that an earlier ECO held
+# Until hold_routed_nets gave the guides back, it took them from every
+# net that it held, so on a database that a route or timing ECO wrote
+# then, only the nets that the ECO routed kept theirs. A later route ECO that destroys such a net's wire
+# must give it guides again, or detailed routing leaves it open: on
+# top-r10's timing ECO database, over a thousand nets stayed so
+# (FLW-0777). A fresh global route with the other nets held gives poor
+# ones, since it sees no held wiring: 26,319 violations after the first
+# iteration, against 677 with the old guides. Each net of nets (a dict of
+# name and net) without guides takes those of its namesake in the
+# database guide_db, which must be the flow's own routed database, where
+# every routed net has its guides and the pins of a net untouched since
+# are where they were. A name with the suffix _clk (see
+# rename_instance_named_nets) is also sought without it. A net without a
+# guide in either is an error. Returns the number of nets given guides.
+proc restore_route_guides { block nets guide_db } {
+  set nets_to_fill {}
+  dict for {name net} $nets {
+    if { [llength [$net getGuides]] == 0 } {
+      lappend nets_to_fill $net
+    }
+  }
+  if { $nets_to_fill == {} } {
+    utl::info FLW 916 "Every net to route has its route guides."
+    return 0
+  }
+  if { $guide_db == "" || ![file exists $guide_db] } {
+    utl::error FLW 917 "[llength $nets_to_fill] nets to route have no guides, and no guide database was given (ECO_GUIDE_DB)."
+  }
+  set source [odb::dbDatabase_create]
+  odb::read_db $source $guide_db
+  set source_block [[$source getChip] getBlock]
+  set tech [[$block getDataBase] getTech]
+  set missing {}
+  set guides 0
+  foreach net $nets_to_fill {
+    set name [$net getName]
+    set twin [$source_block findNet $name]
+    if { $twin == "NULL" && [string match *_clk $name] } {
+      set twin [$source_block findNet [string range $name 0 end-4]]
+    }
+    if { $twin == "NULL" || [llength [$twin getGuides]] == 0 } {
+      lappend missing $name
+      continue
+    }
+    foreach guide [$twin getGuides] {
+      set layer [$tech findLayer [[$guide getLayer] getName]]
+      set via_layer NULL
+      if { [$guide getViaLayer] != "NULL" } {
+        set via_layer [$tech findLayer [[$guide getViaLayer] getName]]
+      }
+      set copy [odb::dbGuide_create $net $layer $via_layer [$guide getBox] [$guide isCongested]]
+      $copy setIsJumper [$guide isJumper]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      incr guides
+    }
+  }
+  odb::dbDatabase_destroy $source
+  if { $missing != {} } {
+    utl::error FLW 918 "[llength $missing] nets to route have no guides in $guide_db either: [lrange $missing 0 19]"
+  }
+  utl::info FLW 919 "[llength $nets_to_fill] nets to route took $guides route guides from $guide_db."
+  return [llength $nets_to_fill]
 }

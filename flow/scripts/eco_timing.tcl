@@ -28,11 +28,6 @@ set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-# Delay cells that the level frees for hold repair, where it names them
-if { [env_var_exists_and_non_empty HOLD_DELAY_CELLS] } {
-  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-}
-
 set block [ord::get_db_block]
 
 proc read_extracted { spef } {
@@ -42,13 +37,21 @@ proc read_extracted { spef } {
 }
 
 read_extracted $::env(ECO_SPEF)
+# Constraints that the level adds for this repair only (ECO_SDC_EXTRA)
+if { [env_var_exists_and_non_empty ECO_SDC_EXTRA] } {
+  source $::env(ECO_SDC_EXTRA)
+}
 report_corner_slack eco_before
 
 set setup_worst [worst max]
 set hold_worst  [worst min]
 utl::info FLW 770 [format "Extracted worst slack: setup %.1f ps, hold %.1f ps." $setup_worst $hold_worst]
 
-if { $setup_worst >= 0 && $hold_worst >= 0 } {
+# With nothing routed here, the count that a later route ECO reads is 0.
+# A level that balances its clock here (ECO_CLOCK_TCL) always goes on.
+set clock_balance [env_var_exists_and_non_empty ECO_CLOCK_TCL]
+if { $setup_worst >= 0 && $hold_worst >= 0 && !$clock_balance } {
+  utl::info FLW 772 "Router violations after the timing ECO: 0"
   write_db $::env(ECO_DB)
   exit
 }
@@ -57,6 +60,7 @@ if { $setup_worst >= 0 && $hold_worst >= 0 } {
 if { [info exists ::env(ECO_TIMING_REPAIR)] && !$::env(ECO_TIMING_REPAIR) } {
   utl::warn FLW 775 [format "Timing misses kept unrepaired (ECO_TIMING_REPAIR = 0): setup %.1f ps, hold %.1f ps." \
                        $setup_worst $hold_worst]
+  utl::info FLW 772 "Router violations after the timing ECO: 0"
   write_db $::env(ECO_DB)
   exit
 }
@@ -73,17 +77,58 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# The level's clock balance, ahead of the repair, so that the repair
+# sees the clock as it will be and the new cells are placed and routed
+# with the repair's own
+if { $clock_balance } {
+  source $::env(ECO_CLOCK_TCL)
+  set setup_worst [worst max]
+  utl::info FLW 929 [format "Worst slack after the clock balance: setup %.1f ps, hold %.1f ps." \
+                       $setup_worst [worst min]]
+}
+
+# Slew and capacitance on the extracted wires, where the level asks for
+# it (ECO_REPAIR_DESIGN = 1): sign-off read 58 pins of top-r10 over the
+# Liberty's 320 ps limit at SS, on long nets of the response hub that
+# the flow's repairs had judged on estimates
+if { [env_var_equals ECO_REPAIR_DESIGN 1] } {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+  utl::info FLW 930 [format "Worst slack after repair_design: setup %.1f ps, hold %.1f ps." [worst max] [worst min]]
+}
+
 set margins [list -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)]
 if { $setup_worst < 0 } {
   repair_timing -setup -repair_tns 100 {*}$margins -verbose
 }
-repair_timing -hold {*}$margins -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+# Delay cells that the level frees for hold repair, where it names them,
+# only now: freed before repair_design, they served it as repeaters, and
+# in the clock-balanced pass of top-r10 an HB1xp67 drove 21.8 fF of a
+# request input's wire at 514 ps of slew (-145.9 ps of setup, extracted)
+if { [env_var_exists_and_non_empty HOLD_DELAY_CELLS] } {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+# A level may repair hold with delay cells at the endpoints alone
+# (ECO_HOLD_AT_ENDPOINTS = 1). The resizer's hold repair sees no wire on
+# the nets that it makes, since only the extracted nets have parasitics,
+# and it put its buffers at the driving end of long nets: in the
+# clock-balanced passes of top-r10, 421 and 424 of them left -121.2 to
+# -145.9 ps of setup once routed and extracted, an HB4xp67 beside a
+# request input driving 20 fF of wire at 484 ps of slew.
+set at_endpoints [env_var_equals ECO_HOLD_AT_ENDPOINTS 1]
+set hold_margin 0
+if { $at_endpoints } {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+} else {
+  repair_timing -hold {*}$margins -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+}
 
-# Endpoints that the hold repair left (RSZ-0064) get delay cells of
-# their own, in up to three rounds, where their setup slack allows it
+# Endpoints that the hold repair left (RSZ-0064), or all endpoints short
+# of the margin where the level repairs hold at the endpoints, get delay
+# cells of their own next to them, in up to three rounds, where their
+# setup slack allows it
 set delay_cell [expr { [info exists ::env(ECO_HOLD_DELAY_CELL)] ? $::env(ECO_HOLD_DELAY_CELL) : "HB2xp67_ASAP7_75t_R" }]
-for { set round 1 } { $round <= 3 && [worst min] < 0 } { incr round } {
-  if { [insert_hold_delay_cells $delay_cell 0 60 eco_hold_r$round] == 0 } {
+for { set round 1 } { $round <= 3 && [worst min] < $hold_margin } { incr round } {
+  if { [insert_hold_delay_cells $delay_cell $hold_margin 60 eco_hold_r$round] == 0 } {
     break
   }
 }
