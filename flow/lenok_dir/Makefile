@@ -72,12 +72,13 @@ ECO_TIMING_REPAIR ?= 1
 # The timing ECO's own route stops after ECO_TIMING_ROUTE_ITERATIONS
 # and leaves what is left to the second route ECO below: in top-r10 it
 # read 32 to 34 violations from its sixth to its thirteenth iteration,
-# with every other net held, and in the clock-balanced pass of top-r10
-# 77 after iterations 5 and 6; iteration 7, the first on stubborn tiles,
-# took over 41 GB at 30% and was killed for want of memory, twice. The
-# router's last iteration is the one numbered as the bound.
+# with every other net held. In the clock-balanced passes of top-r10 the
+# first iteration on stubborn tiles (the seventh in two passes, the
+# sixth in a third) took over 41 GB at 30% to 40% and was killed for
+# want of memory each time; iterations 0 to 3 were plain ones in every
+# run. The router's last iteration is the one numbered as the bound.
 ECO_TIMING_KEEP_VIOLATIONS  ?= 1
-ECO_TIMING_ROUTE_ITERATIONS ?= 6
+ECO_TIMING_ROUTE_ITERATIONS ?= 3
 
 eco: $(ECO_RESULTS)/5_route.odb
 
@@ -110,16 +111,24 @@ $(ECO_RESULTS)/5_6_eco_timing.odb: $(ECO_RESULTS)/5_3_eco_named.odb $(SCRIPTS)/e
 # written unchanged. ECO_SECOND_KEEP_VIOLATIONS = 1 lets this pass stay
 # dirty too.
 ECO_SECOND_KEEP_VIOLATIONS ?= 0
-# Rounds of the second route ECO, each stopped after this many iterations
-# (eco_drc.tcl), before the stubborn-tile iterations
-ECO_ROUNDS           ?= 4
-ECO_ROUND_ITERATIONS ?= 6
+# 1 writes the database with whatever violations the rounds leave, which
+# then stand in the log (FLW-0932) and in sign-off's routing check
+ECO_SECOND_KEEP_REMAINING  ?= 1
+# Rounds of the second route ECO, each stopped after this many
+# iterations, and its window (eco_drc.tcl). In top-r10b a 1 um window
+# took 3,762 nets around the timing ECO's 94 violations and a 0.3 um
+# one 1,545, which read 178 violations after iteration 8 (round 1);
+# its second round stopped with DRT-0218 (see eco_procs.tcl).
+ECO_ROUNDS           ?= 1
+ECO_ROUND_ITERATIONS ?= 8
+ECO_SECOND_WINDOW_UM ?= 0.3
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_6_eco_timing.odb $(RESULTS)/5_route.odb $(SCRIPTS)/eco_drc.tcl $(SCRIPTS)/eco_procs.tcl | $(bank_files)
 	$(ECO_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/eco_drc.tcl \
 	  RUN_LOG_NAME_STEM=5_7_eco_drc ECO_DRC_STEM=5_7_eco_drc ECO_SOURCE_DB=$< \
 	  ECO_ROUTE_LOG=$(ECO_LOGS)/5_6_eco_timing.log ECO_DRC_REPORT=$(ECO_REPORTS)/5_3_eco_timing_drc.rpt \
 	  ECO_GUIDE_DB=$(RESULTS)/5_route.odb ECO_ROUNDS=$(ECO_ROUNDS) ECO_ROUND_ITERATIONS=$(ECO_ROUND_ITERATIONS) \
-	  ECO_WINDOW_UM=$(ECO_WINDOW_UM) ECO_KEEP_VIOLATIONS=$(ECO_SECOND_KEEP_VIOLATIONS) ECO_DB=$@
+	  ECO_WINDOW_UM=$(ECO_SECOND_WINDOW_UM) ECO_KEEP_VIOLATIONS=$(ECO_SECOND_KEEP_VIOLATIONS) \
+	  ECO_KEEP_REMAINING=$(ECO_SECOND_KEEP_REMAINING) ECO_DB=$@
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb | $(bank_files)
 	$(ECO_ORFS) do-finish

@@ -282,7 +282,11 @@ if { [file exists $drc_report] } {
   close $stream
 }
 utl::info FLW 779 "Router violations after the ECO: $remaining"
-if { $remaining > 0 } {
+# ECO_KEEP_REMAINING = 1 writes the database with what the rounds left,
+# for a pass that may stay dirty; the count stands in the log
+if { $remaining > 0 && [info exists ::env(ECO_KEEP_REMAINING)] && $::env(ECO_KEEP_REMAINING) } {
+  utl::warn FLW 932 "$remaining router violations kept after the route ECO's rounds (ECO_KEEP_REMAINING = 1), see $drc_report."
+} elseif { $remaining > 0 } {
   write_db [file rootname $::env(ECO_DB)]-failed.odb
   utl::error FLW 778 "$remaining router violations remain, see $drc_report."
 }

@@ -78,9 +78,15 @@ proc hold_routed_nets { block keep } {
       }
     }
 
+    # The box is kept as numbers: the object that getBox returns does
+    # not outlive the guide, and guides made again from such objects
+    # after clearGuides missed their pins (DRT-0215, then DRT-0218 in
+    # the second round of top-r10b's second route ECO)
     set guides {}
     foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
                         [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
     }
     $wire detach
@@ -101,8 +107,10 @@ proc release_held_nets { held } {
     $net clearSpecial
     $wire attach $net
     foreach guide $guides {
-      lassign $guide layer via_layer box congested jumper to_term
+      lassign $guide layer via_layer corners congested jumper to_term
+      set box [odb::new_Rect {*}$corners]
       set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      odb::delete_Rect $box
       $copy setIsJumper $jumper
       $copy setIsConnectedToTerm $to_term
     }
