@@ -35,6 +35,7 @@ top-r8t        top     grt       -86.4       -1,832      +5.2 FF      note      
 top-r8         top     final     +6.8        0           +5.2 FF      0           229       69% util         652b801, 83102de
 top-r9         top     tree      +19.3       0           -167.3 FF    --          --        --               7e006dc
 top-r10        top     final     -3.7        -3.7        -12.4 FF     0           33        69% util         87e7116, c784713
+top-r10b       top     eco       -23.3       -40.3       -31.3 FF     --          94        --               04a1e9f, b29bd26
 =============  ======  ========  ==========  ==========  ===========  ==========  ========  ===============  ==========
 
 top-t1 was placed with stand-in bank views of the earlier bank outline and the RTL before 57931b9, and its global placement stopped at an overflow of 0.19. top-s2 is a synthesis count only. top-p1 is the flow of the top level committed in the last commit of this table's series, placed with bank views written by the bank's view stage from a bank database whose last flow edits are not committed, so it is not yet reproducible from committed files alone. Its trial global route had no overflow. Its worst paths run from the banks' response outputs through the response hub's bypass, using about 824 ps of the top's 650 ps share, and pass only because the bank drives those outputs in about 160 ps. With a stand-in bank using its full 428 ps they missed by 134 ps before the added setup repair.
@@ -48,6 +49,8 @@ top-b1 and top-b2 are trial tops with stand-in bank views from the bank's tree s
 top-r8t is a trial top on stand-in bank views from the bank's tree stage, with the M8 and M9 straps at half the pitch; its global routing reached zero overflow, but the flow's incremental route after its repair ended with GRT-0116 (overflow 1 in two tiles of the response hub), and its row gives the stage run again without that repair (``SKIP_INCREMENTAL_REPAIR=1``), where the new delay-cell hook met hold. top-r8 is the same flow on the routed bank's views, to global routing at 75c0314 (+19.0 ps setup, +10.0 ps FF hold, zero overflow), then routed with 199 violations, and finished with the violations kept and the timing ECO on (83102de), whose route added 30; its row gives the final report. top-r9 is top-r8's placement with the trunk rule at double width only on M6 and M7, stopped after the tree. All three are recorded in ``top_route_eighth.rst``.
 
 top-r10 is top-r8's netlist and placement (synthesized again, the same to the byte) with the trunk bound to M6 and M7 after global routing and routed there with 0.16 um wires, the AHB outputs' shift-mode hold in the flow's SDC and leaf clock buffers beside their registers, at 87e7116 to global routing (+21.2 ps setup, +10.0 ps FF hold, zero overflow); its detailed route left 3 violations, its route ECO (c784713) none, and its timing ECO's route 33, kept in a dirty pass; its row gives the final report. Three trial starts on the way were stopped (the trunk rule ordered for the estimate, and two wider hold margins around global routing). All are recorded in ``top_route_ninth.rst``, with the whole sign-off runs so-top-3 (top-r8) and so-top-4 (top-r10).
+
+top-r10b is top-r10 from its first route ECO on, with the ECOs of 04a1e9f and b29bd26: the core clock balanced again on the extracted database, slew repair on the extracted wires, hold repaired with delay cells beside the endpoints, and a second route ECO; its row gives the timing ECO's own extracted figures (its eighth pass) and the violations that its route kept, before the second route ECO. Seven passes before it were stopped or killed, and the second route ECO's first starts stopped or crashed; all are recorded in ``top_route_tenth.rst``.
 
 Hold before the clock tree is read with ideal clocks at the merge files' write-data pins and is left to hold repair after the tree.
 
@@ -68,3 +71,4 @@ The runs that decided something have a record each.
 * ``top_route_seventh.rst``: top-r7a and top-r7b to global routing, the scan order by clock gate, hold across the clock domains and the own IR check on the new grid.
 * ``top_route_eighth.rst``: the bank rebuilt and so-bank-6, M8 and M9 at half the pitch, the trial top-r8t, the delay-cell hook after global routing, top-r8 to GDS with its own checks and partial sign-off run, and the trial top-r9.
 * ``top_route_ninth.rst``: the whole sign-off run so-top-3 on top-r8 and its findings (width tables, shift-mode output hold, a far leaf buffer, stray V7 rows), the trunk bound to M6 and M7, top-r10 to GDS with its own checks, and so-top-4.
+* ``top_route_tenth.rst``: route guides for a second route ECO, the core clock balanced again on extracted parasitics, the timing ECO's passes of top-r10b (memory, slew repair's repeaters, the resizer's hold buffers on long nets) and the second route ECO's rounds.
