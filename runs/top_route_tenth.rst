@@ -2,7 +2,7 @@
 Tenth top run: second route ECO and the core clock balanced again
 ====================================================================
 
-top-r10 (``top_route_ninth.rst``) ended with 33 shorts of its timing ECO's route and 121.4 ps of core clock skew across both levels in flat timing. top-r10b keeps top-r10's netlist, placement, tree and routing up to and including its first route ECO (``5_3_eco_named.odb``), and redoes the ECOs after it with the scripts of 04a1e9f and b29bd26: a second route ECO on the timing ECO's database, route guides kept for held nets, the core clock balanced again on the extracted database, slew repair on the extracted wires, and hold repair by delay cells beside the endpoints. Every ECO ran on 14 threads in a variant folder of its own. At the time of this record top-r10b has no finished database; top-r10 stays the latest finished top and so-top-4 its sign-off run.
+top-r10 (``top_route_ninth.rst``) ended with 33 shorts of its timing ECO's route and 121.4 ps of core clock skew across both levels in flat timing. top-r10b keeps top-r10's netlist, placement, tree and routing up to and including its first route ECO (``5_3_eco_named.odb``), and redoes the ECOs after it with the scripts of 04a1e9f and b29bd26: a second route ECO on the timing ECO's database, route guides kept for held nets, the core clock balanced again on the extracted database, slew repair on the extracted wires, and hold repair by delay cells beside the endpoints. Every ECO ran on 14 threads in a variant folder of its own. top-r10b was finished to GDS but misses more than top-r10 (section 5), so top-r10 stays the latest top of record and so-top-4 its sign-off run.
 
 1 Second route ECO: route guides
 ================================
@@ -77,11 +77,36 @@ Pass 8's setup miss is at ``u_data_hub.g_station[1].u_station.u_output.out_data[
 
 * 1 um window: 3,762 nets, 16,688 and 5,001 violations after iterations 0 and 1; stopped to narrow the window.
 * 0.3 um window, two rounds of iterations 0 to 8: round 1 took 1,545 nets (1,372 of them with guides from the flow's route) and read 11,246, 3,237, 2,549, 683, 316, 278, 228, 192 and 178 violations (37 min); round 2 took 633 nets and stopped in its guide reading: 144 pins not covered by guides (DRT-0215), then DRT-0218 on a clock leaf net. None of those warnings came in round 1. The guides of the nets held in round 1 had been made again from objects that ``getBox`` returned before ``clearGuides``; b29bd26 keeps them as numbers.
-* One round with the 0.3 um window and iterations 0 to 8 (the defaults of b29bd26) was running when this record was written.
+* One round with the 0.3 um window and iterations 0 to 8 (the defaults of b29bd26, 36 min): the same 11,246 ... 178 violations as round 1 above, kept (FLW-0932): 56 shorts, 36 metal spacing, 63 end-of-line keep-out, 12 end-of-line spacing, 9 cut spacing and 2 cut shorts, on M2 (57), M3 (42), M4 (62) and M5/M6/V2-V4 (17).
 
-5 Open
+5 top-r10b finished, and its own checks
+=======================================
+
+Finished (``6_final``, GDS written) at b29bd26 from the second route ECO's database:
+
+===================================  =======================================================================  ======
+Check                                Figures (top-r10 in brackets)                                            Result
+===================================  =======================================================================  ======
+Final report (extracted)             -33.0 ps setup and +11.2 ps hold at SS, +155.8 ps setup and -33.7 ps     FAIL
+                                     hold at FF (-3.7, +13.9, +173.1, -12.4); 178 router violations (33)
+Flat timing (``flat_timing.py``      func SS -36.9 ps setup (41 endpoints), +22.4 ps hold; func FF -15.1 ps   FAIL
+with the ecob netlist and SPEF)      hold (28); shift FF -47.1 ps hold (58); insertion 607.9 ps (590.4),
+                                     skew 115.3 ps at SS (121.4) and 102.3 ps at FF (80.9); no unannotated
+                                     driver (77 before the script's change); bank budgets missed at 87 pins
+                                     at SS (worst -121.5 ps) and 51 at FF
+Clock report (``clock-report``       SS: 607.9 ps insertion, 126.3 ps skew; bank clock pins 340.6 to 342.2    FAIL
+with the ecob database and SPEF)     ps (banks 0, 1, 6, 7) and 353.8 to 354.5 ps (banks 2 to 5), top
+                                     registers 492.6 to 607.9 ps; FF: 429.6 / 104.1 ps
+===================================  =======================================================================  ======
+
+Flat timing at SS gave the banks' SRAM clock pins 493.2 to 507.2 ps at their earliest and the banks' registers up to 593.7 ps: the bank sinks alone now span 100.5 ps, from 152.6 ps after a bank's clock pin (SRAM) to 239.2 ps after it (register) with the pins 13.9 ps apart. The top's latest registers, the response hub's bank-1 queue-1 slot-1 entries at 607.9 ps (582.7 ps before the second route ECO), lie on a clock leaf net that the second route ECO routed again. With the bank's SRAM clocks 87 ps ahead of its registers, no placement of the top's registers brings the skew across both levels under 100 ps unless the eight bank pins lie within a few picoseconds of each other; the SRAM clock arrival inside the bank is the larger lever, and it is the bank's.
+
+top-r10b misses more than top-r10 on routing, setup and insertion, so top-r10 stays the finished top of record and so-top-4 its sign-off run; top-r10b had no sign-off run.
+
+6 Open
 ======
 
-* top-r10b has no routed database without the timing ECO's violations yet; with one round the second route ECO is expected to keep about the 178 of round 1, more than top-r10's 33. The route ECOs hold every other net fixed in the crowded spine and converge slowly there.
-* The skew across both levels after the clock balance has been read only as clock arrivals on an extracted database before the last route, not in flat timing.
-* The flat-timing script no longer counts an input port whose net reaches no pin as an unannotated driver (the 77 of top-r10 are the unused upper request data bits and AHB write data bits); ``net_has_loads`` returned 0 for ``req0_data[64]`` and ``ahb_hwdata[14]`` and 1 for ``req0_data[3]``, ``ahb_hwdata[0]`` and ``ahb_hrdata[3]`` in a session on top-r10's netlist. Flat timing has not run with it.
+* Shorts: the route ECOs hold every other net fixed in the crowded spine and converge slowly there; top-r10b keeps 178 router violations, top-r10 33. Fewer ECO cells in the spine, or a route of the ECO's nets with their neighbours free, is the next step.
+* Skew across both levels: the bank's SRAM clock pins arrive 87 ps before its latest registers in flat timing, which leaves the top almost no room; the bank's SRAM clock arrival is to be moved towards its registers' before the top is aimed again.
+* The clock balance's leaf step (about 11 ps against the 18.8 ps measured on the chains) and its bank step, which the second route ECO's reroute of a clock leaf net undid at one leaf.
+* The flat-timing script no longer counts an input port whose net reaches no pin as an unannotated driver (the 77 of top-r10 are the unused upper request data bits and AHB write data bits); ``net_has_loads`` returned 0 for ``req0_data[64]`` and ``ahb_hwdata[14]`` and 1 for ``req0_data[3]``, ``ahb_hwdata[0]`` and ``ahb_hrdata[3]`` in a session on top-r10's netlist, and the run above read 0 unannotated drivers. The check was not run on an input with a loaded net and no parasitics.
