@@ -118,7 +118,7 @@ The project's own checks stand beside `signoff` only for targets that it does no
 
 ## Open items
 
-- **top-r10b** (04a1e9f, b29bd26; `runs/top_route_tenth.rst`): top-r10 from its first route ECO on, with the core clock balanced again in the timing ECO (one delay step ahead of the taps of banks 0, 1, 6 and 7, delay ahead of 90 early top leaves), slew repair on the extracted wires, hold repair by delay cells beside the endpoints, and a second route ECO with guides restored from the flow's route. Its timing ECO (eighth pass) kept 94 router violations; the second route ECO (one round of 1,545 nets) left 178, which the finished database keeps; its final report reads -33.0 ps setup at SS and -33.7 ps hold at FF, and flat timing 607.9 ps insertion and 115.3 ps skew at SS. It misses more than top-r10, which stays the top of record; it had no sign-off run. Flat timing shows why the skew stays over 100 ps: a bank's SRAM clock pins arrive 87 ps before its latest registers, so the banks' sinks alone spanned 100.5 ps with their pins 13.9 ps apart; the SRAM clock arrival inside the bank is the lever. Seven timing ECO passes before it were stopped or killed: the router's stubborn-tile iterations took over 41 GB with 14 threads, slew repair used a hold cell as a repeater, and the resizer's hold buffers stood at the driving end of long request-input nets (-121.2 to -132.9 ps once extracted).
+- **top-r10b** (04a1e9f, b29bd26; `runs/top_route_tenth.rst`): top-r10 from its first route ECO on, with the core clock balanced again in the timing ECO (one delay step ahead of the taps of banks 0, 1, 6 and 7, delay ahead of 90 early top leaves), slew repair on the extracted wires, hold repair by delay cells beside the endpoints, and a second route ECO with guides restored from the flow's route. Its timing ECO (eighth pass) kept 94 router violations; the second route ECO (one round of 1,545 nets) left 178, which the finished database keeps; its final report reads -33.0 ps setup at SS and -33.7 ps hold at FF, and flat timing 607.9 ps insertion and 115.3 ps skew at SS. It misses more than top-r10, which stays the top of record; it had no sign-off run. The ECO stages that make runs at b29bd26 are top-r10b's; top-r10's were those of c784713. Flat timing shows why the skew stays over 100 ps: a bank's SRAM clock pins arrive 87 ps before its latest registers, so the banks' sinks alone spanned 100.5 ps with their pins 13.9 ps apart; the SRAM clock arrival inside the bank is the lever. Seven timing ECO passes before it were stopped or killed: the router's stubborn-tile iterations took over 41 GB with 14 threads, slew repair used a hold cell as a repeater, and the resizer's hold buffers stood at the driving end of long request-input nets (-121.2 to -132.9 ps once extracted).
 - **Latest top: top-r10** (87e7116 to global routing, c784713 on; `runs/top_route_ninth.rst`), top-r8's placement with the trunk bound to M7 and M6 after global routing and routed there with 0.16 um wires (the next width of the kit's width table; so-top-3's drc flagged every double-width trunk wire), the AHB outputs' shift-mode output hold in the flow's SDC, and leaf clock buffers beside their registers. Its detailed route left 3 violations (top-r8: 199) and its route ECO none; its timing ECO's route of 840 nets did not converge (32 after 13 iterations) and, run as a dirty pass, kept 33 shorts on M2 and M3 among the new hold buffers in the spine, the same pathology as top-r8's (28). A route ECO on those nets, or hold buffers placed with room before detailed routing, is the next step. Final report: -3.7 ps setup at SS, -12.4 ps hold at FF (the AHB outputs against the flow's shift-mode requirement, which the ECO's delay cells do not reach). Flat timing: insertion 590.4 ps now passes; skew 121.4 ps misses, because the wide trunk is faster than the estimate that aimed the registers, by 29 ps more on the east banks than on the west; shift-mode hold is +17.6 ps at SS and -21.9 ps at FF (top-r8: -228.2 / -181.0 ps). Sign-off's clock slew passes with the leaf buffers (top-r8: 109.5 ps on 24 flops).
 - Two trial settings of top-r10 were stopped and taken back: a delay-cell margin of 15 ps after global routing (over a thousand cells, one for each endpoint) and the repair before global routing aimed at 20 ps of hold, which stopped with RSZ-0064 at -154.0 ps on a synchronizer's first stage.
 - **No clean routed top yet.** top-r6 (placed at bbb37f2, tree and global routing at bf0ef26) left 331 router violations after nine iterations of detailed routing (4 h 32 min, 14 threads), 202 of them in one 10 um square of the spine where the response hub's slot gates and their double-spaced tree root nets sit beside the east trunk. Neither a route ECO on the nets around them nor the flow's detailed route run again on the routed database converged (sixth top run record, section 7). top-r6 was finished to GDS with the violations kept and no timing repair (`ECO_KEEP_VIOLATIONS=1 ECO_TIMING_REPAIR=0`): top-r6f, signed off as so-top-2 (SIGNOFF FAIL, 22 passed; electrical, slack, clocks, ir, routing, lvs, drc failed), and top-r6g, the same database rebuilt after the fix below, whose layout checks were run again (section 10 of the record).
