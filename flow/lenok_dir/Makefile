@@ -69,14 +69,15 @@ ECO_HOLD_MARGIN  ?= 10
 ECO_KEEP_VIOLATIONS ?= 0
 # 0 leaves the extracted setup and hold misses unrepaired, for the same
 ECO_TIMING_REPAIR ?= 1
-# The timing ECO's own route stops after ECO_TIMING_ROUTE_ITERATIONS
-# and leaves what is left to the second route ECO below: in top-r10 it
-# read 32 to 34 violations from its sixth to its thirteenth iteration,
-# with every other net held. In the clock-balanced passes of top-r10 the
-# first iteration on stubborn tiles (the seventh in two passes, the
-# sixth in a third) took over 41 GB at 30% to 40% and was killed for
-# want of memory each time; iterations 0 to 3 were plain ones in every
-# run. The router's last iteration is the one numbered as the bound.
+# The timing ECO leaves the nets of its new, moved or resized cells
+# unrouted (ECO_TIMING_ROUTE = 0), and the whole block is routed again
+# after it (eco_reroute.tcl): routes of those nets with every other net
+# held did not converge in the spine (top-r10 kept 33 shorts after 13
+# iterations, top-r10b's second route ECO 178). ECO_TIMING_ROUTE = 1
+# routes them in the timing ECO as before, stopped after
+# ECO_TIMING_ROUTE_ITERATIONS when the pass may stay dirty; the route
+# ECO after it then runs on that database instead.
+ECO_TIMING_ROUTE            ?= 0
 ECO_TIMING_KEEP_VIOLATIONS  ?= 1
 ECO_TIMING_ROUTE_ITERATIONS ?= 3
 
@@ -104,28 +105,47 @@ $(ECO_RESULTS)/5_6_eco_timing.odb: $(ECO_RESULTS)/5_3_eco_named.odb $(SCRIPTS)/e
 	  ECO_SPEF=$(ECO_RESULTS)/5_3_eco_timing_before.spef \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_TIMING_REPAIR=$(ECO_TIMING_REPAIR) ECO_KEEP_VIOLATIONS=$(ECO_TIMING_KEEP_VIOLATIONS) \
-	  DETAILED_ROUTE_END_ITERATION=$(ECO_TIMING_ROUTE_ITERATIONS) ECO_DB=$@
+	  ECO_TIMING_ROUTE=$(ECO_TIMING_ROUTE) DETAILED_ROUTE_END_ITERATION=$(ECO_TIMING_ROUTE_ITERATIONS) ECO_DB=$@
 
-# Where the timing ECO's route kept violations, the route ECO runs again
-# on its database, around those violations; with none, the database is
-# written unchanged. ECO_SECOND_KEEP_VIOLATIONS = 1 lets this pass stay
-# dirty too.
+# The whole block routed again on the timing ECO's netlist and placement
+$(ECO_RESULTS)/5_8_eco_reroute.odb: $(ECO_RESULTS)/5_6_eco_timing.odb $(SCRIPTS)/eco_reroute.tcl $(SCRIPTS)/eco_procs.tcl $(CURDIR)/route_trunk.tcl | $(bank_files)
+	$(ECO_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/eco_reroute.tcl \
+	  RUN_LOG_NAME_STEM=5_8_eco_reroute ECO_SOURCE_DB=$< ECO_SDC=$(ECO_RESULTS)/5_route.sdc ECO_DB=$@
+
+# The route ECO runs again on the routed database, around the
+# violations that its route left (the reroute's, or the timing ECO's own
+# with ECO_TIMING_ROUTE = 1); with none, the database is written
+# unchanged. ECO_SECOND_KEEP_VIOLATIONS = 1 lets this pass stay dirty
+# too.
 ECO_SECOND_KEEP_VIOLATIONS ?= 0
 # 1 writes the database with whatever violations the rounds leave, which
 # then stand in the log (FLW-0932) and in sign-off's routing check
 ECO_SECOND_KEEP_REMAINING  ?= 1
-# Rounds of the second route ECO, each stopped after this many
-# iterations, and its window (eco_drc.tcl). In top-r10b a 1 um window
-# took 3,762 nets around the timing ECO's 94 violations and a 0.3 um
-# one 1,545, which read 178 violations after iteration 8 (round 1);
-# its second round stopped with DRT-0218 (see eco_procs.tcl).
+# Rounds of the second route ECO, each stopped after ECO_ROUND_ITERATIONS
+# where that is set, and its window (eco_drc.tcl). After the reroute the
+# window is the first route ECO's, which cleared top-r10's 3 violations
+# of the flow's route. After a timing ECO's own route of top-r10b, a
+# 1 um window took 3,762 nets around its 94 violations and a 0.3 um one
+# 1,545, which read 178 violations after iteration 8; its second round
+# stopped with DRT-0218 (see eco_procs.tcl).
 ECO_ROUNDS           ?= 1
+ifeq ($(ECO_TIMING_ROUTE),0)
+ECO_ROUTED_DB        := $(ECO_RESULTS)/5_8_eco_reroute.odb
+ECO_ROUTED_LOG       := $(ECO_LOGS)/5_8_eco_reroute.log
+ECO_ROUTED_DRC       := $(ECO_REPORTS)/5_8_eco_reroute_drc.rpt
+ECO_ROUND_ITERATIONS ?=
+ECO_SECOND_WINDOW_UM ?= $(ECO_WINDOW_UM)
+else
+ECO_ROUTED_DB        := $(ECO_RESULTS)/5_6_eco_timing.odb
+ECO_ROUTED_LOG       := $(ECO_LOGS)/5_6_eco_timing.log
+ECO_ROUTED_DRC       := $(ECO_REPORTS)/5_3_eco_timing_drc.rpt
 ECO_ROUND_ITERATIONS ?= 8
 ECO_SECOND_WINDOW_UM ?= 0.3
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_6_eco_timing.odb $(RESULTS)/5_route.odb $(SCRIPTS)/eco_drc.tcl $(SCRIPTS)/eco_procs.tcl | $(bank_files)
+endif
+$(ECO_RESULTS)/5_route.odb: $(ECO_ROUTED_DB) $(RESULTS)/5_route.odb $(SCRIPTS)/eco_drc.tcl $(SCRIPTS)/eco_procs.tcl | $(bank_files)
 	$(ECO_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/eco_drc.tcl \
 	  RUN_LOG_NAME_STEM=5_7_eco_drc ECO_DRC_STEM=5_7_eco_drc ECO_SOURCE_DB=$< \
-	  ECO_ROUTE_LOG=$(ECO_LOGS)/5_6_eco_timing.log ECO_DRC_REPORT=$(ECO_REPORTS)/5_3_eco_timing_drc.rpt \
+	  ECO_ROUTE_LOG=$(ECO_ROUTED_LOG) ECO_DRC_REPORT=$(ECO_ROUTED_DRC) \
 	  ECO_GUIDE_DB=$(RESULTS)/5_route.odb ECO_ROUNDS=$(ECO_ROUNDS) ECO_ROUND_ITERATIONS=$(ECO_ROUND_ITERATIONS) \
 	  ECO_WINDOW_UM=$(ECO_SECOND_WINDOW_UM) ECO_KEEP_VIOLATIONS=$(ECO_SECOND_KEEP_VIOLATIONS) \
 	  ECO_KEEP_REMAINING=$(ECO_SECOND_KEEP_REMAINING) ECO_DB=$@

@@ -243,22 +243,26 @@ export ECO_POWER_VIA_LAYERS   = M7 M8 M9
 # Nets that still carry the trunk's rule of the tree stage take its
 # routing rule in the route ECO (eco_drc.tcl)
 export ECO_NDR_REPLACE        = core_trunk core_trunk_wide
-# The timing ECO balances the core clock again on the extracted database
-# before it repairs (eco_clock.tcl): banks whose clock pins arrive more
-# than the tolerance before the latest get whole delay steps, and top
-# leaves whose registers would be the earliest sink of both levels get
-# delay. Flat timing of top-r10 put the banks' SRAM clock pins 11.7 ps
-# after the bank view's min_clock_tree_path.
-export ECO_CLOCK_TCL             ?= $(TOP_FLOW)/eco_clock.tcl
+# The timing ECO can balance the core clock again on the extracted
+# database before it repairs (eco_clock.tcl, with ECO_CLOCK_TCL set):
+# banks whose clock pins arrive more than the tolerance before the latest
+# get whole delay steps, and top leaves whose registers would be the
+# earliest sink of both levels get delay. Flat timing of top-r10 put the
+# banks' SRAM clock pins 11.7 ps after the bank view's
+# min_clock_tree_path. It can also repair slew and capacitance on the
+# extracted wires (ECO_REPAIR_DESIGN = 1) and repair hold with delay
+# cells beside the endpoints (ECO_HOLD_AT_ENDPOINTS = 1). top-r10b, with
+# all three, missed more than top-r10 without them (-33.0 ps setup, 178
+# router violations), so the top runs its timing ECO as top-r10 did and
+# routes the whole block again after it (eco_reroute.tcl); the three
+# stay available.
+export ECO_CLOCK_TCL             ?=
 export ECO_CLOCK_BANK_TOL_PS     = 10
 export ECO_CLOCK_VIEW_OFFSET_PS  = 12
 export ECO_CLOCK_LEAF_MARGIN_PS  = 2
-# The timing ECO repairs slew and capacitance on the extracted wires too,
-# to 5% inside the limits
-export ECO_REPAIR_DESIGN         = 1
+export ECO_REPAIR_DESIGN         ?= 0
 export ECO_SLEW_MARGIN           = 5
-# Hold is repaired with delay cells beside the endpoints (eco_timing.tcl)
-export ECO_HOLD_AT_ENDPOINTS     = 1
+export ECO_HOLD_AT_ENDPOINTS     ?= 0
 export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/final_setup.tcl
 export FINAL_LAYER_RESISTANCE = M8 8.4e-3 M9 8.9e-3
 export POST_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_corners.tcl

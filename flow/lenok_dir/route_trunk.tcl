@@ -46,8 +46,13 @@ proc make_trunk_routing_rule { } {
     }
     lappend spacings $name [ord::dbu_to_microns [expr { 2 * [$layer getSpacing] }]]
   }
-  create_ndr -name core_trunk_wide -width $widths -spacing $spacings
-  utl::info FLW 875 "Trunk routing rule: widths $widths, spacings $spacings."
+  # A routed database that is routed again (eco_reroute.tcl) has the rule
+  if { [[ord::get_db_block] findNonDefaultRule core_trunk_wide] == "NULL" } {
+    create_ndr -name core_trunk_wide -width $widths -spacing $spacings
+    utl::info FLW 875 "Trunk routing rule: widths $widths, spacings $spacings."
+  } else {
+    utl::info FLW 939 "Trunk routing rule core_trunk_wide kept from the database."
+  }
   set count 0
   foreach net [[ord::get_db_block] getNets] {
     if { [string match core_trunk_* [$net getName]] } {

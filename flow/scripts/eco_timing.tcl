@@ -179,6 +179,15 @@ utl::info FLW 771 "$touched cells new, moved or resized; routing [dict size $cha
 
 global_route -end_incremental
 
+# A level that routes the whole block again after this ECO
+# (ECO_TIMING_ROUTE = 0, eco_reroute.tcl) writes the database here, with
+# the changed nets unrouted; their slack is read after that route.
+if { [env_var_equals ECO_TIMING_ROUTE 0] } {
+  utl::info FLW 940 "[dict size $changed] nets left unrouted for the reroute stage (ECO_TIMING_ROUTE = 0)."
+  write_db $::env(ECO_DB)
+  exit
+}
+
 # -----------------------------------------------------------------
 # Detailed route of the changed nets
 # -----------------------------------------------------------------
