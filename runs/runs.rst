@@ -36,6 +36,7 @@ top-r8         top     final     +6.8        0           +5.2 FF      0         
 top-r9         top     tree      +19.3       0           -167.3 FF    --          --        --               7e006dc
 top-r10        top     final     -3.7        -3.7        -12.4 FF     0           33        69% util         87e7116, c784713
 top-r10b       top     final     -33.0       -284.0      -33.7 FF     0           178       69% util         b29bd26
+top-r10c       top     final     -38.1       -299.7      -11.7 FF     0           0         69% util         7f3639c
 =============  ======  ========  ==========  ==========  ===========  ==========  ========  ===============  ==========
 
 top-t1 was placed with stand-in bank views of the earlier bank outline and the RTL before 57931b9, and its global placement stopped at an overflow of 0.19. top-s2 is a synthesis count only. top-p1 is the flow of the top level committed in the last commit of this table's series, placed with bank views written by the bank's view stage from a bank database whose last flow edits are not committed, so it is not yet reproducible from committed files alone. Its trial global route had no overflow. Its worst paths run from the banks' response outputs through the response hub's bypass, using about 824 ps of the top's 650 ps share, and pass only because the bank drives those outputs in about 160 ps. With a stand-in bank using its full 428 ps they missed by 134 ps before the added setup repair.
@@ -51,6 +52,8 @@ top-r8t is a trial top on stand-in bank views from the bank's tree stage, with t
 top-r10 is top-r8's netlist and placement (synthesized again, the same to the byte) with the trunk bound to M6 and M7 after global routing and routed there with 0.16 um wires, the AHB outputs' shift-mode hold in the flow's SDC and leaf clock buffers beside their registers, at 87e7116 to global routing (+21.2 ps setup, +10.0 ps FF hold, zero overflow); its detailed route left 3 violations, its route ECO (c784713) none, and its timing ECO's route 33, kept in a dirty pass; its row gives the final report. Three trial starts on the way were stopped (the trunk rule ordered for the estimate, and two wider hold margins around global routing). All are recorded in ``top_route_ninth.rst``, with the whole sign-off runs so-top-3 (top-r8) and so-top-4 (top-r10).
 
 top-r10b is top-r10 from its first route ECO on, with the ECOs of 04a1e9f and b29bd26: the core clock balanced again on the extracted database, slew repair on the extracted wires, hold repaired with delay cells beside the endpoints, and a second route ECO; its row gives the final report of its database finished at b29bd26, whose second route ECO kept 178 router violations. It misses more than top-r10 (setup, insertion and routing), so top-r10 stays the top of record. Seven timing ECO passes before the one that it kept were stopped or killed, and the second route ECO's first starts stopped or crashed; all are recorded in ``top_route_tenth.rst``.
+
+top-r10c is top-r10's flow built again from synthesis on an empty build folder at 7f3639c, which repeated top-r10 up to its timing ECO (global routing, 3 violations after the detailed route, none after the route ECO, the timing ECO's 419 cells and 840 nets); the timing ECO then left its nets unrouted and the whole block was routed again (``eco_reroute.tcl``: 1 violation after iteration 8), and the route ECO left none. Its row gives the final report: no router violation, but the timing ECO's repair, made on the flow's wires, no longer fits the new ones. It is recorded in ``top_route_eleventh.rst``, with the bank's rebuild, so-bank-7 and the whole sign-off run so-top-5.
 
 Hold before the clock tree is read with ideal clocks at the merge files' write-data pins and is left to hold repair after the tree.
 
@@ -72,3 +75,4 @@ The runs that decided something have a record each.
 * ``top_route_eighth.rst``: the bank rebuilt and so-bank-6, M8 and M9 at half the pitch, the trial top-r8t, the delay-cell hook after global routing, top-r8 to GDS with its own checks and partial sign-off run, and the trial top-r9.
 * ``top_route_ninth.rst``: the whole sign-off run so-top-3 on top-r8 and its findings (width tables, shift-mode output hold, a far leaf buffer, stray V7 rows), the trunk bound to M6 and M7, top-r10 to GDS with its own checks, and so-top-4.
 * ``top_route_tenth.rst``: route guides for a second route ECO, the core clock balanced again on extracted parasitics, the timing ECO's passes of top-r10b (memory, slew repair's repeaters, the resizer's hold buffers on long nets) and the second route ECO's rounds.
+* ``top_route_eleventh.rst``: the reroute stage after the timing ECO, both levels built again from an empty build folder (so-bank-7), top-r10c with its own checks and its whole sign-off run so-top-5.
