@@ -24,11 +24,11 @@ lenok_dir,core_area_um2,183962
 lenok_dir,die_area_um2,185766
 lenok_dir,excepted_endpoints,578
 lenok_dir,exceptions,16
-lenok_dir,hold_slack_ns,-0.013529
+lenok_dir,hold_slack_ns,-0.022418
 lenok_dir,max_delays_ns,3.111
 lenok_dir,period_ns,10
-lenok_dir,power_mw,443.253
-lenok_dir,setup_slack_ns,-0.003702
+lenok_dir,power_mw,443.245
+lenok_dir,setup_slack_ns,-0.038079
 lenok_dir,synth_cells,31808
 lenok_dir,timed_endpoints,63548
-lenok_dir,wire_length_um,1.08957e+06
+lenok_dir,wire_length_um,1.0896e+06

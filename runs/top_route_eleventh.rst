@@ -74,3 +74,24 @@ Scan shift (``scan-sim-top``)      12 of 12 chains, 18,109 shift cycles         
 =================================  ============================================================================  ======
 
 The latest top registers, the response hub's bank-1 queue-1 slot-0 entries at 595.3 ps, lie 0.3 ps over the insertion limit; the reroute gave the clock leaf nets new wires, and the tree was aimed on the flow's route. The shift-mode budget misses are at ``u_bank0``'s eight ``scan_in`` pins (-2,447.5 to -2,498.4 ps of setup against the bank constraints' budget), which the top's ``scan_in`` ports drive; the flat-timing records of earlier tops give no shift-mode budget figure to compare with, and these misses were not examined further in this run.
+
+5 Whole sign-off run so-top-5
+=============================
+
+``signoff run signoff/lenok_dir.toml -j 8 --record`` started on a clean tree at 7f3639c (the README and records under ``runs/`` were edited while it ran), with top-r10c's eco variant (``6_final.odb``, ``6_final.gds``) and the rebuilt bank's views, after so-bank-7, took 55 min while the own checks of section 4 ran beside it; its log is ``runs/so_top_5.log``. It read SIGNOFF FAIL with 25 checks passed; failed: routing, lvs; open: slack, electrical. drc passed (3,281 s, 378 of 1,888 windows), as did levels and goals after so-bank-7.
+
+* routing and lvs failed only for their pending rows, under which nothing failed any more (``nothing fails under the pending row ...: remove the row``): routing passed its other six items and lvs its other seven on the rerouted database (top-r10: 33 and 31 shorts). Both rows were removed after the run.
+* clocks passed 13 of 13 items.
+* electrical (open): 95 pins over the 0.32 ns slew limit at SS, worst 0.520 ns at the scan input of ``u_response_hub.g_bank[2].u_queue1.g_slot[1].entry[20]``; 58 at TT, 51 at FF (top-r10: 58, 27 and 45, worst 0.379 ns).
+* slack (open): func setup -38.1 ps at SS (``u_bank4/out_rsp_valid`` into the hub's bank-5 queue 0; 21 of 31,184 endpoints, -299.7 ps in all); func hold -9.7 ps at SS, -12.5 ps at TT, -13.5 ps at FF and shift hold -22.4, -21.7 and -20.2 ps, each worst at ``req1_data[44]`` into the request hub's lane 1 (top-r10: -3.7 ps setup, -13.5 ps worst hold).
+* mutants passed with the survivor of earlier runs (``count_down[1]`` of the hub's bank-4 queue 1, argued in the README's open items).
+
+The pending rows of electrical, slack and flat timing now carry top-r10c's figures. ``runs/signoff.csv`` took the top's new figures: setup slack -0.038079 ns, hold slack -0.022418 ns, power 443.245 mW, wire length 1.0896e+06 um.
+
+6 Open
+======
+
+* Timing after the reroute: the timing ECO repairs against the wires of the flow's route, and the reroute replaces them all. A timing ECO on the rerouted database (extracted again) whose few changed nets are routed there, or routed with the block once more, is the next step; each reroute takes about an hour on 14 threads.
+* Clock: insertion 595.3 ps (0.3 ps over) and skew 126.1 ps in flat timing; the tree was aimed on the flow's route, and the bank's SRAM clock pins arrive well before its registers (tenth record, section 5).
+* Slew: 95 pins over the limit at SS after the reroute (58 in top-r10).
+* Flat timing's shift-mode bank budgets at ``u_bank0``'s scan inputs (about -2.5 ns), not examined.

@@ -6,7 +6,7 @@ Lenok-DIR is one lazy release-coherence directory slice of a chiplet GPU, built 
 
 ![Routed top level with its eight banks, top-r10c (no router violation left)](runs/lenok_dir_routed.png)
 
-The design is **not signed off**. The bank `dir_bank` is signed off: its routed database after the slew ECO (the eco variant of bank-r2) read SIGNOFF PASS in whole sign-off runs (so-bank-4), and again each time it was rebuilt from an empty build folder (so-bank-5, so-bank-6, so-bank-7). The top `lenok_dir` is routed to GDS with the banks merged in; the latest, top-r10, runs its core-clock trunk on M7 and M6 as planned, its detailed route and route ECO ended clean, but its timing ECO's route kept 33 shorts among new hold buffers in the spine, and its whole sign-off run (so-top-4) is in the table of sign-off runs below, with the misses that stay open: those shorts (routing, drc, lvs), a few picoseconds of setup and hold, slew on about 60 pins and clock skew across both levels (121.4 ps against 100). top-r10b redid top-r10's ECOs with the core clock balanced again on the extracted database and a second route ECO; finished, it misses more than top-r10 (178 router violations, -33.0 ps setup, 607.9 ps insertion), (`runs/top_route_tenth.rst`). The latest top, top-r10c, is top-r10's flow rebuilt from synthesis on an empty build folder, with the whole block routed again after the timing ECO in place of the timing ECO's route among held neighbours: it keeps no router violation, and sign-off's lvs passes on it, but the timing ECO's repair no longer fits the new wires, so it misses more timing than top-r10 (-38.1 ps setup at SS in the final report, -41.4 ps in flat timing, insertion 595.3 ps against 595, skew 126.1 ps); its whole sign-off run is so-top-5 (`runs/top_route_eleventh.rst`). top-r10c is what `make` builds at 7f3639c; top-r10's database was built at c784713. The state of each target is in the table below and the open items in section "Open items".
+The design is **not signed off**. The bank `dir_bank` is signed off: its routed database after the slew ECO (the eco variant of bank-r2) read SIGNOFF PASS in whole sign-off runs (so-bank-4), and again each time it was rebuilt from an empty build folder (so-bank-5, so-bank-6, so-bank-7). The top `lenok_dir` is routed to GDS with the banks merged in; top-r10 runs its core-clock trunk on M7 and M6 as planned, its detailed route and route ECO ended clean, but its timing ECO's route kept 33 shorts among new hold buffers in the spine, and its whole sign-off run (so-top-4) is in the table of sign-off runs below, with the misses that stay open: those shorts (routing, drc, lvs), a few picoseconds of setup and hold, slew on about 60 pins and clock skew across both levels (121.4 ps against 100). top-r10b redid top-r10's ECOs with the core clock balanced again on the extracted database and a second route ECO; finished, it misses more than top-r10 (178 router violations, -33.0 ps setup, 607.9 ps insertion), (`runs/top_route_tenth.rst`). The latest top, top-r10c, is top-r10's flow rebuilt from synthesis on an empty build folder, with the whole block routed again after the timing ECO in place of the timing ECO's route among held neighbours: it keeps no router violation, and sign-off's lvs passes on it, but the timing ECO's repair no longer fits the new wires, so it misses more timing than top-r10 (-38.1 ps setup at SS in the final report, -41.4 ps in flat timing, insertion 595.3 ps against 595, skew 126.1 ps); its whole sign-off run so-top-5 read SIGNOFF FAIL with 25 checks passed, routing and lvs failing only for their stale pending rows, and slack and electrical (95 slew pins at SS) open (`runs/top_route_eleventh.rst`). top-r10c is what `make` builds at 7f3639c; top-r10's database was built at c784713. The state of each target is in the table below and the open items in section "Open items".
 
 ## Targets and measured results
 
@@ -64,8 +64,9 @@ The whole sign-off runs made so far are listed in the following table.
 | so-top-r8-partial (not whole) | `lenok_dir`, top-r8, 12 checks | SIGNOFF FAIL, 6 passed | ir (stale pending row only; drop 0.66% / 0.70%), slack, clocks, electrical, routing | 3381698 |
 | so-top-3 | `lenok_dir`, top-r8 | SIGNOFF FAIL, 22 passed | crossings (chain 11's entry named the wrong last register; fixed in 6fbc953, `--only crossings` passes); open: routing, drc, lvs, slack, clocks, electrical | c42f318 |
 | so-top-4 | `lenok_dir`, top-r10 | SIGNOFF FAIL, 23 passed | drc and clocks, only for their pending rows, under which nothing failed any more (removed since); open: routing (33 shorts), lvs (31 shorts), slack (-3.7 ps setup, -13.5 ps hold), electrical (58 slew pins at SS) | c784713 |
+| so-top-5 | `lenok_dir`, top-r10c | SIGNOFF FAIL, 25 passed | routing and lvs, only for their pending rows, under which nothing failed any more (removed since); open: slack (-38.1 ps setup at SS, -22.4 ps hold), electrical (95 slew pins at SS) | 7f3639c |
 
-so-top-4 was run in a clean working tree at c784713 with `-j 8 --record` on top-r10 (53 min) and wrote the present top figures in `runs/signoff.csv`; its log is `runs/so_top_4.log` and its figures are in `runs/top_route_ninth.rst`, section 8. Its drc judged no marker in the 378 of 1,888 windows that the deck ran on, its clocks check passed every item, and the shift-mode output hold at the AHB outputs passed; what stays open is the 33 shorts of the timing ECO's route (routing, lvs), a few picoseconds of setup and hold at SS and FF, and slew on 58 pins at SS.
+so-top-5 was started in a clean working tree at 7f3639c with `-j 8 --record` on top-r10c (55 min; the README and records were edited while it ran) and wrote the present top figures in `runs/signoff.csv`; its log is `runs/so_top_5.log` and its figures are in `runs/top_route_eleventh.rst`, section 5. drc passed on 378 of 1,888 windows. so-top-4 was run in a clean working tree at c784713 with `-j 8 --record` on top-r10 (53 min) and wrote the present top figures in `runs/signoff.csv`; its log is `runs/so_top_4.log` and its figures are in `runs/top_route_ninth.rst`, section 8. Its drc judged no marker in the 378 of 1,888 windows that the deck ran on, its clocks check passed every item, and the shift-mode output hold at the AHB outputs passed; what stays open is the 33 shorts of the timing ECO's route (routing, lvs), a few picoseconds of setup and hold at SS and FF, and slew on 58 pins at SS.
 
 so-top-3 was run in a clean working tree at c42f318 with `-j 8 --record` on top-r8 (64 min, drc 54 min of it) and wrote the present top figures in `runs/signoff.csv`; its log is `runs/so_top_3.log` and its figures are in `runs/top_route_ninth.rst`, section 1. Its drc found the trunk's double-width wires outside the kit's width tables (W.3 on M4 to M7) with bends at their via ends (AUX.3 on M4 and M5), and 14 V7 cuts standing out of their M8 strap at the north bank row's edge; lvs found 27 shorts.
 
