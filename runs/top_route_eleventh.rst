@@ -80,7 +80,7 @@ The latest top registers, the response hub's bank-1 queue-1 slot-0 entries at 59
 
 ``signoff run signoff/lenok_dir.toml -j 8 --record`` started on a clean tree at 7f3639c (the README and records under ``runs/`` were edited while it ran), with top-r10c's eco variant (``6_final.odb``, ``6_final.gds``) and the rebuilt bank's views, after so-bank-7, took 55 min while the own checks of section 4 ran beside it; its log is ``runs/so_top_5.log``. It read SIGNOFF FAIL with 25 checks passed; failed: routing, lvs; open: slack, electrical. drc passed (3,281 s, 378 of 1,888 windows), as did levels and goals after so-bank-7.
 
-* routing and lvs failed only for their pending rows, under which nothing failed any more (``nothing fails under the pending row ...: remove the row``): routing passed its other six items and lvs its other seven on the rerouted database (top-r10: 33 and 31 shorts). Both rows were removed after the run.
+* routing and lvs failed only for their pending rows, under which nothing failed any more (``nothing fails under the pending row ...: remove the row``): routing passed its other six items and lvs its other seven on the rerouted database (top-r10: 33 and 31 shorts). Both rows were removed after the run; ``signoff run signoff/lenok_dir.toml --only routing,lvs -j 2 --out build/so_top_5_rl`` with the rows removed then passed routing (6 of 6 items) and lvs (7 of 7), 23 min.
 * clocks passed 13 of 13 items.
 * electrical (open): 95 pins over the 0.32 ns slew limit at SS, worst 0.520 ns at the scan input of ``u_response_hub.g_bank[2].u_queue1.g_slot[1].entry[20]``; 58 at TT, 51 at FF (top-r10: 58, 27 and 45, worst 0.379 ns).
 * slack (open): func setup -38.1 ps at SS (``u_bank4/out_rsp_valid`` into the hub's bank-5 queue 0; 21 of 31,184 endpoints, -299.7 ps in all); func hold -9.7 ps at SS, -12.5 ps at TT, -13.5 ps at FF and shift hold -22.4, -21.7 and -20.2 ps, each worst at ``req1_data[44]`` into the request hub's lane 1 (top-r10: -3.7 ps setup, -13.5 ps worst hold).

@@ -66,7 +66,7 @@ The whole sign-off runs made so far are listed in the following table.
 | so-top-4 | `lenok_dir`, top-r10 | SIGNOFF FAIL, 23 passed | drc and clocks, only for their pending rows, under which nothing failed any more (removed since); open: routing (33 shorts), lvs (31 shorts), slack (-3.7 ps setup, -13.5 ps hold), electrical (58 slew pins at SS) | c784713 |
 | so-top-5 | `lenok_dir`, top-r10c | SIGNOFF FAIL, 25 passed | routing and lvs, only for their pending rows, under which nothing failed any more (removed since); open: slack (-38.1 ps setup at SS, -22.4 ps hold), electrical (95 slew pins at SS) | 7f3639c |
 
-so-top-5 was started in a clean working tree at 7f3639c with `-j 8 --record` on top-r10c (55 min; the README and records were edited while it ran) and wrote the present top figures in `runs/signoff.csv`; its log is `runs/so_top_5.log` and its figures are in `runs/top_route_eleventh.rst`, section 5. drc passed on 378 of 1,888 windows. so-top-4 was run in a clean working tree at c784713 with `-j 8 --record` on top-r10 (53 min) and wrote the present top figures in `runs/signoff.csv`; its log is `runs/so_top_4.log` and its figures are in `runs/top_route_ninth.rst`, section 8. Its drc judged no marker in the 378 of 1,888 windows that the deck ran on, its clocks check passed every item, and the shift-mode output hold at the AHB outputs passed; what stays open is the 33 shorts of the timing ECO's route (routing, lvs), a few picoseconds of setup and hold at SS and FF, and slew on 58 pins at SS.
+so-top-5 was started in a clean working tree at 7f3639c with `-j 8 --record` on top-r10c (55 min; the README and records were edited while it ran) and wrote the present top figures in `runs/signoff.csv`; its log is `runs/so_top_5.log` and its figures are in `runs/top_route_eleventh.rst`, section 5. drc passed on 378 of 1,888 windows. With the stale rows removed, `--only routing,lvs --out build/so_top_5_rl` passed both (6 of 6 and 7 of 7 items, 23 min). so-top-4 was run in a clean working tree at c784713 with `-j 8 --record` on top-r10 (53 min) and wrote the present top figures in `runs/signoff.csv`; its log is `runs/so_top_4.log` and its figures are in `runs/top_route_ninth.rst`, section 8. Its drc judged no marker in the 378 of 1,888 windows that the deck ran on, its clocks check passed every item, and the shift-mode output hold at the AHB outputs passed; what stays open is the 33 shorts of the timing ECO's route (routing, lvs), a few picoseconds of setup and hold at SS and FF, and slew on 58 pins at SS.
 
 so-top-3 was run in a clean working tree at c42f318 with `-j 8 --record` on top-r8 (64 min, drc 54 min of it) and wrote the present top figures in `runs/signoff.csv`; its log is `runs/so_top_3.log` and its figures are in `runs/top_route_ninth.rst`, section 1. Its drc found the trunk's double-width wires outside the kit's width tables (W.3 on M4 to M7) with bends at their via ends (AUX.3 on M4 and M5), and 14 V7 cuts standing out of their M8 strap at the north bank row's edge; lvs found 27 shorts.
 
@@ -137,4 +137,4 @@ The project's own checks stand beside `signoff` only for targets that it does no
 - The slice's mutants check passes at ecc2b7e but one mutant survives, `u_response_hub.g_bank[4].u_queue1.count_down[1]` stuck at 0 (`rtl/top/lenok_response_queue.sv`). No bench case can kill it: bit 1 of `count - 1` matters only at a count of 0 or 3, a pop at 0 needs an arrival, and the credits of each bank and port, with the messages in flight and in the hub queue, always add up to the depth of 2, so the count never reaches 3. `make formal` proves that sum, the bound of 2 and `count_down[1] = 0` on every pop without an arrival, by k-induction on the hub and the eight banks' response queues as RTL (11 s; the bank's lookup and L3 side are free inputs, and the clock gate is a latch-and-AND model of the kit cell). `make formal-fault`, the same proof with a bank reset that the hub does not see, fails with a counterexample at step 7 as it must. The mutants check itself still lists the survivor.
 - The current acquire latency is exactly the limit of 8 cycles, with no stage left for a spine station.
 - The counterexamples of the protocol models that concern L2 behaviour are not bench cases, because the bench's L2s keep every rule.
-- CI's early top run synthesizes the banks as black boxes, so it does not judge the bank paths. `.ci/run` in a fresh clone of 7f3639c with an empty HOME passed its seven steps (bench, xcheck, formal, mutants, bank_check, early_bank, early_top); the later commits change records only.
+- CI's early top run synthesizes the banks as black boxes, so it does not judge the bank paths. `.ci/run` in fresh clones of 7f3639c and d2db6fa with an empty HOME passed its seven steps (bench, xcheck, formal, mutants, bank_check, early_bank, early_top); the later commits change records only.
