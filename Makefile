@@ -18,7 +18,7 @@ export TMPDIR := /tmp
 
 .PHONY: help bench mutants coverage model cases xcheck formal formal-fault \
         bank-place bank-check bank bank-views early-bank scan-sim-bank scan-sim-top flat flat-bank layout-check ir-check \
-        top-synth top-synth-ci top-place early-top \
+        top-synth top-synth-ci top-place early-top views handoff-check \
         ci signoff clean
 
 help:
@@ -30,6 +30,8 @@ help:
 	@echo "bank-place  bank partition through placement and repair"
 	@echo "bank        bank partition to GDS and views"
 	@echo "top-place   top level through placement"
+	@echo "views       hand-off views of both levels in build/handoff"
+	@echo "handoff-check  the top's hand-off set timed as an integrator reads it"
 	@echo "ci          the landing checks"
 	@echo "signoff     every level from a clean checkout to GDS, then sign-off"
 
@@ -154,6 +156,158 @@ flat:
 
 early-top: top-synth-ci
 	$(SIGNOFF) run signoff/lenok_dir.toml --early $(TOP_CI_WORK)/lenok_dir_synth.v --out $(BUILD)/so_lenok_dir_early
+
+# =================================================================
+# Hand-off views
+# =================================================================
+# Each level's set is written to build/handoff/LEVEL from its final
+# routed database. The bank's abstract and Liberty come from its own
+# views flow (make bank-views); SPEF is extracted once per corner, and
+# each mode's SDC is written by the timer, so that it stands alone.
+
+HANDOFF        := $(BUILD)/handoff
+BANK_HANDOFF   := $(HANDOFF)/dir_bank
+TOP_HANDOFF    := $(HANDOFF)/lenok_dir
+BANK_VIEWS_ECO := $(BANK_WORK)/views_eco
+HANDOFF_CORES  ?= 2
+
+# Corners in the platform's naming
+handoff_corner_ss := WC
+handoff_corner_tt := TC
+handoff_corner_ff := BC
+
+# Sessions run in a work folder of their own, with their logs beside it
+HANDOFF_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(HANDOFF_CORES) \
+              LOG_DIR=$(HANDOFF)/logs run
+BANK_RUN    = $(HANDOFF_RUN) DESIGN_CONFIG=$(ROOT)/flow/dir_bank/config.mk WORK_HOME=$(HANDOFF)/work/dir_bank
+TOP_RUN     = $(HANDOFF_RUN) DESIGN_CONFIG=$(ROOT)/flow/lenok_dir/config.mk WORK_HOME=$(HANDOFF)/work/lenok_dir \
+              BANK_VIEWS=$(BANK_HANDOFF)
+
+BANK_SET := $(addprefix $(BANK_HANDOFF)/dir_bank,.gds .lef .v _ss.lib _tt.lib _ff.lib \
+              _ss.spef _tt.spef _ff.spef _func.sdc _shift.sdc)
+TOP_SET  := $(addprefix $(TOP_HANDOFF)/lenok_dir,.gds .lef .v _ss.lib _tt.lib _ff.lib \
+              _ss.spef _tt.spef _ff.spef _func.sdc _shift.sdc) \
+            $(addprefix $(TOP_HANDOFF)/dir_bank,_ss.spef _tt.spef _ff.spef)
+
+views: $(BANK_SET) $(TOP_SET)
+
+# A hand-off SDC must not read a tool's file or a path of this machine.
+# create_generated_clock keeps its -source option, so only a source
+# command is refused.
+SDC_LOCAL := (^|[[:space:];[{])source[[:space:]]|/opt|/work|/var|\$$::env
+sdc_alone  = if grep -nE '$(SDC_LOCAL)' $(1); then echo "$(1) does not stand alone"; rm -f $(1); exit 1; fi
+
+# Bank views of the views flow, which must be newer than the database
+$(BANK_VIEWS_ECO)/%:
+	@echo "Bank view $@ is missing. Build the bank to its views (make bank-views)."
+	@exit 1
+
+newer_than_bank = test $(1) -nt $(BANK_FINAL)/6_final.odb || { echo "$(1) is older than $(BANK_FINAL)/6_final.odb"; exit 1; }
+
+$(BANK_HANDOFF)/dir_bank_%.lib: $(BANK_VIEWS_ECO)/dir_bank_%.lib $(BANK_FINAL)/6_final.odb
+	$(call newer_than_bank,$<)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BANK_HANDOFF)/dir_bank.lef: $(BANK_VIEWS_ECO)/dir_bank.lef $(BANK_FINAL)/6_final.odb
+	$(call newer_than_bank,$<)
+	python3 scripts/check_abstract.py --lef $< --pin-layer M5 --pin-edge south --supply-layer M6
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BANK_HANDOFF)/dir_bank.gds: $(BANK_FINAL)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BANK_HANDOFF)/dir_bank.v: $(BANK_FINAL)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BANK_HANDOFF)/dir_bank_%.spef: $(BANK_FINAL)/6_final.odb $(ROOT)/flow/scripts/write_spef.tcl
+	mkdir -p $(@D)
+	$(BANK_RUN) RUN_SCRIPT=$(ROOT)/flow/scripts/write_spef.tcl RUN_LOG_NAME_STEM=spef_dir_bank_$* \
+	  SESSION_CORNER=$(handoff_corner_$*) SPEF_DB=$< SPEF_FILE=$@
+
+$(BANK_HANDOFF)/dir_bank_%.sdc: $(ROOT)/constraints/dir_bank_%.sdc $(BANK_FINAL)/6_final.odb \
+                                $(BANK_HANDOFF)/dir_bank_ss.spef $(BANK_HANDOFF)/dir_bank_ff.spef \
+                                $(ROOT)/flow/scripts/write_mode_sdc.tcl
+	mkdir -p $(HANDOFF)/figures
+	$(BANK_RUN) RUN_SCRIPT=$(ROOT)/flow/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_dir_bank_$* \
+	  MODE_DB=$(BANK_FINAL)/6_final.odb MODE_SDC=$< MODE_SDC_FILE=$@ \
+	  MODE_SPEFS="slow $(BANK_HANDOFF)/dir_bank_ss.spef fast $(BANK_HANDOFF)/dir_bank_ff.spef" \
+	  MODE_FIGURES=$(HANDOFF)/figures/dir_bank_$*.txt
+	$(call sdc_alone,$@)
+
+# The top GDS holds the banks' layout, merged by the flow
+$(TOP_HANDOFF)/lenok_dir.gds: $(TOP_FINAL)/6_final.gds $(BANK_HANDOFF)/dir_bank.gds $(TOP_HANDOFF)/lenok_dir.v
+	mkdir -p $(@D)
+	python3 scripts/check_slice_gds.py --gds $< --bank-gds $(BANK_HANDOFF)/dir_bank.gds \
+	  --netlist $(TOP_HANDOFF)/lenok_dir.v
+	cp $< $@
+
+$(TOP_HANDOFF)/lenok_dir.v: $(TOP_FINAL)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF)/lenok_dir.lef: $(TOP_FINAL)/6_final.odb $(TOP_HANDOFF)/lenok_dir.v $(ROOT)/flow/scripts/write_abstract.tcl
+	$(TOP_RUN) RUN_SCRIPT=$(ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_lenok_dir \
+	  ABSTRACT_DB=$< ABSTRACT_FILE=$@
+	python3 scripts/check_slice_abstract.py --lef $@ --netlist $(TOP_HANDOFF)/lenok_dir.v || { rm -f $@; exit 1; }
+
+$(TOP_HANDOFF)/lenok_dir_%.spef: $(TOP_FINAL)/6_final.odb $(ROOT)/flow/scripts/write_spef.tcl
+	mkdir -p $(@D)
+	$(TOP_RUN) RUN_SCRIPT=$(ROOT)/flow/scripts/write_spef.tcl RUN_LOG_NAME_STEM=spef_lenok_dir_$* \
+	  SESSION_CORNER=$(handoff_corner_$*) SPEF_DB=$< SPEF_FILE=$@
+
+$(TOP_HANDOFF)/dir_bank_%.spef: $(BANK_HANDOFF)/dir_bank_%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF)/lenok_dir_%.sdc: $(ROOT)/constraints/lenok_dir_%.sdc $(TOP_FINAL)/6_final.odb \
+                                $(TOP_HANDOFF)/lenok_dir_ss.spef $(TOP_HANDOFF)/lenok_dir_ff.spef \
+                                $(BANK_HANDOFF)/dir_bank_ss.lib $(BANK_HANDOFF)/dir_bank_ff.lib \
+                                $(BANK_HANDOFF)/dir_bank.lef $(ROOT)/flow/scripts/write_mode_sdc.tcl
+	mkdir -p $(HANDOFF)/figures
+	$(TOP_RUN) RUN_SCRIPT=$(ROOT)/flow/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_lenok_dir_$* \
+	  MODE_DB=$(TOP_FINAL)/6_final.odb MODE_SDC=$< MODE_SDC_FILE=$@ \
+	  MODE_SPEFS="slow $(TOP_HANDOFF)/lenok_dir_ss.spef fast $(TOP_HANDOFF)/lenok_dir_ff.spef" \
+	  MODE_FIGURES=$(HANDOFF)/figures/lenok_dir_$*.txt
+	$(call sdc_alone,$@)
+
+# The slice's Liberty from the hand-off SDC without the ports' driving
+# cell (write_views.tcl), one corner in each session with only that
+# corner's PLL and bank views
+$(HANDOFF)/work/lenok_dir_views.sdc: $(TOP_HANDOFF)/lenok_dir_func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_HANDOFF)/lenok_dir_%.lib: $(TOP_FINAL)/6_final.odb $(TOP_HANDOFF)/lenok_dir_%.spef \
+                                $(HANDOFF)/work/lenok_dir_views.sdc $(BANK_HANDOFF)/dir_bank_%.lib
+	$(TOP_RUN) RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_lenok_dir_$* \
+	  SESSION_CORNER=$(handoff_corner_$*) CORNER_DB=$< CORNER_SDC=$(HANDOFF)/work/lenok_dir_views.sdc \
+	  CORNER_SPEF=$(TOP_HANDOFF)/lenok_dir_$*.spef \
+	  ADDITIONAL_LIBS="$(ROOT)/views/core_pll_$*.lib $(BANK_HANDOFF)/dir_bank_$*.lib" \
+	  VIEW_LIBRARY=lenok_dir_$* VIEW_FILE=$@
+
+# The top's hand-off set timed at SS and FF, once with the final
+# report's own SDC against that report, and once with the hand-off SDC
+# of func mode against the figures of its writing session
+HANDOFF_CHECK_SET ?= $(TOP_HANDOFF)
+HANDOFF_CHECK_RUN  = $(TOP_RUN) RUN_SCRIPT=$(ROOT)/scripts/handoff_timing.tcl \
+                     HANDOFF_SET=$(HANDOFF_CHECK_SET) HANDOFF_BANK_SET=$(BANK_HANDOFF)
+
+handoff-check:
+	status=0; \
+	for pair in ss:WC ff:BC; do \
+	  corner=$${pair%:*}; session=$${pair#*:}; \
+	  $(HANDOFF_CHECK_RUN) RUN_LOG_NAME_STEM=handoff_final_$$corner SESSION_CORNER=$$session HANDOFF_CORNER=$$corner \
+	    HANDOFF_SDC=$(TOP_FINAL)/6_final.sdc HANDOFF_STAGE=final \
+	    HANDOFF_REFERENCE=$(TOP_WORK)/reports/asap7/lenok_dir/eco/corner_slack.rpt || status=1; \
+	  $(HANDOFF_CHECK_RUN) RUN_LOG_NAME_STEM=handoff_func_$$corner SESSION_CORNER=$$session HANDOFF_CORNER=$$corner \
+	    HANDOFF_SDC=$(HANDOFF_CHECK_SET)/lenok_dir_func.sdc HANDOFF_STAGE=lenok_dir_func \
+	    HANDOFF_REFERENCE=$(HANDOFF)/figures/lenok_dir_func.txt || status=1; \
+	done; \
+	exit $$status
 
 # =================================================================
 # Landing checks and sign-off

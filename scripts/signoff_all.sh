@@ -43,6 +43,10 @@ step bank_signoff    signoff run signoff/dir_bank.toml
 step top_flow        $make -C flow/lenok_dir final picture WORK_HOME="$root/build/lenok_dir" "${top_flow_args[@]}"
 step top_signoff     signoff run signoff/lenok_dir.toml
 
+# Hand-off views of both levels, and the top's set read back
+step views           $make views
+step handoff_check   $make handoff-check
+
 # Own checks
 step scan_sim_bank   $make scan-sim-bank
 step scan_sim_top    $make scan-sim-top
