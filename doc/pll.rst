@@ -152,6 +152,8 @@ each, divider writes while running, and ``fbdiv`` = 3      5.046                
 Placement and power grid in the slice's floorplan          OpenROAD 26Q2            Pins on the M5 tracks, V5 vias on all four
                                                                                     supply stripes, no supply shape inside an
                                                                                     obstruction
+Static drop at the supply pins on routed top-r10c          OpenROAD 26Q2,           1.99 mV on VDD and 3.41 mV on VSS, within the
+                                                           ``make ir-check``        7 mV limit of section 6
 =========================================================  =======================  ==================================================
 
-The static drop at the supply pins was analysed by the slice's own IR check on a trial grid (the top's tree-stage database, grid rebuilt): 12.7 mV on VDD and 18.1 mV on VSS with two open M6 bands, 3.4 and 6.7 mV with three. The check on a routed top with three bands is pending.
+The static drop check gives the PLL its 3 mA and reads the worst node on its supply pins, on the finished database of the routed top with the bump arrays of the Lenok-DIR integration notes, section 6.1. It rests on this abstract and is an estimate. Earlier runs of the same check on a trial grid, over the tree-stage database of an earlier top with its grid rebuilt, read 12.7 mV on VDD and 18.1 mV on VSS with two open M6 bands, and 3.4 and 6.7 mV with three.
