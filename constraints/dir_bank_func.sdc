@@ -28,8 +28,22 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram_256x64 */fak
 # Port drivers and loads
 # =================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load         10                                 [all_outputs]
+# Worst of the eight placements on routed top-r10c, by port group: the
+# weakest cell that drives a group's inputs and the largest load on its
+# outputs (wire and the other pins, rounded up). Outputs of no group
+# below take the injection group's load.
+set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
+set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {in_rsp_credit* in_reply_credit}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+
+set_load 23 [all_outputs]
+set_load 15 [get_ports out_req_credit]
+set_load 35 [get_ports out_rsp_*]
+set_load 28 [get_ports out_pull_credit]
+set_load 16 [get_ports out_reply_*]
+set_load 37 [get_ports scan_out*]
 
 # =================================================================
 # Port budgets

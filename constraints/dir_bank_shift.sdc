@@ -32,21 +32,44 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram_256x64 */fak
 # Port drivers and loads
 # =================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load         10                                 [all_outputs]
+# Worst of the eight placements on routed top-r10c, by port group: the
+# weakest cell that drives a group's inputs and the largest load on its
+# outputs (wire and the other pins, rounded up). Outputs of no group
+# below take the injection group's load.
+set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
+set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {in_rsp_credit* in_reply_credit}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+
+set_load 23 [all_outputs]
+set_load 15 [get_ports out_req_credit]
+set_load 35 [get_ports out_rsp_*]
+set_load 28 [get_ports out_pull_credit]
+set_load 16 [get_ports out_reply_*]
+set_load 37 [get_ports scan_out*]
 
 # =================================================================
 # Port budgets
 # =================================================================
-# Shift uses the functional budgets unchanged, because the chains cross
-# the spine on the same wires as the functional ports.
+# Functional ports keep their functional budgets against scan_clk. The
+# scan ports take the slice's 3,000 ps scan port budgets plus the top's
+# wire to the first bank and from the last, so the bank keeps 6,767 ps.
 
-set outside [at_mean_arrival scan_clk]
-set inputs  [delete_from_list [all_inputs] [get_ports clk]]
-set outputs [all_outputs]
+set outside   [at_mean_arrival scan_clk]
+set scan_in   [get_ports scan_in*]
+set scan_out  [get_ports scan_out*]
+set inputs    [delete_from_list [all_inputs] [get_ports {clk scan_in*}]]
+set outputs   [delete_from_list [all_outputs] $scan_out]
 
-set_input_delay  {*}$outside -max 650 $inputs
-set_input_delay  {*}$outside -min 0   $inputs
-set_output_delay {*}$outside -max 650 $outputs
-set_output_delay {*}$outside -min 0   $outputs
-set_output_delay {*}$outside -max 850 [get_ports {out_rsp_valid out_rsp_msg[*]}]
+set_input_delay  {*}$outside -max 650  $inputs
+set_input_delay  {*}$outside -min 0    $inputs
+set_output_delay {*}$outside -max 650  $outputs
+set_output_delay {*}$outside -min 0    $outputs
+set_output_delay {*}$outside -max 850  [get_ports {out_rsp_valid out_rsp_msg[*]}]
+
+# Scan chains
+set_input_delay  {*}$outside -max 3200 $scan_in
+set_input_delay  {*}$outside -min 0    $scan_in
+set_output_delay {*}$outside -max 3200 $scan_out
+set_output_delay {*}$outside -min 0    $scan_out

@@ -202,7 +202,7 @@ The hub keeps, for each bank, one two-entry FIFO per response port. Each respons
 4.3 Data hub and reply chain
 ----------------------------
 
-The data hub at the east end of the spine registers the pull port and sends each owner answer west on the pull bus to all banks. An answer waits in the port register while the bank named by its tag bits 7 to 5 has no credit, and ``pull_ready`` is low meanwhile.
+The data hub at the east end of the spine captures the pull port into one of two input slots, as a request lane does (section 4.1), so ``pull_ready`` comes from a register and the port accepts one answer per cycle. Once the bank named by tag bits 7 to 5 of the oldest answer has a credit, that answer is loaded into the pull bus register, which drives the pull bus west to all banks. While it waits the port takes one more answer, and ``pull_ready`` falls only when both slots hold an answer. An answer whose bank has no credit therefore holds back every later answer, whatever its bank.
 
 Merged replies return on one chained bus with one station per bank column. Each station holds one line, two beats, for each of its two banks and adds the bank number to the entry number. It passes whole lines east, choosing by round-robin among the line from upstream and the lines of its two banks, and keeps its choice from beat 0 to the last beat. Every hop of the chain is a link register with one skid entry, so each ready comes from a register and no ready path runs along the chain. The last station feeds the reply port register. When beat 1 of a line is accepted at the reply port, the data hub broadcasts the line's bank and entry to the banks on the reply-done lines.
 
@@ -416,16 +416,16 @@ Total                             595 ps   The insertion limit
 
 The top's registers are balanced to the banks' registers, not to the bank clock pins, so that skew across both levels stays within 100 ps. Hold between top and bank registers is the tight case, and the bank's port registers carry it (section 7.4).
 
-The core clock leaves the slice on ``core_clk_north`` and ``core_clk_east``. Each is a leaf of the tree at the port register group that it serves, so its phase against those registers is known at every corner. Its delay from the mean arrival at those registers is given in the following table, from the clock report of routed top-r10 (extracted, the routed bank's views; ninth top run record, section 6), with top-r6's after its tree (placement estimates) beside it.
+The core clock leaves the slice on ``core_clk_north`` and ``core_clk_east``. Each is driven from a leaf of the tree beside the port registers that it serves. Its delay is measured by the clock report (``make -C flow/lenok_dir clock-report``) from the mean arrival of ``core_clk`` at all of the top's own registers, clock gates excluded, and not from the mean at the port registers alone. The port budgets of section 7.3 count from the port registers' mean, which the clock report does not give. The following table gives the figures of routed top-r10c (extracted, the routed bank's views, 13,393 registers), as in the Lenok-DIR integration notes, section 2.2. The delays are computed from the unrounded arrivals.
 
-===================  ======  ================================  ======================
-Clock                Corner  Delay from mean register arrival  top-r6, tree stage
-===================  ======  ================================  ======================
-``core_clk_north``   SS      +58.8 ps                          +75.2 ps
-``core_clk_north``   FF      +46.0 ps                          +60.7 ps
-``core_clk_east``    SS      +26.0 ps                          +56.2 ps
-``core_clk_east``    FF      +20.8 ps                          +44.6 ps
-===================  ======  ================================  ======================
+===================  ======  ===============  ===========================  ====================
+Clock                Corner  Arrival at port  Mean top register arrival    Delay from the mean
+===================  ======  ===============  ===========================  ====================
+``core_clk_north``   SS      581.4 ps         528.2 ps                     +53.1 ps
+``core_clk_north``   FF      396.4 ps         355.8 ps                     +40.6 ps
+``core_clk_east``    SS      550.1 ps         528.2 ps                     +21.9 ps
+``core_clk_east``    FF      372.9 ps         355.8 ps                     +17.1 ps
+===================  ======  ===============  ===========================  ====================
 
 7.2 Acquire latency
 -------------------
@@ -466,21 +466,66 @@ Ports                            Edge    Clock        Input max    Output max
 7.4 Bank port budgets
 ---------------------
 
-Every bank port is registered on both sides, so a boundary path runs from a register in one level to a register in the other. Of the 1,078 ps that remain of the period after setup uncertainty, 650 ps go to the top for its launch, the spine wire and repeaters, and 428 ps to the bank. The response outputs ``out_rsp_valid`` and ``out_rsp_msg`` are the exception: a response that finds its hub queue empty passes the hub's port arbiter in the same cycle (section 7.2), so the top gets 850 ps there and the bank, which drives them straight from its output register, 228 ps. Every bank input and output except ``clk`` is therefore constrained against the mean clock arrival at the bank's registers, with the figures of the following table. Each budget must hold in all eight placements.
+Every bank port is registered on both sides, so a boundary path runs from a register in one level to a register in the other. Of the 1,078 ps that remain of the period after setup uncertainty, 650 ps go to the top for its launch, the spine wire and repeaters, and 428 ps to the bank. The response outputs ``out_rsp_valid`` and ``out_rsp_msg`` are the exception: a response that finds its hub queue empty passes the hub's port arbiter in the same cycle (section 7.2), so the top gets 850 ps there and the bank, which drives them straight from its output register, 228 ps. Every bank input and output except ``clk`` is therefore constrained against the mean clock arrival at the bank's registers, and each budget must hold in all eight placements.
 
-=========================================  ===========  ===========  ===========  ===========  ===================
-Port group                                 Input max    Input min    Output max   Output min   Hold margin at FF
-=========================================  ===========  ===========  ===========  ===========  ===================
-Request lanes and credits                  650 ps       0            650 ps       0            20.4 in, 74.7 out
-Responses and credits                      650 ps       0            850 ps       0            23.7 in, 36.1 out
-Pull bus and credits                       650 ps       0            650 ps       0            16.9 in, 75.7 out
-Reply beats, credits and reply done        650 ps       0            650 ps       0            25.6 in, 37.8 out
-Injection, status, reset and ``bank_id``   650 ps       0            650 ps       0            23.4 in, 72.8 out
-=========================================  ===========  ===========  ===========  ===========  ===================
+In shift mode the functional ports keep these budgets against ``scan_clk``, and the scan ports take theirs from the slice's scan ports (section 7.3). Chain ``n`` enters at the west port ``scan_in[n]`` and reaches ``u_bank0/scan_in[n]`` through the port driver, one ``BUFx12f_ASAP7_75t_R`` repeater and the top's wire, about 103 ps at SS. It leaves from ``u_bank7/scan_out[n]`` over the top's wire to ``scan_out[n]``. The bank's scan input budget is therefore the slice's 3,000 ps plus that path and the offset of the top's clock reference from the bank's mean arrival, and the scan output budget likewise. The following table gives the derivation from flat timing of the routed slice (``make flat``), where the worst of the eight chains sets each figure.
 
-With a minimum of zero the bank carries the hold margin at its own port registers, because flat timing reads hold slightly worse than the bank timed alone. Every bank input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF, as at the slice's ports (section 10).
+========================================  ===================  ===================
+Quantity                                  Scan input           Scan output
+========================================  ===================  ===================
+Slice scan port budget                    3,000 ps             3,000 ps
+Top path and clock offset at SS           148.4 ps             99.8 ps
+Needed from the bank's mean arrival, SS   3,148.4 ps           3,099.8 ps
+Needed from the bank's mean arrival, FF   3,108.7 ps           3,063.3 ps
+Bank budget, rounded up to 100 ps         3,200 ps             3,200 ps
+Left to the bank of 9,967 ps              6,767 ps             6,767 ps
+========================================  ===================  ===================
 
-The hold margins are the worst hold slack in ps at FF of the paths from each group's inputs and to its outputs, on the routed bank (bank-eco, extracted parasitics, functional constraints), from ``make -C flow/dir_bank port-hold-ff``. They are the bank's figures alone; flat timing reads hold a few ps worse.
+The scan ports were previously given the functional 650 ps, which left the top 2,498 ps short at ``u_bank0/scan_in``. The corrected maximum shortens the bank's share from 9,317 ps to 6,767 ps. The minimum stays zero, because at FF the top's earliest arrival at ``u_bank0/scan_in`` lies 38.6 ps after the bank's mean arrival and the top accepts a change at ``u_bank7/scan_out`` 102.7 ps earlier than the bank's promise. Flat timing in shift with the corrected budgets reads margins of +51.6 ps at SS and +91.3 ps at FF at ``u_bank0/scan_in``, and +100.2 ps and +136.7 ps at ``u_bank7/scan_out``. The step from one bank's ``scan_out`` to the next bank's ``scan_in`` has no register in the top, so it is checked whole by flat timing, not by the two budgets.
+
+The budgets of both modes are listed in the following table, in ps from the mean clock arrival at the bank's registers.
+
+=====  =========================================  =========  =========  ==========  ==========
+Mode   Port group                                 Input min  Input max  Output min  Output max
+=====  =========================================  =========  =========  ==========  ==========
+func   Request lanes and credits                  0          650        0           650
+func   Responses and credits                      0          650        0           850
+func   Pull bus and credits                       0          650        0           650
+func   Reply beats, credits and reply done        0          650        0           650
+func   Injection, status, reset and ``bank_id``   0          650        0           650
+func   ``scan_in``, ``scan_out``, ``scan_en``     0          650        0           650
+shift  Every functional group                     as func    as func    as func     as func
+shift  ``scan_in``, ``scan_out``                  0          3,200      0           3,200
+shift  ``scan_en``                                0          650        none        none
+=====  =========================================  =========  =========  ==========  ==========
+
+With a minimum of zero the bank carries the hold margin at its own port registers, because flat timing reads hold slightly worse than the bank timed alone.
+
+Each bank port group is constrained with the weakest cell that drives its inputs and the largest load on its outputs, rounded up, found over the eight placements on the routed top at SS with its extracted parasitics and listed in the following table, in both modes. The load is the top's wire and pin capacitance on the net of each bank output, without the bank's own pin, and the slew is the transition at each bank input pin. The inputs of every group are driven by a ``BUFx2_ASAP7_75t_L`` except ``in_rsp_credit0/1`` and ``in_reply_credit``, which an ``INVx1_ASAP7_75t_R`` drives, and ``clk``, which keeps a ``BUFx4_ASAP7_75t_R``. The output loads are 15 fF (requests), 35 fF (responses), 28 fF (pull), 16 fF (reply), 37 fF (scan) and 23 fF (injection, status and every other output). The bank was previously timed with a ``BUFx4_ASAP7_75t_R`` and 10 fF, which the routed top exceeds at 670 of the 3,584 functional outputs.
+
+============================  =======  ===========  ===========  =======  ===========  ===========
+Port group                    Outputs  Load worst   Load 95th    Inputs   Slew worst   Slew 95th
+============================  =======  ===========  ===========  =======  ===========  ===========
+Requests                      8        14.5 fF      14.5 fF      1,040    538 ps       406 ps
+Responses                     776      34.7 fF      23.6 fF      16       355 ps       355 ps
+Pull                          8        28.0 fF      28.0 fF      2,400    670 ps       410 ps
+Reply                         2,768    15.5 fF      10.7 fF      80       381 ps       362 ps
+Injection, status and reset   24       23.0 fF      21.2 fF      144      433 ps       382 ps
+Scan                          64       37.0 fF      34.5 fF      72       314 ps       300 ps
+============================  =======  ===========  ===========  =======  ===========  ===========
+
+The driver sets the cell but not the slew. A lumped driver that comes near the worst slews (a ``BUFx2_ASAP7_75t_R`` with 80 fF, 445 ps at the pin) also adds about 280 ps of its own delay after the 650 ps that the top has already spent, and left the bank 351 ps short at SS when it was tried. The top must therefore deliver every bank input within the kit's 320 ps transition limit. On the routed top 662 bank inputs exceed it, 486 of them at ``u_bank0`` and ``u_bank7``.
+
+The routed bank of bank-r2 (its ECO database with extracted parasitics), timed alone with a single 40 fF load on every output and an ``INVx1_ASAP7_75t_R`` on every input, gives the slacks of the following table, as a bound for these constraints on the bank that was built for the previous ones. The three setup misses in func at SS are response outputs (worst ``out_rsp_msg[27]``) that drive 40 fF from the output register within their 228 ps. With the previous driver and load the same run read +7.5 ps setup and +29.9 ps hold in func at SS. The per-group hold margins at FF of ``make -C flow/dir_bank port-hold-ff`` have not been measured again with the new driver and load.
+
+=====  ======  ============  ============
+Mode   Corner  Worst setup   Worst hold
+=====  ======  ============  ============
+func   SS      -20.4 ps      +33.3 ps
+func   FF      +102.4 ps     +13.9 ps
+shift  SS      +6,547.6 ps   +49.8 ps
+shift  FF      +6,657.7 ps   +19.7 ps
+=====  ======  ============  ============
 
 Timing that involves the SRAMs rests on their typical-only views and is an estimate. The constraints derate the SRAM cell delays by a further 10% in each direction to allow for this.
 
@@ -498,7 +543,7 @@ Total per rail             2.5%     17.5 mV
 PLL supply pins, at top    1.0%     7.0 mV
 =========================  =======  =======
 
-The bumps are placed on M9 at a pitch of 50 um for each rail, with the ground array offset by half a pitch in both directions, so that every bump has neighbours of the other rail 35 um away. The pitch is chosen from the behaviour of ASAP7's thin M9 (0.4 ohm per square). At 1.6 W/mm2 and 50 um per rail, a bump that feeds the straps under its whole 16 um pad gives about 1.3% of drop, against 2.7% when it feeds them at one point, so each bump is modelled as a set of feed points on the straps under its pad. Static drop scales with current, so the 1.8% top share should hold up to about 2.2 W/mm2, or about 400 mW over a die of about 0.181 mm2. That figure is an estimate until the die is set and the grid is analysed with the measured power. The array is aligned so that one bump of each rail lies within 25 um of the PLL supply pins, and the PLL's drop is then mostly its own via stack. A stack of single cuts from M5 to M8 measures 11.8 + 8.2 + 8.2 = 28.2 ohm, which would drop 85 mV at 3 mA, so each PLL supply pin gets at least 48 cuts at every via level, for under 1.8 mV. The M5 stripes themselves also count: at 0.92 ohm/um, 7 um of stripe between the vias and the point where the current is drawn gave 12.7 mV in the own IR check, so the PLL's abstract opens a third M6 band at the stripes' middle (3.4 mV VDD and 6.7 mV VSS on a trial grid). The banks' M7 straps are part of the banks' own grid, with a pair on each bank's centre line, because the analysis draws a bank's current at the middle of its M6 supply stripes; with the top's straps on the die's pitch, the banks' nodes read up to 28.0 mV, and with the banks' own straps up to 17.6 mV (same trial).
+The bumps are placed on M9 at a pitch of 50 um for each rail, with the ground array offset by half a pitch in both directions, so that every bump has neighbours of the other rail 35 um away. The pitch is chosen from the behaviour of ASAP7's thin M9 (0.4 ohm per square). At 1.6 W/mm2 and 50 um per rail, a bump that feeds the straps under its whole 16 um pad gives about 1.3% of drop, against 2.7% when it feeds them at one point, so each bump is modelled as a set of feed points on the straps under its pad. Static drop scales with current, so the 1.8% top share should hold up to about 2.2 W/mm2, or about 400 mW over a die of about 0.181 mm2. That figure is an estimate until the die is set and the grid is analysed with the measured power. The array is aligned so that one bump of each rail lies within 25 um of the PLL supply pins, and the PLL's drop is then mostly its own via stack. A stack of single cuts from M5 to M8 measures 11.8 + 8.2 + 8.2 = 28.2 ohm, which would drop 85 mV at 3 mA, so each PLL supply pin gets at least 48 cuts at every via level, for under 1.8 mV. The M5 stripes themselves also count. At 0.92 ohm/um, 7 um of stripe between the vias and the point where the current is drawn gave 12.7 mV in the own IR check of earlier tops, so the PLL's abstract opens a third M6 band at the stripes' middle. The own IR check (``make ir-check``) on routed top-r10c reads 1.99 mV on VDD and 3.41 mV on VSS at the PLL supply pins, within the 7.0 mV limit. The figures rest on the PLL's abstract and its stated 3 mA and are estimates. Before the routed check, a trial grid with the third band had read 3.4 mV on VDD and 6.7 mV on VSS. The banks' M7 straps are part of the banks' own grid, with a pair on each bank's centre line, because the analysis draws a bank's current at the middle of its M6 supply stripes. On that trial grid the banks' nodes read up to 28.0 mV with the top's straps on the die's pitch, and up to 17.6 mV with the banks' own straps.
 
 The macro powers used for analysis are listed in the following table.
 

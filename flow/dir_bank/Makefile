@@ -138,7 +138,11 @@ ECO_SOURCE   := $(WORK_HOME)/results/asap7/dir_bank/base
 ECO_RESULTS  := $(WORK_HOME)/results/asap7/dir_bank/$(ECO_VARIANT)
 ECO_VIEWS    := $(WORK_HOME)/views_$(ECO_VARIANT)
 ECO_ORFS     := $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
-ECO_NETS     ?= net2734
+# The scan-enable branch that drives pins over the kit's 320 ps limit in
+# the routed base: net3707 (101 loads, 26 SE pins, up to 348 ps at FF).
+# Its name follows from the committed inputs; a rebuild that names it
+# otherwise stops here with FLW-0791.
+ECO_NETS     ?= net3707
 ECO_FANOUT   ?= 32
 ECO_BUFFER   ?= BUFx6f_ASAP7_75t_L
 ECO_REROUTE  ?=

@@ -123,6 +123,12 @@ export SCAN_BUFFER_CELL       = BUFx2_ASAP7_75t_L
 export SETUP_SLACK_MARGIN     = 20
 export HOLD_SLACK_MARGIN      = 20
 export HOLD_BUFFER_PERCENT    = 40
+# Delay cells that hold repair after the tree may use, although the
+# platform's DONT_USE_CELLS bars them (cts_finish.tcl). A scan hop needs
+# a few ps, so the larger HB3 and HB4 are left out: with all four the
+# repair took 4,308 HB4xp67 (440 um2), with HB1 and HB2 5,089 HB2xp67
+# (371 um2), against 7,554 BUFx2 (551 um2) without them.
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*
 
 # Slew is repaired 10% inside the Liberty limits, since extracted wires
 # came out up to 1% over what the global route estimated.
@@ -134,12 +140,18 @@ export SLEW_MARGIN            = 10
 # The tree is built in SLVT buffers against M5 wire, with the macros'
 # clock pins joined to the register tree afterwards. Repair after the
 # tree runs in the hook, once the SDC is read again with the tree built.
+# The macros' clock pins are aimed CTS_MACRO_ADVANCE before the mean
+# register arrival. On routed bank-r2 their branches arrived 12 ps
+# earlier and the registers 8 ps later than the placement estimates
+# said, so the aim is moved CTS_MACRO_ROUTE_SHIFT later.
 
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_setup.tcl
 export CTS_WIRE_LAYER         = M5
 export CTS_DETACHED_MACROS    = fakeram_* fakeregfile_*
 export CTS_MACRO_BUFFER       = BUFx12_ASAP7_75t_SL
 export CTS_MACRO_ADVANCE      = 40
+export CTS_MACRO_ROUTE_SHIFT  = 20
+export CTS_MACRO_TRIALS       = 6
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_finish.tcl

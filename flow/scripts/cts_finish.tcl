@@ -6,9 +6,12 @@
 # feeds it, so that the tree sees no long wire, and one beside the
 # macro's clock pins, whose load is large. The feed is the tree net that
 # brings the macro's clock nearest to the registers' mean arrival less
-# CTS_MACRO_ADVANCE, judged from the branch's delay on the nearest net.
-# The macros are clocked that much early because their inputs need 50 ps
-# of hold, while their read paths have slack.
+# CTS_MACRO_ADVANCE, judged on the placement estimates of a few trial
+# feeds. The macros are clocked that much early because their inputs
+# need 50 ps of hold, while their read paths have slack. Routed, the
+# branches came out faster and the registers later than estimated, so
+# the target is moved CTS_MACRO_ROUTE_SHIFT later to land at the
+# advance once routed.
 #
 # The SDC named by TIMING_SDC_FILE is read again first, with the tree
 # built, so that the port budgets count from the mean clock arrival at
@@ -130,7 +133,7 @@ foreach entry $::detached_clock_pins {
 }
 
 # A branch for each macro, first on the nearest tree net
-set target [expr { [mean_clock_arrival [get_name [lindex [all_clocks] 0]] slow] - $::env(CTS_MACRO_ADVANCE) }]
+set target [expr { [mean_clock_arrival [get_name [lindex [all_clocks] 0]] slow] - $::env(CTS_MACRO_ADVANCE) + $::env(CTS_MACRO_ROUTE_SHIFT) }]
 set feeds_of [dict create]
 set macros {}
 set copies 0
@@ -196,21 +199,36 @@ dict for {key pin_names} $pins_of {
 }
 estimate_parasitics -placement
 
-# Each branch moved to the feed that best meets the target, the nearest
-# of those within 5 ps of the best
+# Each branch tried on the feeds whose arrival, with the stage measured
+# on the nearest one, lies nearest the target. The stage grows with the
+# distance to the feed, so each trial is timed on its own, and the
+# nearest feed within 3 ps of the best trial is kept.
 foreach macro $macros {
   lassign $macro inst_name pin_names first ranked
   set stage [expr { [latest_arrival $inst_name $pin_names] - [lindex $ranked 0 2] }]
-  set best {}
+  set predicted {}
   foreach candidate $ranked {
-    set error [expr { abs([lindex $candidate 2] + $stage - $target) }]
-    if { $best == {} || $error < $best - 5.0 } {
-      set best $error
-      set chosen $candidate
+    lappend predicted [list [expr { abs([lindex $candidate 2] + $stage - $target) }] {*}$candidate]
+  }
+  set trials {}
+  foreach candidate [lrange [lsort -real -index 0 $predicted] 0 [expr { $::env(CTS_MACRO_TRIALS) - 1 }]] {
+    lassign $candidate predicted_error distance feed arrival
+    feed_branch $first $feed
+    estimate_parasitics -placement
+    set clocked [latest_arrival $inst_name $pin_names]
+    lappend trials [list [expr { abs($clocked - $target) }] $distance $feed $arrival $clocked]
+  }
+  set best [lindex [lsort -real -index 0 $trials] 0 0]
+  set chosen {}
+  foreach trial [lsort -integer -index 1 $trials] {
+    if { [lindex $trial 0] <= $best + 3.0 } {
+      set chosen $trial
+      break
     }
   }
-  lassign $chosen distance feed arrival
+  lassign $chosen error distance feed arrival clocked
   feed_branch $first $feed
+  set stage [expr { $clocked - $arrival }]
   utl::info FLW 783 [format "%s fed from %s, %.1f um away, at %.0f ps with a %.0f ps stage (target %.0f ps)." \
     $inst_name [$feed getName] [expr { $distance / double($dbu) }] $arrival $stage $target]
 }
@@ -222,6 +240,12 @@ foreach macro $macros {
 report_corner_slack cts
 
 # Setup and hold at every corner
+# The platform's don't-use list bars its HB delay cells, and with plain
+# BUFx2 alone hold repair put one or two buffers on nearly every scan
+# hop (7,617 hold buffers, 555 um2, in bank-r2). The delay cells are
+# freed for this repair only.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
