@@ -36,3 +36,33 @@ unset_case_analysis [get_ports scan_en]
 # timed across the two clocks as above, so that hold repair delays these
 # outputs. No setup check comes with it.
 set_output_delay {*}$core_ports -min -add_delay 0 [get_ports -filter "direction == output" ahb_*]
+
+# Port input hold in shift mode
+# In shift mode the port budgets count from the mean scan_clk arrival
+# over both trees, which the register tree's earlier flops pull ahead of
+# the core registers' mean: so-top-5 read hold at req1_data[44] of -9.7,
+# -12.5 and -13.5 ps in func and -22.4, -21.7 and -20.2 ps in shift at
+# SS, TT and FF, 12.7 ps apart at most. The flow adds that requirement,
+# rounded up to 15 ps, to the core clock's input ports, so that hold
+# repair closes both modes.
+set core_inputs [get_ports -filter "direction == input" {req* rsp* pull_* reply_*}]
+set_input_delay {*}$core_ports -min -add_delay -15 $core_inputs
+
+# Response hub setup margin
+# Against extraction, the global-routing estimate reads the response
+# hub's long spine nets 11 to 14% light (coupling and vias), and top-r10
+# lost 19 to 56 ps of setup on the hub's endpoints from global routing to
+# extraction, against about 1 ps elsewhere. Until detailed routing the
+# hub's registers take that much more setup uncertainty, so that the
+# repairs before it leave the margin; route_hold.tcl removes it after
+# global routing, before the route stage's SDC is written.
+set hub_setup_margin 45
+set hub_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if { [string match u_response_hub.* [get_full_name $pin]] } {
+    lappend hub_clock_pins $pin
+  }
+}
+if { $hub_clock_pins != {} } {
+  set_clock_uncertainty -setup [expr { 33 + $hub_setup_margin }] $hub_clock_pins
+}
