@@ -142,13 +142,30 @@ ECO_ROUTED_DRC       := $(ECO_REPORTS)/5_3_eco_timing_drc.rpt
 ECO_ROUND_ITERATIONS ?= 8
 ECO_SECOND_WINDOW_UM ?= 0.3
 endif
-$(ECO_RESULTS)/5_route.odb: $(ECO_ROUTED_DB) $(RESULTS)/5_route.odb $(SCRIPTS)/eco_drc.tcl $(SCRIPTS)/eco_procs.tcl | $(bank_files)
+$(ECO_RESULTS)/5_9_eco_routed.odb: $(ECO_ROUTED_DB) $(RESULTS)/5_route.odb $(SCRIPTS)/eco_drc.tcl $(SCRIPTS)/eco_procs.tcl | $(bank_files)
 	$(ECO_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/eco_drc.tcl \
 	  RUN_LOG_NAME_STEM=5_7_eco_drc ECO_DRC_STEM=5_7_eco_drc ECO_SOURCE_DB=$< \
 	  ECO_ROUTE_LOG=$(ECO_ROUTED_LOG) ECO_DRC_REPORT=$(ECO_ROUTED_DRC) \
 	  ECO_GUIDE_DB=$(RESULTS)/5_route.odb ECO_ROUNDS=$(ECO_ROUNDS) ECO_ROUND_ITERATIONS=$(ECO_ROUND_ITERATIONS) \
 	  ECO_WINDOW_UM=$(ECO_SECOND_WINDOW_UM) ECO_KEEP_VIOLATIONS=$(ECO_SECOND_KEEP_VIOLATIONS) \
 	  ECO_KEEP_REMAINING=$(ECO_SECOND_KEEP_REMAINING) ECO_DB=$@
+
+# Timing ECO passes on the routed database's own wires (eco_passes.sh):
+# top-r10c's timing ECO was computed on the flow's wires, which its
+# reroute replaced, and the final report lost 34 ps of setup to it.
+# ECO_PASSES = 0 takes the route ECO's database as it is.
+# Routed among held nets, with the nets within 1 um of its 242 changed
+# cells freed (8,164 nets), top-r10c's first pass read 41,569 router
+# violations after iteration 0, so the routed nets are not held.
+ECO_PASSES            ?= 0
+ECO_PASS_HOLD         ?= 0
+ECO_PASS_NEIGHBOUR_UM ?= 0
+ECO_PASS_GAIN_PS      ?= 1.0
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_9_eco_routed.odb $(CURDIR)/eco_passes.sh $(SCRIPTS)/eco_timing.tcl \
+                            $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco_drc.tcl $(SCRIPTS)/eco_procs.tcl | $(bank_files)
+	FLOW_SCRIPTS=$(SCRIPTS) ECO_PASS_HOLD=$(ECO_PASS_HOLD) ECO_PASS_NEIGHBOUR_UM=$(ECO_PASS_NEIGHBOUR_UM) ECO_PASS_GAIN_PS=$(ECO_PASS_GAIN_PS) \
+	  $(CURDIR)/eco_passes.sh $< $@ $(ECO_PASSES) -- $(ECO_ORFS) NUM_CORES=$(DETAIL_ROUTE_CORES) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb | $(bank_files)
 	$(ECO_ORFS) do-finish

@@ -383,3 +383,56 @@ proc restore_route_guides { block nets guide_db } {
   utl::info FLW 919 "[llength $nets_to_fill] nets to route took $guides route guides from $guide_db."
   return [llength $nets_to_fill]
 }
+
+# Routed nets with metal within window_um of any of the boxes (x0 y0 x1
+# y1 in database units), as a dict of name and net. The boxes are filed
+# in bins of 5 um so that each wire shape meets only the boxes nearby.
+proc nets_near_boxes { block boxes window_um } {
+  set dbu [$block getDbUnitsPerMicron]
+  set window [expr { round($window_um * $dbu) }]
+  set bin [expr { 5 * $dbu }]
+  set bins [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set grown [list [expr { $x0 - $window }] [expr { $y0 - $window }] [expr { $x1 + $window }] [expr { $y1 + $window }]]
+    lassign $grown x0 y0 x1 y1
+    for { set column [expr { $x0 / $bin }] } { $column <= $x1 / $bin } { incr column } {
+      for { set row [expr { $y0 / $bin }] } { $row <= $y1 / $bin } { incr row } {
+        dict lappend bins "$column,$row" $grown
+      }
+    }
+  }
+
+  set near_nets {}
+  set wire_path  [odb::dbWirePath]
+  set wire_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if { ![routed_net $net] } {
+      continue
+    }
+    set shapes [odb::dbWirePathItr]
+    $shapes begin [$net getWire]
+    set near 0
+    while { !$near && [$shapes getNextPath $wire_path] } {
+      while { !$near && [$shapes getNextShape $wire_shape] } {
+        set shape [$wire_shape cget -shape]
+        set key "[expr { [$shape xMin] / $bin }],[expr { [$shape yMin] / $bin }]"
+        if { ![dict exists $bins $key] } {
+          continue
+        }
+        foreach box [dict get $bins $key] {
+          lassign $box x0 y0 x1 y1
+          if { [$shape xMax] > $x0 && [$shape xMin] < $x1
+               && [$shape yMax] > $y0 && [$shape yMin] < $y1 } {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if { $near } {
+      dict set near_nets [$net getName] $net
+    }
+  }
+  return $near_nets
+}

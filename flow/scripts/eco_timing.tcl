@@ -170,6 +170,33 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Neighbours of the changed cells are freed as well, within
+# ECO_TIMING_NEIGHBOUR_UM, where the level asks for it: routed among
+# held neighbours, top-r10's 840 changed nets kept 33 shorts in the
+# spine.
+if { [env_var_exists_and_non_empty ECO_TIMING_NEIGHBOUR_UM] && $::env(ECO_TIMING_NEIGHBOUR_UM) > 0 } {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] } {
+      lassign [dict get $before $name] location master
+      if { $location == [$inst getLocation] && $master == [[$inst getMaster] getName] } {
+        continue
+      }
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set neighbours [nets_near_boxes $block $boxes $::env(ECO_TIMING_NEIGHBOUR_UM)]
+  set freed 0
+  dict for {name net} $neighbours {
+    if { ![dict exists $changed $name] } {
+      dict set changed $name $net
+      incr freed
+    }
+  }
+  utl::info FLW 941 "$freed neighbour nets within $::env(ECO_TIMING_NEIGHBOUR_UM) um of the changed cells freed for the route."
+}
 dict for {name net} $changed {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -211,12 +238,19 @@ set drc_report $::env(REPORTS_DIR)/5_3_eco_timing_drc.rpt
 file delete -force $drc_report
 
 clear_pin_access $block
-set held [hold_routed_nets $block $changed]
 # Incremental global routing gives guides only to the nets that the
 # repair itself changed, not to the nets of resized cells, so global
 # routing runs again on the nets to route, with every other one held as
 # a special net (on the bank's final database, eight such nets were left
-# without a guide and unrouted).
+# without a guide and unrouted). With ECO_TIMING_HOLD = 0 nothing is
+# held: global routing gives every net its guides again, and the
+# detailed router routes the nets without wires and may move the routed
+# ones around them.
+if { [env_var_equals ECO_TIMING_HOLD 0] } {
+  set held {}
+} else {
+  set held [hold_routed_nets $block $changed]
+}
 global_route
 detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
 release_held_nets $held
