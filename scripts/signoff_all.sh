@@ -36,21 +36,44 @@ step() {
   tail -3 "$log_dir/$key.log"
 }
 
-# Levels to GDS, then sign-off of each, the bank first so that the top's
-# levels check finds its run
+# A step in the background, whose verdict is read after wait
+background() {
+  local key=$1
+  ( step "$@" > /dev/null; printf '%s\n' "${summary[-1]}" > "$log_dir/$key.verdict" ) &
+}
+
+# Verdicts of the background steps
+collect() {
+  wait
+  local key line
+  for key in "$@"; do
+    line=$(cat "$log_dir/$key.verdict" 2>/dev/null || echo "FAIL  $key (no verdict)")
+    summary+=("$line")
+    if [[ $line == FAIL* ]]; then
+      failed=1
+    fi
+  done
+}
+
+# Levels to GDS, then sign-off of each. The bank's sign-off and its own
+# checks run on four threads beside the top's flow, whose stages before
+# detailed routing take six; the top's sign-off waits for the bank's, so
+# that its levels check finds that run.
 step bank_flow       $make bank-views
-step bank_signoff    signoff run signoff/dir_bank.toml
+rm -f "$log_dir"/*.verdict
+background bank_signoff  signoff run signoff/dir_bank.toml -j 4
+background scan_sim_bank $make scan-sim-bank
+background xcheck        $make xcheck
 step top_flow        $make -C flow/lenok_dir final picture WORK_HOME="$root/build/lenok_dir" "${top_flow_args[@]}"
-step top_signoff     signoff run signoff/lenok_dir.toml
+collect bank_signoff scan_sim_bank xcheck
+step top_signoff     signoff run signoff/lenok_dir.toml -j 8
 
 # Hand-off views of both levels, and the top's set read back
 step views           $make views
 step handoff_check   $make handoff-check
 
 # Own checks
-step scan_sim_bank   $make scan-sim-bank
 step scan_sim_top    $make scan-sim-top
-step xcheck          $make xcheck
 step flat_timing     $make flat
 step layout_check    $make layout-check
 step ir_check        $make ir-check
