@@ -34,15 +34,11 @@ name      = "out_rsp_*"
 output_ns = [0.0, 0.85]
 load_ff   = 35
 
-# The period less setup uncertainty, 1,078 ps, is split 650 ps to the top
-# (launch, spine wire and repeaters) and 428 ps to the bank. Drivers and
-# loads are the worst of the eight placements on the routed top.
+# The bank's clock pin is driven by the top's trunk, and the credits by
+# INVx1 cells on the routed top
 [[timing.port]]
-name      = "*"
-input_ns  = [0.0, 0.65]
-output_ns = [0.0, 0.65]
-driver    = "BUFx2_ASAP7_75t_L"
-load_ff   = 15
+name   = "clk"
+driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name   = "in_rsp_credit*"
@@ -55,6 +51,17 @@ driver = "INVx1_ASAP7_75t_R"
 [[timing.port]]
 name    = "scan_out*"
 load_ff = 37
+
+# The period less setup uncertainty, 1,078 ps, is split 650 ps to the top
+# (launch, spine wire and repeaters) and 428 ps to the bank. Drivers and
+# loads are the worst of the eight placements on the routed top.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 15
+
 
 
 # =================================================================

@@ -143,7 +143,8 @@ ECO_ORFS     := $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 # Its name follows from the committed inputs; a rebuild that names it
 # otherwise stops here with FLW-0791.
 ECO_NETS     ?= net3707
-ECO_FANOUT   ?= 32
+# Groups of 32 loads left 11 SE pins at 328 ps at FF (so-bank-8)
+ECO_FANOUT   ?= 16
 ECO_BUFFER   ?= BUFx6f_ASAP7_75t_L
 ECO_REROUTE  ?=
 
