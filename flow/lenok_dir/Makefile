@@ -154,9 +154,10 @@ $(ECO_RESULTS)/5_9_eco_routed.odb: $(ECO_ROUTED_DB) $(RESULTS)/5_route.odb $(SCR
 # top-r10c's timing ECO was computed on the flow's wires, which its
 # reroute replaced, and the final report lost 34 ps of setup to it.
 # ECO_PASSES = 0 takes the route ECO's database as it is.
-# Routed among held nets, with the nets within 1 um of its 242 changed
-# cells freed (8,164 nets), top-r10c's first pass read 41,569 router
-# violations after iteration 0, so the routed nets are not held.
+# None of three routes of top-r10c's first pass converged (held nets
+# with 8,164 freed: 41,569 violations after iteration 0; nothing held:
+# DRT-1231 on a pin beside a changed cell; nothing held with 5,249
+# freed: 22,116 at 60% of iteration 0), so no pass runs by default.
 ECO_PASSES            ?= 0
 ECO_PASS_HOLD         ?= 0
 ECO_PASS_NEIGHBOUR_UM ?= 0

@@ -136,10 +136,18 @@ foreach net_name $::env(ECO_NETS) {
   set index 0
   foreach group [cluster_loads $loads $count] {
     lassign $group centre points
+    # Pins are found by their unescaped names: a pattern of a flop name
+    # with brackets and "$" matched nothing, and the buffer then took no
+    # load (bank-r3, so-bank-9)
     set pins {}
     foreach point $points {
       set iterm [lindex $point 0]
-      lappend pins [get_pins [string map {[ \\[ ] \\]} [$iterm getName]]]
+      set pin_name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+      set pin [sta::find_pin $pin_name]
+      if { $pin == "NULL" || $pin == {} } {
+        utl::error FLW 943 "Load pin $pin_name of $net_name is not found."
+      }
+      lappend pins $pin
     }
     set location [list [expr { [lindex $centre 0] / double($dbu) }] \
                        [expr { [lindex $centre 1] / double($dbu) }]]
@@ -147,6 +155,9 @@ foreach net_name $::env(ECO_NETS) {
     insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell $::env(ECO_BUFFER) \
       -location $location -buffer_name $name -net_name $name
     set load_net [[lindex [lindex $points 0] 0] getNet]
+    if { [$load_net getName] == $net_name } {
+      utl::error FLW 944 "The loads of $name stay on $net_name after the buffer was inserted."
+    }
     foreach iterm [$load_net getITerms] {
       if { [$iterm isOutputSignal] } {
         lappend new_insts [$iterm getInst]
