@@ -9,19 +9,19 @@ Lenok-DIR is delivered as one hardened block, ``lenok_dir``, of 580.608 x 319.95
 
 The views of each level are listed in the following table with their state at top-r10c.
 
-==========================  ======  ================================================================
+==========================  ======  ============================================================================================
 View                        Level   State
-==========================  ======  ================================================================
+==========================  ======  ============================================================================================
 GDS                         top     Written by the final stage of top-r10c, with the banks' GDS merged
 GDS                         bank    Written by bank-eco, rebuilt at 7f3639c
 LEF abstract                bank    Written by the bank's views flow from bank-eco (section 7.1)
-LEF abstract                top     Not yet built from top-r10c
+LEF abstract                top     Written by ``make views`` into ``build/handoff`` (pins on their edges, supply on M9)
 Liberty, SS, TT and FF      bank    Written by the bank's views flow from bank-eco
-Liberty, SS, TT and FF      top     Not yet built from top-r10c
+Liberty, SS, TT and FF      top     Written by ``make views``, one corner a session; no arcs at the core-clock ports
 Netlist and SPEF            top     Written by the final stage of top-r10c
 SDC                         both    Functional and shift modes, from the committed constraints
 PLL views                   PLL     Abstract, three Liberty views and behavioural model, no GDS
-==========================  ======  ================================================================
+==========================  ======  ============================================================================================
 
 Timing across the two levels is judged flat, from both netlists and their parasitics. A Liberty view of the top hides the paths inside the banks, so it serves for chip-level timing at the slice's ports only.
 
@@ -128,7 +128,7 @@ shift  SS      104 pins  -2,498.4 ps, input setup at ``u_bank0/scan_in[6]``    t
 shift  FF      62 pins   -2,458.7 ps, input setup at ``u_bank0/scan_in[6]``    top-r10c
 =====  ======  ========  ====================================================  ========
 
-The shift-mode misses lie at ``u_bank0``'s eight scan inputs, which the top's ``scan_in`` ports drive. The bank's shift constraints of 7f3639c give these inputs the functional 650 ps, while the slice's own scan ports take 3.0 ns of the period, so the top cannot meet them. These misses come from the budget and not from the layout, and they will change when the bank's scan budgets are set from the slice's.
+The shift-mode misses lie at ``u_bank0``'s eight scan inputs, which the top's ``scan_in`` ports drive. The bank's shift constraints of 7f3639c gave these inputs the functional 650 ps, while the slice's own scan ports take 3.0 ns of the period. The bank's constraints of 89f4ddd give the bank's scan ports 3,200 ps, derived in the design specification, section 7.4, and flat timing of top-r10c's layout with them reads +51.6 ps at SS and +91.3 ps at FF at ``u_bank0/scan_in``. The functional misses lie in the top's own paths and are to be measured again on a top built on bank-r3.
 
 4 Reset
 =======

@@ -37,6 +37,8 @@ top-r9         top     tree      +19.3       0           -167.3 FF    --        
 top-r10        top     final     -3.7        -3.7        -12.4 FF     0           33        69% util         87e7116, c784713
 top-r10b       top     final     -33.0       -284.0      -33.7 FF     0           178       69% util         b29bd26
 top-r10c       top     final     -38.1       -299.7      -11.7 FF     0           0         69% util         7f3639c
+bank-r3        bank    final     +15.1       0           +15.2 FF     0           0         55.4% util       89f4ddd
+top-r11t       top     grt       +19.3       0           -0.2 FF      0           --        --               note
 =============  ======  ========  ==========  ==========  ===========  ==========  ========  ===============  ==========
 
 top-t1 was placed with stand-in bank views of the earlier bank outline and the RTL before 57931b9, and its global placement stopped at an overflow of 0.19. top-s2 is a synthesis count only. top-p1 is the flow of the top level committed in the last commit of this table's series, placed with bank views written by the bank's view stage from a bank database whose last flow edits are not committed, so it is not yet reproducible from committed files alone. Its trial global route had no overflow. Its worst paths run from the banks' response outputs through the response hub's bypass, using about 824 ps of the top's 650 ps share, and pass only because the bank drives those outputs in about 160 ps. With a stand-in bank using its full 428 ps they missed by 134 ps before the added setup repair.
@@ -54,6 +56,8 @@ top-r10 is top-r8's netlist and placement (synthesized again, the same to the by
 top-r10b is top-r10 from its first route ECO on, with the ECOs of 04a1e9f and b29bd26: the core clock balanced again on the extracted database, slew repair on the extracted wires, hold repaired with delay cells beside the endpoints, and a second route ECO; its row gives the final report of its database finished at b29bd26, whose second route ECO kept 178 router violations. It misses more than top-r10 (setup, insertion and routing), so top-r10 stays the top of record. Seven timing ECO passes before the one that it kept were stopped or killed, and the second route ECO's first starts stopped or crashed; all are recorded in ``top_route_tenth.rst``.
 
 top-r10c is top-r10's flow built again from synthesis on an empty build folder at 7f3639c, which repeated top-r10 up to its timing ECO (global routing, 3 violations after the detailed route, none after the route ECO, the timing ECO's 419 cells and 840 nets); the timing ECO then left its nets unrouted and the whole block was routed again (``eco_reroute.tcl``: 1 violation after iteration 8), and the route ECO left none. Its row gives the final report: no router violation, but the timing ECO's repair, made on the flow's wires, no longer fits the new ones. It is recorded in ``top_route_eleventh.rst``, with the bank's rebuild, so-bank-7 and the whole sign-off run so-top-5.
+
+bank-r3 is the bank rebuilt at 89f4ddd with the changes of ``bank_route_third.rst``; its row gives the final report of the base (the slew ECO leaves its slack unchanged). top-r11t is a trial of the top to global routing on bank-r3's stand-in views from its tree stage (``make -C flow/dir_bank cts-views``), with the response hub's setup margin and the shift mode's port input hold in the flow's SDC and the bank inputs' 320 ps limit in the bank's views; it was not routed (``top_route_twelfth.rst``).
 
 Hold before the clock tree is read with ideal clocks at the merge files' write-data pins and is left to hold repair after the tree.
 
@@ -76,3 +80,5 @@ The runs that decided something have a record each.
 * ``top_route_ninth.rst``: the whole sign-off run so-top-3 on top-r8 and its findings (width tables, shift-mode output hold, a far leaf buffer, stray V7 rows), the trunk bound to M6 and M7, top-r10 to GDS with its own checks, and so-top-4.
 * ``top_route_tenth.rst``: route guides for a second route ECO, the core clock balanced again on extracted parasitics, the timing ECO's passes of top-r10b (memory, slew repair's repeaters, the resizer's hold buffers on long nets) and the second route ECO's rounds.
 * ``top_route_eleventh.rst``: the reroute stage after the timing ECO, both levels built again from an empty build folder (so-bank-7), top-r10c with its own checks and its whole sign-off run so-top-5.
+* ``bank_route_third.rst``: bank-r3 with delay cells for hold, the SRAM clocks aimed by trial feeds, the worst drivers and loads of the eight placements and the scan budgets from the slice's scan ports, and its slew ECO on a renamed net.
+* ``top_route_twelfth.rst``: timing ECO passes on top-r10c's routed database, the trial top-r11t to global routing on bank-r3's stand-in views, and top-r11.
