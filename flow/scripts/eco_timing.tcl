@@ -204,7 +204,16 @@ dict for {name net} $changed {
 }
 utl::info FLW 771 "$touched cells new, moved or resized; routing [dict size $changed] nets again."
 
-global_route -end_incremental
+# The new cells' incremental route may end congested in the spine, as
+# top-r11's timing ECO did (GRT-0116 with 452 changed cells); the result
+# is kept and said loudly, and the detailed route and the route ECO after
+# it decide.
+set congestion $::env(REPORTS_DIR)/congestion_eco_timing.rpt
+file delete -force $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+if { [file exists $congestion] && [file size $congestion] > 0 } {
+  utl::warn FLW 945 "Global routing is congested after the timing ECO's cells, see $congestion."
+}
 
 # A level that routes the whole block again after this ECO
 # (ECO_TIMING_ROUTE = 0, eco_reroute.tcl) writes the database here, with
