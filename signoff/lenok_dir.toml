@@ -204,7 +204,7 @@ reason   = "The register block changes the setting only while its request and th
 # Scan output of chain 11
 [[crossing]]
 scheme = "other"
-from   = ["u_register_block.error_second"]
+from   = ["u_register_block.*"]
 to     = ["scan_out"]
 modes  = ["func"]
-reason = "Chain 11 ends on a register of the fabric domain, the last that the stitcher reaches by location (u_register_block.error_second since top-r8). scan_out carries data only in shift mode, where every scan flop runs on scan_clk, and the functional mode gives it only a token budget against core_clk."
+reason = "Chain 11 ends on a register of the fabric domain, the last that the stitcher reaches by location, which moves with the placement (u_register_block.error_second from top-r8 to top-r10c, u_register_block.error_first in top-r11). scan_out carries data only in shift mode, where every scan flop runs on scan_clk, and the functional mode gives it only a token budget against core_clk."
