@@ -39,6 +39,7 @@ top-r10b       top     final     -33.0       -284.0      -33.7 FF     0         
 top-r10c       top     final     -38.1       -299.7      -11.7 FF     0           0         69% util         7f3639c
 bank-r3        bank    final     +15.1       0           +15.2 FF     0           0         55.4% util       89f4ddd
 top-r11t       top     grt       +19.3       0           -0.2 FF      0           --        --               note
+top-r11        top     final     -6.3        -6.3        -22.5 FF     0           0         --               b86318f
 =============  ======  ========  ==========  ==========  ===========  ==========  ========  ===============  ==========
 
 top-t1 was placed with stand-in bank views of the earlier bank outline and the RTL before 57931b9, and its global placement stopped at an overflow of 0.19. top-s2 is a synthesis count only. top-p1 is the flow of the top level committed in the last commit of this table's series, placed with bank views written by the bank's view stage from a bank database whose last flow edits are not committed, so it is not yet reproducible from committed files alone. Its trial global route had no overflow. Its worst paths run from the banks' response outputs through the response hub's bypass, using about 824 ps of the top's 650 ps share, and pass only because the bank drives those outputs in about 160 ps. With a stand-in bank using its full 428 ps they missed by 134 ps before the added setup repair.
@@ -57,7 +58,7 @@ top-r10b is top-r10 from its first route ECO on, with the ECOs of 04a1e9f and b2
 
 top-r10c is top-r10's flow built again from synthesis on an empty build folder at 7f3639c, which repeated top-r10 up to its timing ECO (global routing, 3 violations after the detailed route, none after the route ECO, the timing ECO's 419 cells and 840 nets); the timing ECO then left its nets unrouted and the whole block was routed again (``eco_reroute.tcl``: 1 violation after iteration 8), and the route ECO left none. Its row gives the final report: no router violation, but the timing ECO's repair, made on the flow's wires, no longer fits the new ones. It is recorded in ``top_route_eleventh.rst``, with the bank's rebuild, so-bank-7 and the whole sign-off run so-top-5.
 
-bank-r3 is the bank rebuilt at 89f4ddd with the changes of ``bank_route_third.rst``; its row gives the final report of the base (the slew ECO leaves its slack unchanged). top-r11t is a trial of the top to global routing on bank-r3's stand-in views from its tree stage (``make -C flow/dir_bank cts-views``), with the response hub's setup margin and the shift mode's port input hold in the flow's SDC and the bank inputs' 320 ps limit in the bank's views; it was not routed (``top_route_twelfth.rst``).
+bank-r3 is the bank rebuilt at 89f4ddd with the changes of ``bank_route_third.rst``; its row gives the final report of the base (the slew ECO leaves its slack unchanged). top-r11t is a trial of the top to global routing on bank-r3's stand-in views from its tree stage (``make -C flow/dir_bank cts-views``), with the response hub's setup margin and the shift mode's port input hold in the flow's SDC and the bank inputs' 320 ps limit in the bank's views; it was not routed (``top_route_twelfth.rst``). top-r11 is the top's flow at b86318f on bank-r3's routed views, finished without a timing ECO; its row gives the final report. A timing ECO on it (variant eco_t) is recorded in the same file.
 
 Hold before the clock tree is read with ideal clocks at the merge files' write-data pins and is left to hold repair after the tree.
 

@@ -2,7 +2,7 @@
 
 Lenok-DIR is one lazy release-coherence directory slice of a chiplet GPU, built hierarchically in ASAP7 at 900 MHz. A release bumps a per-region version instead of flushing, an acquire is answered at once when its version is current, and a read to a region with several owners is merged from their dirty bytes. The top level `lenok_dir` holds the crossbar spine, the port registers, the AHB-Lite register block and the PLL `u_pll`, and eight copies of the hardened bank partition `dir_bank` (`u_bank0` to `u_bank7`), each with four directory SRAMs and five merge-buffer register files.
 
-<img src="runs/lenok_dir_routed.png" alt="Routed top level with its eight banks, top-r10c" width="480">
+<img src="runs/lenok_dir_routed.png" alt="Routed top level with its eight banks, top-r11" width="480">
 
 ## Status
 
@@ -30,20 +30,20 @@ Each target is listed once in the following table, with its latest figure, the r
 | Bank static IR drop | <= 0.7% | 0.335% (2.35 mV) | so-bank-10 | 6b5c1c0 |
 | Bank scan shift | every chain | 8 of 8 chains, 4,292 flops, 2,405 shift cycles | `make scan-sim-bank` on bank-r3 before its slew ECO fix | 89f4ddd |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed; open: slack, electrical | so-top-5 on top-r10c | 7f3639c |
-| Top setup and hold, routed | >= 0 at SS and FF | -38.1 ps setup and +5.1 ps hold at SS, -11.7 ps hold at FF; sign-off -22.4 ps hold in shift | top-r10c final report, so-top-5 | 7f3639c |
-| Top slew | <= 0.32 ns | 95 pins over at SS, worst 0.520 ns | so-top-5 | 7f3639c |
-| Top global routing | no overflow | 0 after extra iterations, 1,199,910 um | top-r10c | 7f3639c |
-| Top detailed routing | 0 violations | 0 after the route ECO | top-r10c | 7f3639c |
-| Core clock insertion | <= 595 ps | 595.3 ps at SS, 417.6 ps at FF | `make flat` on top-r10c | 7f3639c |
-| Core clock skew, both levels | <= 100 ps | 126.1 ps at SS, 94.4 ps at FF | `make flat` on top-r10c | 7f3639c |
-| Flat timing across both levels | closes | func SS -41.4 ps setup, func FF -16.6 ps hold, shift FF -20.1 ps hold | `make flat` on top-r10c | 7f3639c |
-| Bank budgets in all eight placements | held in both modes | missed at 87 pins (func SS), 49 (func FF), 104 (shift SS), 62 (shift FF), with bank-r2's constraints | `make flat` on top-r10c | 7f3639c |
-| Top SLVT share | <= 25% of cells | 11.1% | `make layout-check` on top-r10c | 7f3639c |
-| Channels between banks | <= 12 um | 11.664 um | same | 7f3639c |
-| PLL keep-out and routing blockage | no cell within 8 um, no signal wire over the PLL | 0 cells, 0 shapes, blockage on all 10 routing layers | same | 7f3639c |
-| Static IR at the PLL supply pins | <= 1% (7.0 mV) | 1.99 mV VDD, 3.41 mV VSS | `make ir-check` on top-r10c | 7f3639c |
-| Bank and top drop per rail | <= 2.5% (17.5 mV) | 11.36 mV VDD, 11.99 mV VSS | same | 7f3639c |
-| Top scan shift | every chain | 12 of 12 chains | `make scan-sim-top` on top-r10c | 7f3639c |
+| Top setup and hold, routed | >= 0 at SS and FF | -6.3 ps setup (one endpoint) and -3.8 ps hold at SS, -22.5 ps hold at FF, no timing ECO | top-r11 final report | b86318f |
+| Top slew | <= 0.32 ns | 55 pins over at SS, worst 0.354 ns | so-top-6 on top-r11 | 3294cf8 |
+| Top global routing | no overflow | 0, 1,198,303 um; -2.9 ps setup, +14.0 / +0.1 ps hold at SS / FF | top-r11 | b86318f |
+| Top detailed routing | 0 violations | 7 after iteration 8, 0 after the route ECO | top-r11 | b86318f |
+| Core clock insertion | <= 595 ps | 602.2 ps at SS, 418.6 ps at FF, at the request hub's lane-1 slot-0 entries | `make flat` on top-r11 | b86318f |
+| Core clock skew, both levels | <= 100 ps | 106.0 ps at SS, 96.3 ps at FF; banks' sinks within 62.2 ps, top registers 496.2 to 602.2 ps | `make flat` on top-r11 | b86318f |
+| Flat timing across both levels | closes | func SS -11.1 ps setup (5 endpoints), func FF -9.7 ps hold (51), shift FF -36.3 ps hold (69) | `make flat` on top-r11 | b86318f |
+| Bank budgets in all eight placements | held in both modes | missed at 571 pins (func SS, worst -87.2 ps), 408 (func FF), 396 (shift SS, worst -84.1 ps), 295 (shift FF) | `make flat` on top-r11 | b86318f |
+| Top SLVT share | <= 25% of cells | 11.2% | `make layout-check` on top-r11 | b86318f |
+| Channels between banks | <= 12 um | 11.664 um | same | b86318f |
+| PLL keep-out and routing blockage | no cell within 8 um, no signal wire over the PLL | 0 cells, 0 shapes, blockage on all 10 routing layers | same | b86318f |
+| Static IR at the PLL supply pins | <= 1% (7.0 mV) | 1.99 mV VDD, 3.41 mV VSS | `make ir-check` on top-r11 | b86318f |
+| Bank and top drop per rail | <= 2.5% (17.5 mV) | 9.84 mV VDD, 11.87 mV VSS | same, with so-bank-10's bank figures | b86318f |
+| Top scan shift | every chain | 12 of 12 chains | `make scan-sim-top` on top-r11 | b86318f |
 | Outline goals | bank die <= 15,300 um2, top die <= 193,000 um2 | bank 14,604 um2, top 185,766 um2 | so-bank-10, so-top-5 | 6b5c1c0, 7f3639c |
 
 The IR figures of the top come from the project's own check with the bumps of the specification; sign-off's own ir check of the top feeds every M9 strap instead. Figures that rest on the typical-only SRAM views or on the bank's abstract are estimates (integration notes, section 8).
@@ -107,10 +107,10 @@ The project needs the machine's tools as installed: `signoff` (the sign-off comm
 
 ## Open items
 
-- **Top timing after routing.** top-r10c's timing ECO repaired on the flow's wires, and the reroute after it replaced them, so setup fell to -38.1 ps at SS (a NAND2x1 stage of 178.6 ps on `u_bank4/out_rsp_valid` into the response hub's port-0 arbiter, whose net moved from M4 to M6 onto M2 and M3) and hold to -22.4 ps in shift at `req1_data[44]`. The flow now repairs in timing ECO passes on the routed database's own wires (`flow/lenok_dir/eco_passes.sh`), gives the response hub's registers 45 ps of setup margin before detailed routing (the measured gap between the global-routing estimate and extraction there), and adds the shift mode's port input hold to the flow's repair. None of these has yet been through a whole routed top.
-- **Core clock across both levels.** 595.3 ps insertion and 126.1 ps skew at SS on top-r10c. The bank's own sinks now span 55.5 ps (bank-r3; bank-r2: 86.7 ps); the top's registers spread 126 ps by themselves (469.3 to 595.3 ps), which the top's tree must balance to the banks' mean register arrival on routed parasitics.
-- **Bank budgets in all eight placements.** With bank-r3's constraints (worst driver and load of each port group, scan budgets from the slice's scan ports) the shift-mode misses at `u_bank0`'s scan inputs close in a flat run with the new shift constraints (+51.6 ps at SS); the functional misses lie in the top's paths (the hub's slot clock-gate enables clocked about 215 ps early, pull-bus repeaters to the end banks, hub hold) and need the next top run. The top must also deliver every bank input within 320 ps, now written into the bank's timing views.
-- **Slew on the top.** 95 pins over 0.32 ns at SS on top-r10c, at scan hops into the response hub and at bank inputs; the next run's repairs see the bank inputs' limit.
+- **Top timing after routing.** top-r11, built on bank-r3 with the response hub's 45 ps setup margin before detailed routing and the shift mode's port input hold in the flow's repair, moved only 3.4 ps of setup from global routing to extraction (top-r10: 65.6 ps) and reads -6.3 ps setup (one endpoint, `u_bank3/out_rsp_msg[4]` into the hub's port-0 output) and -22.5 ps hold at FF without any timing ECO. A timing ECO on its extracted wires reached +5.4 ps setup and +10.0 ps hold, but its 452 cells congested global routing (GRT-0116) and their route among held nets did not end clean (`runs/top_route_twelfth.rst`, section 7). Timing passes on the routed wires with the other nets free (`eco_passes.sh`) stopped on a pin without access (DRT-1231); they are not yet a stage of the flow.
+- **Core clock across both levels.** top-r11: 602.2 ps insertion and 106.0 ps skew at SS in flat timing. The banks' sinks, SRAM pins included, lie within 62.2 ps and the bank clock pins within 6.6 ps, so the miss is the top's own register spread, 496.2 to 602.2 ps; the latest registers, the request hub's lane-1 slot-0 entries, sit on a leaf with 103 ps of clock slew at TT (sign-off's clocks check).
+- **Bank budgets in all eight placements.** The shift-mode misses at `u_bank0`'s scan inputs are gone with the scan budgets derived from the slice's; the worst misses left are the top's own paths (the hub's slot clock-gate enables clocked about 215 ps early, -87.2 ps; the pull bus to the end banks in shift, -84.1 ps), and the count of misses rose from top-r10c's without being examined.
+- **Slew on the top.** 55 pins over 0.32 ns at SS on top-r11 (top-r10c: 95), worst 0.354 ns.
 - The slice's mutants check lists one survivor, `u_response_hub.g_bank[4].u_queue1.count_down[1]` stuck at 0. No bench case can kill it, because the credits of each bank and port always add up to the queue depth of 2 and the count never reaches 3; `make formal` proves this by k-induction, and `make formal-fault` fails as it must with a bank reset that the hub does not see.
 - The top's Liberty in the hand-off set has no timing arcs for the core-clock ports (request, response, pull and reply), because `core_clk` starts inside the block at the PLL; chip-level timing of those ports needs the flat netlist and SPEF.
 - The bench's scoreboard counts an eviction as two in-flight entries and so accepts a RETRY that the RTL would not give, and it applies the lane-0-first rule per set where the RTL applies it per bank at dispatch; three interface rules have no bench case or model (interface specification, section 5).
