@@ -133,3 +133,13 @@ A timing ECO on top-r11's extracted database (variant eco_t, b86318f's stages wi
 =====================================
 
 The latest top registers, ``u_request_hub.u_lane1.g_slot[0].entry[*]`` at 602.2 ps, hang on ``core_clock_leaf_net_218135``: a BUFx12 SLVT at x 440.1 um drives 8 registers spread from x 355.2 to 444.0 um, so the leaf's wire is 89 um long and its slew 103 ps at TT (sign-off's clock slew limit is 60 ps). The leaf buffer stands at one end of loads that placement spread across the spine; splitting such leaves or placing the buffer at its loads' centre is the next fix of the top's tree.
+
+9 Sign-off of top-r11
+=====================
+
+so-top-6 (``-j 6 --record``, in a clean checkout of 3294cf8 with the build folders of bank-r3 and top-r11 and so-bank-10's report, 58 min) read SIGNOFF FAIL with 24 checks passed; drc passed on its windows, and levels and goals passed. Two checks failed outside the pending rows of that commit::
+
+    fail unlisted/func: 1 crossings with no [[crossing]] entry: u_register_block.error_first (fabric_clk) to scan_out[11] (core_clk)
+    fail slew/func/TT: 103.25 ps (at most 60), u_request_hub.u_lane1.g_slot[0].entry[10]$_DFF_P_/CLK; 5 of 13682 pins over
+
+Chain 11 now ends on ``error_first``, since the stitcher's last register follows placement; the crossing entry takes any register of the register block since 42107cd, and ``--only crossings`` passes. The clocks failure is the leaf of section 8, listed in ``signoff/pending``. Open: slack (-6.3 ps setup at SS on one endpoint, -4.6 ps hold at FF on 14, -21.8 ps output hold in shift at the AHB outputs) and electrical (55 pins at SS, worst 0.354 ns; so-top-5: 95, worst 0.520 ns). Its log is ``so_top_6.log``, and its figures are in ``signoff.csv``.

@@ -6,7 +6,7 @@ Lenok-DIR is one lazy release-coherence directory slice of a chiplet GPU, built 
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. The bank `dir_bank` is signed off: bank-r3, built at 89f4ddd with its slew ECO fixed at 6b5c1c0, read SIGNOFF PASS with 27 checks passed in so-bank-10. The top `lenok_dir` is routed to GDS with the banks merged in, without router violations, but its latest whole sign-off run (so-top-5 on top-r10c, with bank-r2's views) reads SIGNOFF FAIL on setup and hold slack and on slew, and the project's flat timing misses the clock skew and insertion across both levels and the bank budgets. Each open item is listed below with its figure and cause, and in `signoff/pending`. The history of the earlier runs and figures is in `runs/history.md`, the run table in `runs/runs.rst`.
+The design is **not signed off**, and release 1.0 has not been made. The bank `dir_bank` is signed off: bank-r3, built at 89f4ddd with its slew ECO fixed at 6b5c1c0, read SIGNOFF PASS with 27 checks passed in so-bank-10. The top `lenok_dir` is routed to GDS with the banks merged in, without router violations: top-r11, built on bank-r3's views, reads -6.3 ps setup and -22.5 ps hold at FF in its final report, without a timing ECO. Its whole sign-off run so-top-6 reads SIGNOFF FAIL with 24 checks passed, open on slack, slew and the clock leaf of one request-hub slot, and the project's flat timing misses skew (106.0 ps), insertion (602.2 ps) and the bank budgets. Each open item is listed below with its figure and cause, and in `signoff/pending`. The history of the earlier runs and figures is in `runs/history.md`, the run table in `runs/runs.rst`.
 
 ## Targets and measured results
 
@@ -29,7 +29,7 @@ Each target is listed once in the following table, with its latest figure, the r
 | Bank clock sinks | narrow window | 191.6 to 247.1 ps at SS from the bank's clock pin, SRAM pins included (bank-r2: 168.1 to 254.8 ps) | bank-r3 timed alone (`runs/bank_route_third.rst`) | 89f4ddd |
 | Bank static IR drop | <= 0.7% | 0.335% (2.35 mV) | so-bank-10 | 6b5c1c0 |
 | Bank scan shift | every chain | 8 of 8 chains, 4,292 flops, 2,405 shift cycles | `make scan-sim-bank` on bank-r3 before its slew ECO fix | 89f4ddd |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed; open: slack, electrical | so-top-5 on top-r10c | 7f3639c |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 passed; failed crossings (fixed since, `--only crossings` passes) and clocks; open: slack, electrical | so-top-6 on top-r11 | 3294cf8 |
 | Top setup and hold, routed | >= 0 at SS and FF | -6.3 ps setup (one endpoint) and -3.8 ps hold at SS, -22.5 ps hold at FF, no timing ECO | top-r11 final report | b86318f |
 | Top slew | <= 0.32 ns | 55 pins over at SS, worst 0.354 ns | so-top-6 on top-r11 | 3294cf8 |
 | Top global routing | no overflow | 0, 1,198,303 um; -2.9 ps setup, +14.0 / +0.1 ps hold at SS / FF | top-r11 | b86318f |
@@ -44,7 +44,7 @@ Each target is listed once in the following table, with its latest figure, the r
 | Static IR at the PLL supply pins | <= 1% (7.0 mV) | 1.99 mV VDD, 3.41 mV VSS | `make ir-check` on top-r11 | b86318f |
 | Bank and top drop per rail | <= 2.5% (17.5 mV) | 9.84 mV VDD, 11.87 mV VSS | same, with so-bank-10's bank figures | b86318f |
 | Top scan shift | every chain | 12 of 12 chains | `make scan-sim-top` on top-r11 | b86318f |
-| Outline goals | bank die <= 15,300 um2, top die <= 193,000 um2 | bank 14,604 um2, top 185,766 um2 | so-bank-10, so-top-5 | 6b5c1c0, 7f3639c |
+| Outline goals | bank die <= 15,300 um2, top die <= 193,000 um2 | bank 14,604 um2, top 185,766 um2 | so-bank-10, so-top-6 | 6b5c1c0, 3294cf8 |
 
 The IR figures of the top come from the project's own check with the bumps of the specification; sign-off's own ir check of the top feeds every M9 strap instead. Figures that rest on the typical-only SRAM views or on the bank's abstract are estimates (integration notes, section 8).
 
@@ -55,7 +55,7 @@ Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS counts as
 | Run | Level and database | Verdict | Open checks | Commit |
 |---|---|---|---|---|
 | so-bank-10 | `dir_bank`, bank-r3 | SIGNOFF PASS, 27 passed | none (so-bank-8 and so-bank-9 on the same bank failed electrical and sdc, fixed since; `runs/bank_route_third.rst`) | 6b5c1c0 |
-| so-top-5 | `lenok_dir`, top-r10c | SIGNOFF FAIL, 25 passed | slack (-38.1 ps setup at SS, -22.4 ps hold), electrical (95 slew pins at SS); routing and lvs failed only for stale pending rows, removed since | 7f3639c |
+| so-top-6 | `lenok_dir`, top-r11 | SIGNOFF FAIL, 24 passed | crossings (chain 11 ends on another register; the entry now takes any register of the register block, and `--only crossings` passes), clocks (one leaf of 89 um: 103 ps clock slew at TT, 65.1 ps port skew); open: slack (-6.3 ps setup at SS, -21.8 ps output hold in shift at FF), electrical (55 slew pins at SS) | 3294cf8 |
 
 `make signoff` rebuilds every level from a clean checkout and runs both sign-off runs, the hand-off views and the project's own checks. The own checks stand beside `signoff` only for targets that it does not measure: flat timing, insertion and skew across both levels, the bank budgets in all eight placements, the scan shift simulation, the four-state reset run, the layout targets and the drop at the PLL pins.
 
