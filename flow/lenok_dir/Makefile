@@ -67,8 +67,12 @@ ECO_HOLD_MARGIN  ?= 10
 # 1 keeps the detailed route's violations and goes on to the timing ECO,
 # fill and GDS, for a pass that may stay dirty
 ECO_KEEP_VIOLATIONS ?= 0
-# 0 leaves the extracted setup and hold misses unrepaired, for the same
-ECO_TIMING_REPAIR ?= 1
+# 0 leaves the extracted setup and hold misses unrepaired. The top of
+# record, top-r11, is built so: with the hub's margin before routing it
+# reads -6.3 ps setup once extracted, while its timing ECO's route among
+# held nets kept 3 router violations and top-r10c's reroute after the
+# ECO lost the repair's wires (-38.1 ps).
+ECO_TIMING_REPAIR ?= 0
 # The timing ECO leaves the nets of its new, moved or resized cells
 # unrouted (ECO_TIMING_ROUTE = 0), and the whole block is routed again
 # after it (eco_reroute.tcl): routes of those nets with every other net
@@ -77,7 +81,7 @@ ECO_TIMING_REPAIR ?= 1
 # routes them in the timing ECO as before, stopped after
 # ECO_TIMING_ROUTE_ITERATIONS when the pass may stay dirty; the route
 # ECO after it then runs on that database instead.
-ECO_TIMING_ROUTE            ?= 0
+ECO_TIMING_ROUTE            ?= 1
 ECO_TIMING_KEEP_VIOLATIONS  ?= 1
 ECO_TIMING_ROUTE_ITERATIONS ?= 3
 
