@@ -6,7 +6,7 @@ Lenok-DIR is one lazy release-coherence directory slice of a chiplet GPU, built 
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. The bank `dir_bank` is signed off: bank-r3, built at 89f4ddd with its slew ECO fixed at 6b5c1c0, read SIGNOFF PASS with 27 checks passed in so-bank-10. The top `lenok_dir` is routed to GDS with the banks merged in, without router violations: top-r11, built on bank-r3's views, reads -6.3 ps setup and -22.5 ps hold at FF in its final report, without a timing ECO. Its whole sign-off run so-top-6 reads SIGNOFF FAIL with 24 checks passed, open on slack, slew and the clock leaf of one request-hub slot, and the project's flat timing misses skew (106.0 ps), insertion (602.2 ps) and the bank budgets. Each open item is listed below with its figure and cause, and in `signoff/pending`. The history of the earlier runs and figures is in `runs/history.md`, the run table in `runs/runs.rst`.
+The design is **not signed off**, and release 1.0 has not been made. The bank `dir_bank` is signed off: bank-r3, built at 89f4ddd with its slew ECO fixed at 6b5c1c0, read SIGNOFF PASS with 27 checks passed in so-bank-10. The top `lenok_dir` is routed to GDS with the banks merged in, without router violations: top-r11, built on bank-r3's views, reads -6.3 ps setup and -22.5 ps hold at FF in its final report, without a timing ECO. Its whole sign-off run so-top-6 reads SIGNOFF FAIL with 24 checks passed, open on slack, slew and the clock leaf of one request-hub slot, and the project's flat timing misses skew (106.0 ps), insertion (602.2 ps) and the bank budgets. `make` builds top-r11's flow and ECO chain from d9887b1 on. Each open item is listed below with its figure and cause, and in `signoff/pending`. The history of the earlier runs and figures is in `runs/history.md`, the run table in `runs/runs.rst`.
 
 ## Targets and measured results
 
