@@ -21,7 +21,7 @@ Each target is listed once in the following table, with its latest figure, the r
 | Coverage | 90% lines and branches | slice 100% lines, 98.7% branches; bank 100%, 99.0% | `make coverage`, so-bank-2 | 875b563, ecc2b7e |
 | Mutants | 26 of 30, 14 of 20 in control | bank 29 of 30, 20 of 20 in control; slice: one survivor, see open items | so-bank-2, `make mutants` | ecc2b7e |
 | Protocol models | pass within 5 minutes each | 8 of 8, longest 226 s | `make model` | 8073fc6 |
-| Four-state reset run | no unknown control output after reset | pass | `make xcheck` in CI | 7f3639c |
+| Four-state reset run | no unknown control output after reset | pass | `make xcheck` in CI | cf3d657 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | so-bank-10 on bank-r3 | 6b5c1c0 |
 | Bank setup and hold | >= 0 at SS and FF | +15.1 ps setup at SS, +15.2 ps hold at FF | bank-r3 final report | 89f4ddd |
 | Bank utilization | 54% (own band +- 2%) | 55.4% | `check_layout.py` on bank-r3 | 89f4ddd |
@@ -115,4 +115,5 @@ The project needs the machine's tools as installed: `signoff` (the sign-off comm
 - The top's Liberty in the hand-off set has no timing arcs for the core-clock ports (request, response, pull and reply), because `core_clk` starts inside the block at the PLL; chip-level timing of those ports needs the flat netlist and SPEF.
 - The bench's scoreboard counts an eviction as two in-flight entries and so accepts a RETRY that the RTL would not give, and it applies the lane-0-first rule per set where the RTL applies it per bank at dispatch; three interface rules have no bench case or model (interface specification, section 5).
 - The current acquire latency is exactly the limit of 8 cycles, with no stage left for a spine station.
-- CI's early top run synthesizes the banks as black boxes, so it does not judge the bank paths.
+- CI's early top run synthesizes the banks as black boxes, so it does not judge the bank paths. `.ci/run` in fresh clones of 3294cf8 and cf3d657 with an empty HOME passed its seven steps.
+- `make signoff` now runs the bank's sign-off beside the top's flow; it has not been timed end to end from a clean checkout, and release 1.0 waits for it.
