@@ -7,6 +7,7 @@ ROOT     := $(CURDIR)
 BUILD    := $(ROOT)/build
 SIGNOFF  ?= signoff
 JOBS     ?= 4
+RELEASE  ?= 0
 
 BANK_WORK := $(BUILD)/dir_bank
 TOP_WORK  := $(BUILD)/lenok_dir
@@ -33,7 +34,7 @@ help:
 	@echo "views       hand-off views of both levels in build/handoff"
 	@echo "handoff-check  the top's hand-off set timed as an integrator reads it"
 	@echo "ci          the landing checks"
-	@echo "signoff     every level from a clean checkout to GDS, then sign-off"
+	@echo "signoff     every level from a clean checkout to GDS, then sign-off (RELEASE=1: release runs)"
 
 # =================================================================
 # Function
@@ -316,7 +317,7 @@ handoff-check:
 ci: bench xcheck formal mutants bank-check early-bank early-top
 
 signoff:
-	scripts/signoff_all.sh
+	RELEASE=$(RELEASE) scripts/signoff_all.sh
 
 clean:
 	rm -rf $(BUILD)/*
