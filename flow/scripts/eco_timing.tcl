@@ -79,9 +79,12 @@ foreach inst [$block getInsts] {
 
 # The level's clock balance, ahead of the repair, so that the repair
 # sees the clock as it will be and the new cells are placed and routed
-# with the repair's own
+# with the repair's own. ECO_CLOCK_TCL may name several scripts, which
+# run in their order.
 if { $clock_balance } {
-  source $::env(ECO_CLOCK_TCL)
+  foreach clock_script $::env(ECO_CLOCK_TCL) {
+    source $clock_script
+  }
   set setup_worst [worst max]
   utl::info FLW 929 [format "Worst slack after the clock balance: setup %.1f ps, hold %.1f ps." \
                        $setup_worst [worst min]]
