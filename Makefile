@@ -48,6 +48,7 @@ mutants:
 	$(SIGNOFF) run signoff/lenok_dir.toml --only mutants -j $(JOBS) --out $(BUILD)/so_lenok_dir_mutants
 
 coverage:
+	$(SIGNOFF) run signoff/dir_bank.toml --only coverage -j $(JOBS) --out $(BUILD)/so_dir_bank_coverage
 	$(SIGNOFF) run signoff/lenok_dir.toml --only coverage -j $(JOBS) --out $(BUILD)/so_lenok_dir_coverage
 
 cases:

@@ -81,6 +81,19 @@ proc place_leaf_buffers { limit_um master } {
 }
 
 place_leaf_buffers $::env(CTS_LEAF_MAX_UM) $::env(CTS_TAP_BUFFER)
+
+# A leaf buffer at its registers' centre leaves a register placed far
+# from the others of its leaf at the end of a long wire: in top-r11 the
+# request hub's lane-1 slot-0 leaf reached entry[10] 105 um from its
+# BUFx12, with seven registers within 12 um of it, and sign-off read
+# 103 ps of clock slew at TT there. Registers further than
+# CTS_SPLIT_MAX_UM from their leaf buffer get a buffer of their own
+# (eco_leaf.tcl, which the timing ECO runs too).
+if { [info exists ::env(CTS_SPLIT_MAX_UM)] && $::env(CTS_SPLIT_MAX_UM) > 0 } {
+  set ::env(ECO_LEAF_MAX_UM) $::env(CTS_SPLIT_MAX_UM)
+  set ::env(LEAF_SPLIT_PREFIX) core_clock_split
+  source $::env(TOP_FLOW)/eco_leaf.tcl
+}
 estimate_parasitics -placement
 
 proc arrival { pin } {

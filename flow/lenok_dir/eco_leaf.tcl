@@ -20,12 +20,15 @@
 # other, to a new buffer of the same master at each group's centre, fed from the driver's own input net: the far
 # registers then take the long wire at the parent's strength and a
 # short one after a stage equal to the one that they had. The new
-# buffers and nets are named eco_leaf_N and eco_leaf_N_clk.
+# buffers and nets are named PREFIX_N and PREFIX_N_clk, with PREFIX from
+# LEAF_SPLIT_PREFIX (eco_leaf by default). The tree stage runs this
+# file too (cts_trunk_finish.tcl).
 
 global block
 
 set leaf_max_um [expr { [info exists ::env(ECO_LEAF_MAX_UM)] ? $::env(ECO_LEAF_MAX_UM) : 60 }]
 set leaf_max [expr { round($leaf_max_um * [$block getDbUnitsPerMicron]) }]
+set leaf_prefix [expr { [info exists ::env(LEAF_SPLIT_PREFIX)] ? $::env(LEAF_SPLIT_PREFIX) : "eco_leaf" }]
 
 proc leaf_input_iterm { inst } {
   foreach iterm [$inst getITerms] {
@@ -107,7 +110,7 @@ foreach net [$block getNets] {
 set count 0
 foreach split $splits {
   lassign $split net driver_inst input far
-  set name eco_leaf_$count
+  set name ${leaf_prefix}_$count
   set master [$driver_inst getMaster]
   # Centre of the far registers' clock pins, snapped by the legalizer
   set sx 0

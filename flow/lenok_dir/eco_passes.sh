@@ -8,7 +8,8 @@
 # wires, routes the changed nets while the router may move the routed
 # ones around them (ECO_PASS_HOLD = 0; 1 holds them fixed, with the
 # neighbours within ECO_PASS_NEIGHBOUR_UM freed), and runs the route ECO
-# on what that route left. The passes stop when the
+# on what that route left. The clock is balanced only by the timing ECO
+# before the passes (ECO_CLOCK_TCL is cleared here). The passes stop when the
 # extracted misses are gone or a pass gains less than ECO_PASS_GAIN_PS;
 # the best routed database of the passes becomes FINAL_DB.
 set -euo pipefail
@@ -98,7 +99,7 @@ for (( pass = 1; pass <= max_passes; pass++ )); do
 
   "${orfs[@]}" run RUN_SCRIPT="$FLOW_SCRIPTS/eco_timing.tcl" RUN_LOG_NAME_STEM=${stem}_timing \
     ECO_SOURCE_NAME=${stem}_named.odb ECO_SDC_NAME=5_route.sdc ECO_SPEF="$results/${stem}_before.spef" \
-    ECO_TIMING_REPAIR=1 ECO_TIMING_ROUTE=1 ECO_KEEP_VIOLATIONS=1 DETAILED_ROUTE_END_ITERATION=8 \
+    ECO_TIMING_REPAIR=1 ECO_TIMING_ROUTE=1 ECO_KEEP_VIOLATIONS=1 DETAILED_ROUTE_END_ITERATION=8 ECO_CLOCK_TCL= \
     ECO_TIMING_NEIGHBOUR_UM="$neighbour_um" ECO_TIMING_HOLD="$hold_routed" ECO_DB="$results/${stem}_timing.odb"
   "${orfs[@]}" run RUN_SCRIPT="$FLOW_SCRIPTS/eco_drc.tcl" RUN_LOG_NAME_STEM=${stem}_drc ECO_DRC_STEM=${stem}_drc \
     ECO_SOURCE_DB="$results/${stem}_timing.odb" ECO_ROUTE_LOG="$logs/${stem}_timing.log" \
