@@ -143,3 +143,61 @@ so-top-6 (``-j 6 --record``, in a clean checkout of 3294cf8 with the build folde
     fail slew/func/TT: 103.25 ps (at most 60), u_request_hub.u_lane1.g_slot[0].entry[10]$_DFF_P_/CLK; 5 of 13682 pins over
 
 Chain 11 now ends on ``error_first``, since the stitcher's last register follows placement; the crossing entry takes any register of the register block since 42107cd, and ``--only crossings`` passes. The clocks failure is the leaf of section 8, listed in ``signoff/pending``. Open: slack (-6.3 ps setup at SS on one endpoint, -4.6 ps hold at FF on 14, -21.8 ps output hold in shift at the AHB outputs) and electrical (55 pins at SS, worst 0.354 ns; so-top-5: 95, worst 0.520 ns). Its log is ``so_top_6.log``, and its figures are in ``signoff.csv``.
+
+10 Bank budget misses examined
+==============================
+
+The per-port margins of ``make flat`` on top-r11 (``bank_budget_ports.rpt`` of each mode and corner, read in full) sort the misses into three kinds, counted in the following table.
+
+==========================  ===========  ===========  ===========  ===========
+Kind                        func SS      func FF      shift SS     shift FF
+==========================  ===========  ===========  ===========  ===========
+Output hold                 439          408          242          294
+Input setup                 129          0            151          0
+Output setup                3            0            3            0
+Input hold                  0            0            0            1
+==========================  ===========  ===========  ===========  ===========
+
+Output hold is most of the count: ``out_reply_data``, ``out_rsp_msg`` and ``out_reply_mask`` of every bank, worst -40.9 ps (func SS), -32.3 ps (func FF). The bank's SDC gives these outputs a minimum output delay of 0, so the budget promises only that an output does not change before the bank's mean register clock, while the top's paths from them to the data hub's and response hub's registers, which are clocked after the banks' mean, rely on the bank's own clock-to-output time. Flat timing, which reads the bank's netlist, holds all but 51 of these paths at FF (section 6), so the misses are the budget's, not the silicon's. Closing them needs either a minimum output delay in the bank's budget table (the bank then promises to hold its outputs for that long after its mean clock and is signed off against it) or hold delay on the top's side against the budget of 0; both change the bank or the top, and neither was run.
+
+Input setup misses lie at the end banks: ``u_bank0`` and ``u_bank7`` on ``in_pull_data`` (86 of the 129 in func SS), ``in_pull_mask`` and ``in_req1_msg``, worst -80.8 ps at ``u_bank0/in_pull_data[56]``; the pull bus runs from the data hub in the spine's middle to both ends of the bank rows, and the top's part of those paths is longer than the budget allows. Output setup misses three ports (``u_bank3/out_rsp_msg[4]`` into the response hub's slot clock-gate enable, -87.2 ps). The rise from top-r10c's count is the output-hold kind: top-r10c's reports, read the same way, count 19 output hold misses in func SS and 48 in func FF, against 439 and 408 here, with worst figures of the same size (-30.7 and -32.1 ps). top-r10c had a timing ECO whose hold repair put delay on paths from the bank outputs, and top-r11 has none; that this accounts for the rise is likely but was not checked.
+
+11 Timing ECO with clock balance, leaf splits and slew repair on top-r11
+=======================================================================
+
+A second ECO trial on top-r11's extracted database (variant eco_u, on four threads, with the scripts of e902545 and 35f81cb) added the three stages that the timing ECO can run ahead of its repair: the clock balance of ``eco_clock.tcl``, the leaf splits of ``eco_leaf.tcl`` at 60 um, and ``repair_design`` on the extracted wires, with route ECO rounds 2 and one timing pass after it. A first start with a hold margin of 20 ps was stopped when the repair found 12,023 endpoints under it (463 under 10 ps); the run below kept 10 ps. What each stage did is listed in the following table.
+
+==========================================  ==============================================================
+Stage                                       Result
+==========================================  ==============================================================
+Clock balance                               bank clock pins 328.3 to 334.9 ps, none delayed (tolerance
+                                            10 ps); step 19.5 ps, bound for the top's registers 504.8 ps;
+                                            11 of 1,448 leaf nets took one delay buffer each
+Leaf splits                                 6 leaves: the request hub's lane-1 slot 0 and 1 entry[10]
+                                            (105.2 and 102.9 um from their BUFx12) and entry[0], the north
+                                            port gate's reset synchronizer (93.8 um), one data-hub beat
+repair_design                               16 slew violations, 13 buffers
+Repair                                      setup +5.4 ps, hold +10.0 ps; 410 hold buffers; 506 cells new,
+                                            moved or resized
+Route of 988 nets among 46,878 held         2,199 violations after iteration 0, 71 after iteration 3
+Extracted after that route                  setup -38.4 ps at SS, hold +19.5 ps at SS, -7.4 ps at FF
+Route ECO, round 1 (1,297 nets)             7,535 after iteration 0, 11 after iteration 8
+Route ECO, round 2 (531 nets)               stopped with DRT-0218 (a guide not connected, net17095)
+==========================================  ==============================================================
+
+The setup miss after the route is the hold repair's own: it put an HB4xp67 at the ``reply_ready`` input, which the repair judged without a wire, and once routed it drove 4.2 fF in 128.8 ps with 109 ps of slew on the path to ``u_data_hub.reply_event`` (-38.4 ps). The run ended at the second round of the route ECO, so it had no final report, no timing pass and no sign-off run.
+
+Flat timing of the database after the timing ECO's route (71 router violations, its extracted SPEF; ``make flat``'s script with that netlist and SPEF) reads as follows, against top-r11 in section 6.
+
+==========================================  ==========================  ==========================
+Figure                                      eco_u, after its route      top-r11
+==========================================  ==========================  ==========================
+Setup, func SS                              -67.0 ps (4)                -11.1 ps (5)
+Hold, func FF / shift FF                    -7.4 ps (1) / -11.1 ps (8)  -9.7 ps (51) / -36.3 ps (69)
+Insertion at SS                             606.2 ps                    602.2 ps
+Skew at SS / FF                             101.9 / 98.1 ps             106.0 / 96.3 ps
+Top registers at SS                         504.3 to 606.2 ps           496.2 to 602.2 ps
+Bank budget misses, func SS / FF            558 / 392                   571 / 408
+==========================================  ==========================  ==========================
+
+The clock balance raised the earliest top register by 8.1 ps as aimed. The split did not bring ``entry[10]`` earlier: fed from the leaf's input net, whose BUFx16f stands 34 um from the old leaf buffer, its new BUFx12 at (355.3, 313.1) um is reached over that net's longer wire, and the register arrives 4.0 ps later than before. The same split at the tree stage, on top-r11's placement, left the estimated latest register at 609.4 ps against 602.3 ps. The register itself lies 85 um from the other seven of its slot; the fix lies in placement (the slot's registers kept together), not in the tree. This is the fourth attempt at a post-route timing ECO that routes clean (item 10 of the closure list): top-r10c's reroute lost the repair's wires, eco_passes.sh's three routes on top-r10c did not converge, eco_t kept 3 router violations and eco_u 11 with its second round stopped.
