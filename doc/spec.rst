@@ -501,6 +501,8 @@ shift  ``scan_en``                                0          650        none    
 
 With a minimum of zero the bank carries the hold margin at its own port registers, because flat timing reads hold slightly worse than the bank timed alone.
 
+At the outputs a minimum of zero promises only that an output does not change before the bank's mean register clock, so the top's registers behind the bank outputs must hold against that promise, not against the bank's own clock-to-output delay. On routed top-r11 flat timing reads this check missed at 439 outputs in func at SS and 408 at FF, worst -40.9 ps, on ``out_reply_data``, ``out_rsp_msg`` and ``out_reply_mask``, whose hub registers are clocked after the banks' mean, while flat timing through the bank's netlist reads 51 hold misses in all at FF, the worst -9.7 ps on these paths (twelfth top run record, section 10). The budget is met either by a positive minimum output delay that the bank promises and is signed off against, or by hold delay in the top against the minimum of zero; neither is built yet.
+
 Each bank port group is constrained with the weakest cell that drives its inputs and the largest load on its outputs, rounded up, found over the eight placements on the routed top at SS with its extracted parasitics and listed in the following table, in both modes. The load is the top's wire and pin capacitance on the net of each bank output, without the bank's own pin, and the slew is the transition at each bank input pin. The inputs of every group are driven by a ``BUFx2_ASAP7_75t_L`` except ``in_rsp_credit0/1`` and ``in_reply_credit``, which an ``INVx1_ASAP7_75t_R`` drives, and ``clk``, which keeps a ``BUFx4_ASAP7_75t_R``. The output loads are 15 fF (requests), 35 fF (responses), 28 fF (pull), 16 fF (reply), 37 fF (scan) and 23 fF (injection, status and every other output). The bank was previously timed with a ``BUFx4_ASAP7_75t_R`` and 10 fF, which the routed top exceeds at 670 of the 3,584 functional outputs.
 
 ============================  =======  ===========  ===========  =======  ===========  ===========

@@ -158,7 +158,7 @@ Output setup                3            0            3            0
 Input hold                  0            0            0            1
 ==========================  ===========  ===========  ===========  ===========
 
-Output hold is most of the count: ``out_reply_data``, ``out_rsp_msg`` and ``out_reply_mask`` of every bank, worst -40.9 ps (func SS), -32.3 ps (func FF). The bank's SDC gives these outputs a minimum output delay of 0, so the budget promises only that an output does not change before the bank's mean register clock, while the top's paths from them to the data hub's and response hub's registers, which are clocked after the banks' mean, rely on the bank's own clock-to-output time. Flat timing, which reads the bank's netlist, holds all but 51 of these paths at FF (section 6), so the misses are the budget's, not the silicon's. Closing them needs either a minimum output delay in the bank's budget table (the bank then promises to hold its outputs for that long after its mean clock and is signed off against it) or hold delay on the top's side against the budget of 0; both change the bank or the top, and neither was run.
+Output hold is most of the count: ``out_reply_data``, ``out_rsp_msg`` and ``out_reply_mask`` of every bank, worst -40.9 ps (func SS), -32.3 ps (func FF). The bank's SDC gives these outputs a minimum output delay of 0, so the budget promises only that an output does not change before the bank's mean register clock, while the top's paths from them to the data hub's and response hub's registers, which are clocked after the banks' mean, rely on the bank's own clock-to-output time. Flat timing, which reads the bank's netlist, counts 51 hold misses in all at FF (section 6), the worst -9.7 ps on these paths, so most of the budget misses are the budget's, not the design's. Closing them needs either a minimum output delay in the bank's budget table (the bank then promises to hold its outputs for that long after its mean clock and is signed off against it) or hold delay on the top's side against the budget of 0; both change the bank or the top, and neither was run.
 
 Input setup misses lie at the end banks: ``u_bank0`` and ``u_bank7`` on ``in_pull_data`` (86 of the 129 in func SS), ``in_pull_mask`` and ``in_req1_msg``, worst -80.8 ps at ``u_bank0/in_pull_data[56]``; the pull bus runs from the data hub in the spine's middle to both ends of the bank rows, and the top's part of those paths is longer than the budget allows. Output setup misses three ports (``u_bank3/out_rsp_msg[4]`` into the response hub's slot clock-gate enable, -87.2 ps). The rise from top-r10c's count is the output-hold kind: top-r10c's reports, read the same way, count 19 output hold misses in func SS and 48 in func FF, against 439 and 408 here, with worst figures of the same size (-30.7 and -32.1 ps). top-r10c had a timing ECO whose hold repair put delay on paths from the bank outputs, and top-r11 has none; that this accounts for the rise is likely but was not checked.
 
