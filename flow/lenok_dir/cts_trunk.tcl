@@ -51,6 +51,90 @@ proc trunk_leg { name input from to } {
 }
 
 # =================================================================
+# Clock gates over tall register sets
+# =================================================================
+# The spine runs east-west, and most gates' registers lie along it, where
+# the builder's tree follows them. The request hub's lane-1 slot gates
+# clock 64 registers each in a column 129 um tall beside the spine as
+# well (top-r11's placement), and those registers were the latest of the
+# top: 602.2 ps at SS in flat timing, against the banks' 505.8 to
+# 568.0 ps. A gate whose registers span more than CTS_GATE_CLONE_UM in
+# y gets a clone of itself, with the same clock, enable and test enable,
+# at the centre of the registers above the median, which it then clocks.
+# The clone hangs on the gated tap like every gate.
+
+proc clone_tall_gate { inst limit } {
+  set block [ord::get_db_block]
+  set output [[$inst findITerm GCLK] getNet]
+  if { $output == "NULL" } {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [center [$iterm getInst]] x y
+      lappend loads [list $y $x $iterm]
+    }
+  }
+  if { [llength $loads] < 2 } {
+    return 0
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set low  [lindex $loads 0 0]
+  set high [lindex $loads end 0]
+  if { $high - $low <= $limit } {
+    return 0
+  }
+  set upper [lrange $loads [expr { [llength $loads] / 2 }] end]
+  set sx 0
+  set sy 0
+  foreach load $upper {
+    lassign $load y x
+    incr sx $x
+    incr sy $y
+  }
+  set x [expr { $sx / [llength $upper] }]
+  set y [expr { $sy / [llength $upper] }]
+  set master [$inst getMaster]
+  set name [$inst getName]_clone
+  set clone [odb::dbInst_create $block $master $name]
+  $clone setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+  $clone setPlacementStatus PLACED
+  foreach pin {CLK ENA SE} {
+    set net [[$inst findITerm $pin] getNet]
+    if { $net == "NULL" } {
+      utl::error FLW 951 "Clock gate [$inst getName] has nothing on $pin."
+    }
+    [$clone findITerm $pin] connect $net
+  }
+  set clone_net [odb::dbNet_create $block ${name}_clk]
+  $clone_net setSigType CLOCK
+  [$clone findITerm GCLK] connect $clone_net
+  foreach load $upper {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  utl::info FLW 952 [format "%s: registers over %.1f um in y, %d of %d moved to a clone at (%.1f, %.1f) um." \
+                       [$inst getName] [expr { double($high - $low) / [$block getDbUnitsPerMicron] }] \
+                       [llength $upper] [llength $loads] \
+                       [expr { double($x) / [$block getDbUnitsPerMicron] }] \
+                       [expr { double($y) / [$block getDbUnitsPerMicron] }]]
+  return 1
+}
+
+if { [info exists ::env(CTS_GATE_CLONE_UM)] && $::env(CTS_GATE_CLONE_UM) > 0 } {
+  set limit [expr { round($::env(CTS_GATE_CLONE_UM) * $dbu) }]
+  set clones 0
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      incr clones [clone_tall_gate $inst $limit]
+    }
+  }
+  utl::info FLW 953 "$clones clock gates cloned at $::env(CTS_GATE_CLONE_UM) um."
+}
+
+# =================================================================
 # Sinks of the core clock
 # =================================================================
 
