@@ -5,20 +5,20 @@ Lenok-DIR integration notes
 1 Block and hand-off
 ====================
 
-Lenok-DIR is delivered as one hardened block, ``lenok_dir``, of 580.608 x 319.95 um. It contains eight placed copies of the hardened bank ``dir_bank`` and the PLL macro ``core_pll``. The block is not signed off. Its latest routed database is top-r10c, built at commit 7f3639c, whose whole sign-off run so-top-5 read SIGNOFF FAIL with setup, hold and slew open. The bank alone is signed off (so-bank-7, SIGNOFF PASS). Every figure below names the run that produced it, and the figures of top-r10c will change with the next top run.
+Lenok-DIR is delivered as one hardened block, ``lenok_dir``, of 580.608 x 319.95 um. It contains eight placed copies of the hardened bank ``dir_bank`` and the PLL macro ``core_pll``. These notes describe release 1.0 (commit a4853da), which is not signed off: its top, top-r12, read SIGNOFF FAIL in its release run so-top-7 with slack, clocks and electrical open, and its bank, bank-r3 as rebuilt by the release run, read SIGNOFF PASS in so-bank-11 (release 1.0 run record). Every figure below names the run that produced it.
 
-The views of each level are listed in the following table with their state at top-r10c.
+The views of each level are listed in the following table with their state at release 1.0.
 
 ==========================  ======  ============================================================================================
 View                        Level   State
 ==========================  ======  ============================================================================================
-GDS                         top     Written by the final stage of top-r10c, with the banks' GDS merged
-GDS                         bank    Written by bank-eco, rebuilt at 7f3639c
-LEF abstract                bank    Written by the bank's views flow from bank-eco (section 7.1)
+GDS                         top     Written by the final stage of top-r12, with the banks' GDS merged
+GDS                         bank    Written by bank-r3, rebuilt at a4853da
+LEF abstract                bank    Written by the bank's views flow from bank-r3 (section 7.1)
 LEF abstract                top     Written by ``make views`` into ``build/handoff`` (pins on their edges, supply on M9)
-Liberty, SS, TT and FF      bank    Written by the bank's views flow from bank-eco
+Liberty, SS, TT and FF      bank    Written by the bank's views flow from bank-r3
 Liberty, SS, TT and FF      top     Written by ``make views``, one corner a session; no arcs at the core-clock ports
-Netlist and SPEF            top     Written by the final stage of top-r10c
+Netlist and SPEF            top     Written by the final stage of top-r12
 SDC                         both    Functional and shift modes, from the committed constraints
 PLL views                   PLL     Abstract, three Liberty views and behavioural model, no GDS
 ==========================  ======  ============================================================================================
@@ -47,38 +47,38 @@ The core clock ``core_clk`` is defined at ``u_pll/clk_out``. A neighbour launche
 2.2 Arrivals and forwarded clock delays
 ---------------------------------------
 
-The clock arrivals of routed top-r10c are given in the following table, from the clock report (``make -C flow/lenok_dir clock-report``) and flat timing (``make flat``) on the extracted database. SS is 0.63 V and 100 C, FF is 0.77 V and 0 C, both with 5% on-chip variation.
+The clock arrivals of routed top-r12 are given in the following table, from the clock report (``make -C flow/lenok_dir clock-report``) and flat timing (``make flat``) on the extracted database of release 1.0. SS is 0.63 V and 100 C, FF is 0.77 V and 0 C, both with 5% on-chip variation.
 
 =========================================================  ============  ============  ========================
 Quantity                                                   SS            FF            Run and report
 =========================================================  ============  ============  ========================
-``core_clk`` at the top's 13,393 registers                 469.3 to      323.2 to      top-r10c, clock report
-                                                           595.3 ps      417.6 ps
-``core_clk`` mean arrival at the top's registers           528.2 ps      355.8 ps      top-r10c, clock report
-``core_clk`` at the eight bank clock pins                  321.5 to      222.8 to      top-r10c, clock report
-                                                           350.7 ps      248.8 ps
-``core_clk`` insertion at the latest register              595.3 ps      417.6 ps      top-r10c, flat timing
-``core_clk`` skew over both levels                         126.1 ps      94.4 ps       top-r10c, flat timing
-``core_clk_north`` at its port                             581.4 ps      396.4 ps      top-r10c, clock report
-``core_clk_north`` from the mean top register arrival      +53.1 ps      +40.6 ps      top-r10c, clock report
-``core_clk_east`` at its port                              550.1 ps      372.9 ps      top-r10c, clock report
-``core_clk_east`` from the mean top register arrival       +21.9 ps      +17.1 ps      top-r10c, clock report
-``fabric_clk`` at the register block's 289 registers       140.9 to      80.7 to       top-r10c, clock report
-                                                           270.3 ps      160.2 ps
+``core_clk`` at the top's 13,393 registers                 491.2 to      316.7 to      top-r12, clock report
+                                                           635.9 ps      453.1 ps
+``core_clk`` mean arrival at the top's registers           525.6 ps      351.7 ps      top-r12, clock report
+``core_clk`` at the eight bank clock pins                  325.5 to      227.1 to      top-r12, clock report
+                                                           330.0 ps      230.2 ps
+``core_clk`` insertion at the latest register              635.9 ps      453.1 ps      top-r12, flat timing
+``core_clk`` skew over both levels                         144.7 ps      136.4 ps      top-r12, flat timing
+``core_clk_north`` at its port                             590.7 ps      402.1 ps      top-r12, clock report
+``core_clk_north`` from the mean top register arrival      +65.1 ps      +50.4 ps      top-r12, clock report
+``core_clk_east`` at its port                              550.5 ps      367.6 ps      top-r12, clock report
+``core_clk_east`` from the mean top register arrival       +24.8 ps      +15.9 ps      top-r12, clock report
+``fabric_clk`` at the register block's 289 registers       138.1 to      79.7 to       top-r12, clock report
+                                                           267.8 ps      160.2 ps
 =========================================================  ============  ============  ========================
 
-Insertion is counted from ``u_pll/clk_out`` and is limited to 595 ps, and skew across both levels to 100 ps. top-r10c misses both at SS by 0.3 ps and 26.1 ps. The clock report reads 132.8 ps of skew at SS and 103.1 ps at FF, because it takes the banks' registers at the range of the bank view instead of at each register. The forwarded clock delays are measured against the mean arrival at all of the top's core registers, which is how the clock report computes them. The port budgets of section 3.1 count from the mean arrival at the port registers instead.
+Insertion is counted from ``u_pll/clk_out`` and is limited to 595 ps, and skew across both levels to 100 ps. top-r12 misses insertion at SS by 40.9 ps and skew by 44.7 ps at SS and 36.4 ps at FF; the latest registers are the request hub's lane-1 slot entries (release 1.0 run record, section 3). The clock report reads 147.8 ps of skew at SS, because it takes the banks' registers at the range of the bank view instead of at each register. The forwarded clock delays are measured against the mean arrival at all of the top's core registers, which is how the clock report computes them. The port budgets of section 3.1 count from the mean arrival at the port registers instead.
 
-The sign-off run so-top-5 measured the clock at the port registers alone, with the figures of the following table. Its timer reads the earliest port register at 455.0 ps at SS, before the earliest top register of the clock report (469.3 ps), so the two timers differ and the two tables should not be subtracted from each other.
+The sign-off run so-top-7 measured the clock at the port registers alone, with the figures of the following table. Its timer and the clock report differ, so the two tables should not be subtracted from each other.
 
-=========================  =============  ===========  ===========  ===========  =====================================
+=========================  =============  ===========  ===========  ===========  =======================================
 Clock                      Port regs      SS mean      TT mean      FF mean      Largest distance from the mean
-=========================  =============  ===========  ===========  ===========  =====================================
-``core_clk``               1,420          490.7 ps     386.3 ps     331.3 ps     35.7 ps at SS (limit 55.6 ps)
-``fabric_clk``             280            224.0 ps     164.8 ps     132.7 ps     93.0 ps at SS (limit 100 ps)
-=========================  =============  ===========  ===========  ===========  =====================================
+=========================  =============  ===========  ===========  ===========  =======================================
+``core_clk``               1,420          489.6 ps     384.2 ps     328.5 ps     104.6 ps at SS (limit 55.6 ps, missed)
+``fabric_clk``             280            220.9 ps     163.5 ps     132.2 ps     92.7 ps at SS (limit 100 ps)
+=========================  =============  ===========  ===========  ===========  =======================================
 
-Inside a bank the core clock reaches the registers 141.0 to 225.5 ps after the bank's clock pin at SS and 91.7 to 145.2 ps at FF, as the bank's Liberty views state (bank-eco). The bank's own sign-off run so-bank-7 reads a mean arrival of 220.2 ps at SS and 134.7 ps at FF at its port registers, with 42.1 ps of skew.
+Inside a bank the core clock reaches the registers 162.6 to 219.7 ps after the bank's clock pin at SS and 105.1 to 139.7 ps at FF, as the bank's Liberty views state (bank-r3). The bank's own sign-off run so-bank-11 reads a mean arrival of 212.9 ps at SS and 130.8 ps at FF at its port registers, with 37.4 ps of skew.
 
 3 Ports and budgets
 ===================
@@ -102,33 +102,32 @@ In functional mode the scan ports carry a token budget of 100 ps only, so that e
 3.2 Port paths that miss
 ------------------------
 
-The port paths that missed in so-top-5 and in flat timing of top-r10c are listed in the following table. They will change with the next top run.
+The port paths that missed in so-top-7 and in flat timing of top-r12 are listed in the following table.
 
 ===========================  ==================================================  ==============================  =====================
-Mode and check               Path                                                Slack at SS, TT and FF          Run
+Mode and check               Path                                                Slack                           Run
 ===========================  ==================================================  ==============================  =====================
-func hold                    ``req1_data[44]`` into the request hub's lane 1     -9.7, -12.5 and -13.5 ps        so-top-5
-shift hold                   ``req1_data[44]`` into the request hub's lane 1     -22.4, -21.7 and -20.2 ps       so-top-5
-shift hold                   Register block to the ``ahb_hrdata`` outputs        -20.1 ps at FF, SS passes       flat timing, top-r10c
+shift output hold            Register block to the ``ahb_hrdata`` outputs        -12.9 ps at FF (9 outputs)      so-top-7
+shift output hold            Register block to the ``ahb_hrdata`` outputs        -28.6 ps at FF                  flat timing, top-r12
 ===========================  ==================================================  ==============================  =====================
 
-The worst setup path of so-top-5 (-38.1 ps at SS) lies inside the slice, from ``u_bank4/out_rsp_valid`` into the response hub, and is not a port path.
+The worst setup path of so-top-7 (-3.2 ps at SS) and its functional hold misses (-6.2 ps at FF) lie inside the slice, from the bank response outputs into the response hub, and are not port paths.
 
 3.3 Bank port budgets
 ---------------------
 
-The bank's port budgets are those of the table of port groups in the Lenok-DIR design specification, section 7.4 (Bank port budgets). One set of bank constraints must hold in all eight placements. Flat timing of top-r10c checks them at every bank pin and misses them as the following table shows.
+The bank's port budgets are those of the table of port groups in the Lenok-DIR design specification, section 7.4 (Bank port budgets). One set of bank constraints must hold in all eight placements. Flat timing of top-r12 checks them at every bank pin and misses them as the following table shows.
 
-=====  ======  ========  ====================================================  ========
-Mode   Corner  Misses    Worst                                                 Run
-=====  ======  ========  ====================================================  ========
-func   SS      87 pins   -92.5 ps, output setup at ``u_bank4/out_rsp_msg[4]``  top-r10c
-func   FF      49 pins   -32.1 ps, output hold at ``u_bank1/out_rsp_msg[27]``  top-r10c
-shift  SS      104 pins  -2,498.4 ps, input setup at ``u_bank0/scan_in[6]``    top-r10c
-shift  FF      62 pins   -2,458.7 ps, input setup at ``u_bank0/scan_in[6]``    top-r10c
-=====  ======  ========  ====================================================  ========
+=====  ======  ========  ========================================================  ========
+Mode   Corner  Misses    Worst                                                     Run
+=====  ======  ========  ========================================================  ========
+func   SS      364 pins  -97.1 ps, input setup at ``u_bank4/in_inject_bit_b[0]``    top-r12
+func   FF      210 pins  -32.3 ps, output hold at ``u_bank1/out_rsp_msg[5]``        top-r12
+shift  SS      293 pins  -100.3 ps, input setup at ``u_bank4/in_inject_bit_b[0]``   top-r12
+shift  FF      135 pins  -30.6 ps, output hold at ``u_bank1/out_rsp_msg[5]``        top-r12
+=====  ======  ========  ========================================================  ========
 
-The shift-mode misses lie at ``u_bank0``'s eight scan inputs, which the top's ``scan_in`` ports drive. The bank's shift constraints of 7f3639c gave these inputs the functional 650 ps, while the slice's own scan ports take 3.0 ns of the period. The bank's constraints of 89f4ddd give the bank's scan ports 3,200 ps, derived in the design specification, section 7.4, and flat timing of top-r10c's layout with them reads +51.6 ps at SS and +91.3 ps at FF at ``u_bank0/scan_in``. The functional misses lie in the top's own paths and are to be measured again on a top built on bank-r3.
+Most misses are output holds at the reply and response outputs, against the budget's minimum output delay of zero, which does not count the bank's own clock-to-output delay (design specification, section 7.4); the input setup misses lie at the end banks' pull bus and the injection bus from the register block. The bank's scan inputs, which missed by 2.5 ns before the scan budgets of 89f4ddd, no longer miss.
 
 4 Reset
 =======
@@ -190,7 +189,7 @@ A write that completes within 20 ns of the release gives an unspecified core clo
 6.1 Supply and bumps
 --------------------
 
-The slice has one supply, VDD at 0.7 V, and its ground VSS. The PLL draws from them too. Both are taken from bump arrays on M9, on M8 and M9 straps of 1.6 um every 5.4 um with VDD and VSS alternating. The arrays of the own IR check on top-r10c (``make ir-check``) are described in the following table.
+The slice has one supply, VDD at 0.7 V, and its ground VSS. The PLL draws from them too. Both are taken from bump arrays on M9, on M8 and M9 straps of 1.6 um every 5.4 um with VDD and VSS alternating. The arrays of the own IR check (``make ir-check``) are described in the following table.
 
 =================================  ==============================  ==============================
 Item                               VDD                             VSS
@@ -210,13 +209,13 @@ The currents that the package must supply are derived in the following table fro
 =============================  ===========  ===========  ==============================================
 Consumer                       Power        Current      Run
 =============================  ===========  ===========  ==============================================
-One bank                       52.59 mW     75.1 mA      so-bank-7, TT, workload run (estimate)
+One bank                       52.43 mW     74.9 mA      so-bank-11, TT, workload run (estimate)
 PLL                            2.1 mW       3.0 mA       core_pll datasheet (abstract, estimate)
-Slice                          443.2 mW     633 mA       so-top-5, TT, workload run (estimate)
-Slice, IR analysis             453.5 mW     648 mA       ``make ir-check`` on top-r10c (estimate)
+Slice                          442.2 mW     632 mA       so-top-7, TT, workload run (estimate)
+Slice, IR analysis             451.7 mW     645 mA       ``make ir-check`` on top-r12 (estimate)
 =============================  ===========  ===========  ==============================================
 
-Of the slice's 443.2 mW, sign-off counts 424.9 mW as macros, which are the eight banks and the PLL. The workload activity comes from a simulation without cell delays, so glitch power is left out. The IR analysis takes the top's own logic at the tool's default activity, hence its higher total.
+Of the slice's 442.2 mW, sign-off counts 423.6 mW as macros, which are the eight banks and the PLL. The workload activity comes from a simulation without cell delays, so glitch power is left out. The IR analysis takes the top's own logic at the tool's default activity, hence its higher total.
 
 6.3 Static drop
 ---------------
@@ -226,14 +225,14 @@ The static drop allowed on each rail is shared between the levels, because their
 =========================  ========  =========  ===========  ===========  =============================================
 Where                      Share     Limit      VDD          VSS          Run
 =========================  ========  =========  ===========  ===========  =============================================
-Inside a bank              0.7%      4.9 mV     2.27 mV      2.44 mV      so-bank-7
-Top grid                   1.8%      12.6 mV    9.09 mV      9.55 mV      ``make ir-check`` on top-r10c, with the bumps
-Top grid, all M9 pins fed  1.8%      12.6 mV    4.66 mV      4.90 mV      so-top-5, every M9 pin shape an ideal source
-Bank and top per rail      2.5%      17.5 mV    11.36 mV     11.99 mV     ``make ir-check`` on top-r10c
-PLL supply pins            1.0%      7.0 mV     1.99 mV      3.41 mV      ``make ir-check`` on top-r10c
+Inside a bank              0.7%      4.9 mV     2.16 mV      2.35 mV      so-bank-11
+Top grid                   1.8%      12.6 mV    7.68 mV      9.52 mV      ``make ir-check`` on top-r12, with the bumps
+Top grid, all M9 pins fed  1.8%      12.6 mV    4.03 mV      4.88 mV      so-top-7, every M9 pin shape an ideal source
+Bank and top per rail      2.5%      17.5 mV    9.84 mV      11.87 mV     ``make ir-check`` on top-r12
+PLL supply pins            1.0%      7.0 mV     1.99 mV      3.41 mV      ``make ir-check`` on top-r12
 =========================  ========  =========  ===========  ===========  =============================================
 
-Every drop rests on the analysis powers of the SRAM macros (2.0 mW for each ``fakeram_256x64`` and 1.2 mW for each ``fakeregfile_64x64``) and on the PLL's stated 3 mA, not on models of those macros, so every figure of this section is an estimate. The sum per rail adds the bank's worst drop (so-bank-7) to the top grid's worst drop anywhere on the die.
+Every drop rests on the analysis powers of the SRAM macros (2.0 mW for each ``fakeram_256x64`` and 1.2 mW for each ``fakeregfile_64x64``) and on the PLL's stated 3 mA, not on models of those macros, so every figure of this section is an estimate. The sum per rail adds the bank's worst drop (so-bank-11) to the top grid's worst drop anywhere on the die.
 
 7 Bank abstract and placement rules
 ===================================
@@ -241,15 +240,15 @@ Every drop rests on the analysis powers of the SRAM macros (2.0 mW for each ``fa
 7.1 Bank abstract
 -----------------
 
-The bank abstract is a CLASS BLOCK with the properties of the following table (bank-eco, as rebuilt at 7f3639c).
+The bank abstract is a CLASS BLOCK with the properties of the following table (bank-r3, as rebuilt by release 1.0 at a4853da).
 
 =======================  ==================================================================================
 Item                     Value
 =======================  ==================================================================================
 Size                     121.824 x 119.88 um
-Signal pins              929, all on M5 at the south edge, from x = 2.016 to 121.632 um
+Signal pins              929, all on M5 at the south edge, their shapes from x = 2.016 to 121.656 um
 Supply pins              VDD and VSS on M6, horizontal stripes across the bank's width
-Obstruction              M1 to M6 from (1.08, 0) to (121.667, 119.624) um. M7 and above are open
+Obstruction              M1 to M6 from (1.08, 0) to (121.667, 119.669) um. M7 and above are open
 Routing inside           M2 to M6 for signals
 Clock pin                ``clk`` at mid-edge among the request lane pins
 =======================  ==================================================================================
@@ -259,7 +258,7 @@ The pin order along the edge follows the data flow, as given in the Lenok-DIR de
 7.2 Placement
 -------------
 
-Column ``c`` (0 at the west) holds ``u_bank<c>`` in the north row, placed R0, and ``u_bank<7-c>`` in the south row, placed MX, so that every bank's pin edge faces the spine. The placed origins of top-r10c are listed in the following table.
+Column ``c`` (0 at the west) holds ``u_bank<c>`` in the north row, placed R0, and ``u_bank<7-c>`` in the south row, placed MX, so that every bank's pin edge faces the spine. The placed origins of top-r12 are listed in the following table.
 
 ==============  =======  ===========  ====================
 Instance        Row      Orientation  Origin (um)
@@ -275,10 +274,10 @@ Instance        Row      Orientation  Origin (um)
 ``u_pll``       south    R0           (7.776, 7.968)
 ==============  =======  ===========  ====================
 
-The placement rules and what the layout check (``make layout-check``) reads on top-r10c are given in the following table.
+The placement rules and what the layout check (``make layout-check``) reads on top-r12 are given in the following table.
 
 ==================================  =====================================================  ====================================
-Rule                                Value                                                  top-r10c
+Rule                                Value                                                  top-r12
 ==================================  =====================================================  ====================================
 Channels between bank columns       at most 12 um, plain routing                           11.664 um between every pair
 Spine between the rows              64 um                                                  63.96 um, y = 127.896 to 191.856 um
@@ -286,13 +285,13 @@ Rows' halo around a bank            1.08 um
 Top straps' halo around a bank      0.54 um, the bank's own M7 straps cross it
 PLL placement keep-out              8 um around the footprint, hard blockage               0 cells, blockage present
 PLL routing blockage                signal nets over the footprint on every layer          on all 10 routing layers
-Signal wires over the PLL           none                                                   0 shapes of 47,171 routed nets
+Signal wires over the PLL           none                                                   0 shapes of 46,878 routed nets
 Top routing layers                  M2 to M7 for signals, M8 and M9 for the grid only      flow setting, not measured
 Die outline ratio                   2:1 within 10%                                         1.815
-SLVT share of the top's cells       at most 25%                                            11.1% (4,914 of 44,171)
+SLVT share of the top's cells       at most 25%                                            11.0% (4,848 of 43,921)
 ==================================  =====================================================  ====================================
 
-The PLL's placement blockage runs from (0.864, 1.08) to (40.776, 45.968) um, clipped to the core on its west and south sides. The top's supply reaches the PLL's M5 pins through the open M6 bands and M7 columns of its abstract, as described in the core_pll datasheet, section 6. The bank's own layout check on bank-eco reads 56.6% utilization against the 54% target within two points, which stays an open miss.
+The PLL's placement blockage runs from (0.864, 1.08) to (40.776, 45.968) um, clipped to the core on its west and south sides. The top's supply reaches the PLL's M5 pins through the open M6 bands and M7 columns of its abstract, as described in the core_pll datasheet, section 6. The bank's own layout check on bank-r3 reads 55.4% utilization, within two points of the 54% target.
 
 8 Estimates
 ===========
@@ -304,7 +303,7 @@ Figure                                             Basis
 =================================================  ===================================================================
 Every timing path through an SRAM                  Typical-only views of ``fakeram_256x64`` and ``fakeregfile_64x64``, derated by a further 10% in each direction
 The bank's Liberty views                           Made from the bank's timing, which includes those SRAM paths
-Flat timing and the top's sign-off slack           Include the SRAM paths, and so-top-5 times the banks by their Liberty views
+Flat timing and the top's sign-off slack           Include the SRAM paths, and so-top-7 times the banks by their Liberty views
 Bank and slice power, all IR drops                 Analysis powers of the SRAMs and the PLL's stated current
 PLL supply drop                                    The PLL's abstract, whose pins stand for a layout that the slice does not hold
 PLL timing                                         Liberty views written for the abstract, with no arc to ``clk_out``
@@ -314,22 +313,22 @@ Top DRC and LVS                                    ``core_pll`` is a black box a
 9 What was run
 ==============
 
-The runs behind this document are listed in the following table. All of them were run on the databases built at 7f3639c.
+The runs behind this document are listed in the following table. All of them were run by release 1.0's ``make signoff RELEASE=1`` at a4853da on the databases that it built, except the clock report, which was run on the same databases after it.
 
 =======================================  ==========  ==============================================================
 Run                                      Level       Result
 =======================================  ==========  ==============================================================
-Whole sign-off so-bank-7                 bank        SIGNOFF PASS, 27 checks passed
-Whole sign-off so-top-5                  top         SIGNOFF FAIL, 25 passed, slack and electrical (95 slew pins at SS) open
-``--only routing,lvs`` after so-top-5    top         Both pass (6 of 6 and 7 of 7 items)
+Release sign-off so-bank-11              bank        SIGNOFF PASS, 28 checks passed, 6 not applicable
+Release sign-off so-top-7                top         SIGNOFF FAIL, 26 passed; slack, clocks and electrical (68 slew pins at SS) open
 Flat timing (``make flat``)              both        FAIL on setup, hold, insertion, skew and bank budgets
 Clock report                             top         FAIL on insertion and skew
-Layout check (``make layout-check``)     both        Top passes 9 targets. Bank utilization 56.6% misses
+Layout check (``make layout-check``)     both        PASS: the bank's 4 targets and the top's 9
 IR check (``make ir-check``)             both        PASS on every item
 Scan shift (``make scan-sim-top``)       both        12 of 12 chains, 18,109 shift cycles
+Hand-off set (``make handoff-check``)    top         PASS: agrees with the final report within 0.1 ps at SS and FF
 =======================================  ==========  ==============================================================
 
-The following were not run. The top's LEF abstract and Liberty views were not built from top-r10c, so chip-level timing from them has not been checked. A timing ECO on the rerouted database, which top-r10c needs for its setup, hold and insertion misses, has not been run. Sign-off's DRC deck ran on 378 of the die's 1,888 windows. LVS in this kit traces metal and vias to the cells' pins and extracts no device. The PLL has no GDS and was checked only as its abstract. Capture in scan mode is not timed.
+The following were not run. No timing ECO was run on top-r12, whose setup, hold, clock and slew misses it needs; four such ECOs on earlier tops did not route clean. Sign-off's DRC deck ran on 378 of the die's 1,888 windows. LVS in this kit traces metal and vias to the cells' pins and extracts no device. The PLL has no GDS and was checked only as its abstract. Capture in scan mode is not timed.
 
 10 Test mode and scan
 =====================
@@ -344,7 +343,7 @@ Chains    Content
 11        Register block flops
 ========  ===============================================
 
-A chain may invert the shifted data, and each chain's exact length and parity are taken from the delivered netlist. The chain lengths are given in the Lenok-DIR design specification, section 9. The scan shift simulation passed all 12 chains on the netlist of top-r10c.
+A chain may invert the shifted data, and each chain's exact length and parity are taken from the delivered netlist. The chain lengths are given in the Lenok-DIR design specification, section 9. The scan shift simulation passed all 12 chains on the netlist of top-r12 (release 1.0).
 
 11 Obligations of the L2s
 =========================

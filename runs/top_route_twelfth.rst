@@ -163,7 +163,7 @@ Output hold is most of the count: ``out_reply_data``, ``out_rsp_msg`` and ``out_
 Input setup misses lie at the end banks: ``u_bank0`` and ``u_bank7`` on ``in_pull_data`` (86 of the 129 in func SS), ``in_pull_mask`` and ``in_req1_msg``, worst -80.8 ps at ``u_bank0/in_pull_data[56]``; the pull bus runs from the data hub in the spine's middle to both ends of the bank rows, and the top's part of those paths is longer than the budget allows. Output setup misses three ports (``u_bank3/out_rsp_msg[4]`` into the response hub's slot clock-gate enable, -87.2 ps). The rise from top-r10c's count is the output-hold kind: top-r10c's reports, read the same way, count 19 output hold misses in func SS and 48 in func FF, against 439 and 408 here, with worst figures of the same size (-30.7 and -32.1 ps). top-r10c had a timing ECO whose hold repair put delay on paths from the bank outputs, and top-r11 has none; that this accounts for the rise is likely but was not checked.
 
 11 Timing ECO with clock balance, leaf splits and slew repair on top-r11
-=======================================================================
+========================================================================
 
 A second ECO trial on top-r11's extracted database (variant eco_u, on four threads, with the scripts of e902545 and 35f81cb) added the three stages that the timing ECO can run ahead of its repair: the clock balance of ``eco_clock.tcl``, the leaf splits of ``eco_leaf.tcl`` at 60 um, and ``repair_design`` on the extracted wires, with route ECO rounds 2 and one timing pass after it. A first start with a hold margin of 20 ps was stopped when the repair found 12,023 endpoints under it (463 under 10 ps); the run below kept 10 ps. What each stage did is listed in the following table.
 
@@ -201,3 +201,21 @@ Bank budget misses, func SS / FF            558 / 392                   571 / 40
 ==========================================  ==========================  ==========================
 
 The clock balance raised the earliest top register by 8.1 ps as aimed. The split did not bring ``entry[10]`` earlier: fed from the leaf's input net, whose BUFx16f stands 34 um from the old leaf buffer, its new BUFx12 at (355.3, 313.1) um is reached over that net's longer wire, and the register arrives 4.0 ps later than before. The same split at the tree stage, on top-r11's placement, left the estimated latest register at 609.4 ps against 602.3 ps. The register itself lies 85 um from the other seven of its slot; the fix lies in placement (the slot's registers kept together), not in the tree. This is the fourth attempt at a post-route timing ECO that routes clean (item 10 of the closure list): top-r10c's reroute lost the repair's wires, eco_passes.sh's three routes on top-r10c did not converge, eco_t kept 3 router violations and eco_u 11 with its second round stopped.
+
+12 Clock gate clones on top-r11's placement
+===========================================
+
+The latest top registers of top-r11 and of the release run's top are the request hub's lane-1 slot entries: each of the two slot gates clocks 64 registers in a column 129 um tall beside the spine (x about 440 um, y 184 to 313 um) and a row along it, and their trees run from the gate on the spine to the column's far end. The tree stage can now clone such a gate (``cts_trunk.tcl``, ``CTS_GATE_CLONE_UM``): the registers above the median y go to a clone with the same clock, enable and test enable, placed at their centre or, with ``CTS_GATE_CLONE_REACH_UM``, at most that far from the original gate. Each variant ran the tree stage and global routing from top-r11's placed database, on four threads, with the flow of 40c8647 and later; the estimate after the tree and the slack after global routing are listed in the following table.
+
+===============================================  ========================  ==================  =============
+Variant                                          Top registers, placed     Setup at global     Overflow
+                                                 estimate at SS            routing (hub
+                                                                           margin in)
+===============================================  ========================  ==================  =============
+top-r11 as built (no clone)                      506.9 to 602.3 ps         -2.9 ps             0
+Clone at 80 um, late gates fed early (40 ps)     508.1 to 558.0 ps         -76.4 ps            0
+Clone at 80 um, no early feed (60 ps)            508.2 to 583.6 ps         -19.8 ps            0
+Clone at 80 um within 70 um, early feed          508.1 to 561.5 ps         -73.1 ps            0
+===============================================  ========================  ==================  =============
+
+The clone brings the lane-1 registers 20 to 45 ps earlier, which is what the insertion limit and the skew across both levels need, but every variant misses setup at the clones' enable: the clock gating check at a clone compares ``req1_valid``'s path through the slot's AND3 and four repeaters, about 143 um, with the clone's clock pin at about 190 ps, and read -24.9 ps there in the variant without early feed (-27.7 ps with it). Fed early from the trunk, a late gate's clock pin comes earlier still and the check loses the same again. No variant is a default of the flow; the enable's path to the clone is the next thing to shorten.

@@ -31,7 +31,7 @@ def read(path):
 
 
 # Absolute paths of the machine that ran it, cut to the project's own
-ABSOLUTE = re.compile(r"/(?:[\w.\-]+/)*?((?:build|constraints|signoff|flow)/)")
+ABSOLUTE = re.compile(r"(?<![\w.\-])/(?:[\w.\-]+/)*?((?:build|constraints|signoff|flow)/)")
 
 
 def relative(text):
@@ -51,7 +51,7 @@ def header(sources):
 def steps(log_path):
     text = read(log_path)
     lines = [line for line in text.splitlines()
-             if re.match(r"^(PASS|FAIL|OPEN) ", line) or line.startswith("make signoff took")
+             if re.match(r"^(PASS|FAIL|OPEN)  \S+ \(\d+ min", line) or line.startswith("make signoff took")
              or line.startswith("== ")]
     if not any(line.startswith("make signoff took") for line in lines):
         fail(f"{log_path} has no 'make signoff took' line: the run did not end")

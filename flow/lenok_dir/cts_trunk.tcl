@@ -95,6 +95,18 @@ proc clone_tall_gate { inst limit } {
   }
   set x [expr { $sx / [llength $upper] }]
   set y [expr { $sy / [llength $upper] }]
+  # The clone's enable comes from the original's driver: within
+  # CTS_GATE_CLONE_REACH_UM of the original, where that is set, on the
+  # line to the registers' centre
+  if { [info exists ::env(CTS_GATE_CLONE_REACH_UM)] && $::env(CTS_GATE_CLONE_REACH_UM) > 0 } {
+    lassign [center $inst] gx gy
+    set reach [expr { $::env(CTS_GATE_CLONE_REACH_UM) * [$block getDbUnitsPerMicron] }]
+    set distance [expr { abs($x - $gx) + abs($y - $gy) }]
+    if { $distance > $reach } {
+      set x [expr { round($gx + ($x - $gx) * $reach / $distance) }]
+      set y [expr { round($gy + ($y - $gy) * $reach / $distance) }]
+    }
+  }
   set master [$inst getMaster]
   set name [$inst getName]_clone
   set clone [odb::dbInst_create $block $master $name]

@@ -2,11 +2,11 @@
 
 Lenok-DIR is one lazy release-coherence directory slice of a chiplet GPU, built hierarchically in ASAP7 at 900 MHz. A release bumps a per-region version instead of flushing, an acquire is answered at once when its version is current, and a read to a region with several owners is merged from their dirty bytes. The top level `lenok_dir` holds the crossbar spine, the port registers, the AHB-Lite register block and the PLL `u_pll`, and eight copies of the hardened bank partition `dir_bank` (`u_bank0` to `u_bank7`), each with four directory SRAMs and five merge-buffer register files.
 
-<img src="runs/lenok_dir_routed.png" alt="Routed top level with its eight banks, top-r11" width="480">
+<img src="runs/lenok_dir_routed.png" alt="Routed top level with its eight banks, top-r12 of release 1.0" width="480">
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. The bank `dir_bank` is signed off: bank-r3, built at 89f4ddd with its slew ECO fixed at 6b5c1c0, read SIGNOFF PASS with 27 checks passed in so-bank-10. The top `lenok_dir` is routed to GDS with the banks merged in, without router violations: top-r11, built on bank-r3's views, reads -6.3 ps setup and -22.5 ps hold at FF in its final report, without a timing ECO. Its whole sign-off run so-top-6 reads SIGNOFF FAIL with 24 checks passed, open on slack, slew and the clock leaf of one request-hub slot, and the project's flat timing misses skew (106.0 ps), insertion (602.2 ps) and the bank budgets. `make` builds top-r11's flow and ECO chain from d9887b1 on. Each open item is listed below with its figure and cause, and in `signoff/pending`. The history of the earlier runs and figures is in `runs/history.md`, the run table in `runs/runs.rst`.
+Release 1.0 is commit a4853da, and **release 1.0 is not signed off**. One `make signoff RELEASE=1` in a clean clone of that commit built both levels to GDS, ran both sign-off runs as release runs, wrote the hand-off views and ran every own check in 228 minutes (`runs/release_1_0.rst`, excerpts in `runs/release_1_0/`). The bank `dir_bank` it built is bank-r3 again and reads SIGNOFF PASS as a release run (so-bank-11). The top `lenok_dir` it built, top-r12, is routed to GDS with the banks merged in and no router violation, and reads SIGNOFF FAIL with 26 checks passed (so-top-7): slack (-3.2 ps setup at SS, -12.9 ps output hold in shift at FF), clocks (port skew and clock slew on two trees) and electrical (68 slew pins). The project's flat timing misses insertion (635.9 ps), skew (144.7 ps) and the bank budgets; every other own check passes. Each open item is listed below with its figure and cause, and in `signoff/pending`. The history of the earlier runs is in `runs/history.md`, the run table in `runs/runs.rst`.
 
 ## Targets and measured results
 
@@ -14,37 +14,40 @@ Each target is listed once in the following table, with its latest figure, the r
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Request rate (acquires and releases) | >= 2.0 a cycle | 2.000 | `make bench`, test=workload | 875b563 |
-| Pull and reply beat rates | >= 1.0 a cycle each | 1.000 and 1.000 | same | 875b563 |
-| Current acquire latency | <= 8 cycles | 8 | test=latency | 875b563 |
-| Bench runs | all pass | 11 of 11 | `make bench` | 6732e62 |
-| Coverage | 90% lines and branches | slice 100% lines, 98.7% branches; bank 100%, 99.0% | `make coverage`, so-bank-2 | 875b563, ecc2b7e |
-| Mutants | 26 of 30, 14 of 20 in control | bank 29 of 30, 20 of 20 in control; slice: one survivor, see open items | so-bank-2, `make mutants` | ecc2b7e |
+| Request rate (acquires and releases) | >= 2.0 a cycle | 2.000 | so-top-7 (release 1.0), test=workload | a4853da |
+| Pull and reply beat rates | >= 1.0 a cycle each | 1.000 and 1.000 | same | a4853da |
+| Current acquire latency | <= 8 cycles | 8 | so-top-7, test=latency | a4853da |
+| Bench runs | all pass | 11 of 11 | so-top-7 | a4853da |
+| Coverage | 90% lines and branches | slice 100% lines, 98.7% branches; bank 100%, 99.0% | so-top-7, so-bank-11 | a4853da |
+| Mutants | 85% of all, 70% in control | slice and bank 29 of 30 (96.7%), 20 of 20 in control; the slice's survivor, see open items | so-top-7, so-bank-11 | a4853da |
 | Protocol models | pass within 5 minutes each | 8 of 8, longest 226 s | `make model` | 8073fc6 |
-| Four-state reset run | no unknown control output after reset | pass | `make xcheck` in CI | cf3d657 |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | so-bank-10 on bank-r3 | 6b5c1c0 |
-| Bank setup and hold | >= 0 at SS and FF | +15.1 ps setup at SS, +15.2 ps hold at FF | bank-r3 final report | 89f4ddd |
-| Bank utilization | 54% (own band +- 2%) | 55.4% | `check_layout.py` on bank-r3 | 89f4ddd |
-| Bank SLVT share | <= 25% of cells | 14.9% | same | 89f4ddd |
-| Bank clock sinks | narrow window | 191.6 to 247.1 ps at SS from the bank's clock pin, SRAM pins included (bank-r2: 168.1 to 254.8 ps) | bank-r3 timed alone (`runs/bank_route_third.rst`) | 89f4ddd |
-| Bank static IR drop | <= 0.7% | 0.335% (2.35 mV) | so-bank-10 | 6b5c1c0 |
-| Bank scan shift | every chain | 8 of 8 chains, 4,292 flops, 2,405 shift cycles | `make scan-sim-bank` on bank-r3 before its slew ECO fix | 89f4ddd |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 passed; failed crossings (fixed since, `--only crossings` passes) and clocks; open: slack, electrical | so-top-6 on top-r11 | 3294cf8 |
-| Top setup and hold, routed | >= 0 at SS and FF | -6.3 ps setup (one endpoint) and -3.8 ps hold at SS, -22.5 ps hold at FF, no timing ECO | top-r11 final report | b86318f |
-| Top slew | <= 0.32 ns | 55 pins over at SS, worst 0.354 ns | so-top-6 on top-r11 | 3294cf8 |
-| Top global routing | no overflow | 0, 1,198,303 um; -2.9 ps setup, +14.0 / +0.1 ps hold at SS / FF | top-r11 | b86318f |
-| Top detailed routing | 0 violations | 7 after iteration 8, 0 after the route ECO | top-r11 | b86318f |
-| Core clock insertion | <= 595 ps | 602.2 ps at SS, 418.6 ps at FF, at the request hub's lane-1 slot-0 entries | `make flat` on top-r11 | b86318f |
-| Core clock skew, both levels | <= 100 ps | 106.0 ps at SS, 96.3 ps at FF; banks' sinks within 62.2 ps, top registers 496.2 to 602.2 ps | `make flat` on top-r11 | b86318f |
-| Flat timing across both levels | closes | func SS -11.1 ps setup (5 endpoints), func FF -9.7 ps hold (51), shift FF -36.3 ps hold (69) | `make flat` on top-r11 | b86318f |
-| Bank budgets in all eight placements | held in both modes | missed at 571 pins (func SS, worst -87.2 ps), 408 (func FF), 396 (shift SS, worst -84.1 ps), 295 (shift FF) | `make flat` on top-r11 | b86318f |
-| Top SLVT share | <= 25% of cells | 11.2% | `make layout-check` on top-r11 | b86318f |
-| Channels between banks | <= 12 um | 11.664 um | same | b86318f |
-| PLL keep-out and routing blockage | no cell within 8 um, no signal wire over the PLL | 0 cells, 0 shapes, blockage on all 10 routing layers | same | b86318f |
-| Static IR at the PLL supply pins | <= 1% (7.0 mV) | 1.99 mV VDD, 3.41 mV VSS | `make ir-check` on top-r11 | b86318f |
-| Bank and top drop per rail | <= 2.5% (17.5 mV) | 9.84 mV VDD, 11.87 mV VSS | same, with so-bank-10's bank figures | b86318f |
-| Top scan shift | every chain | 12 of 12 chains | `make scan-sim-top` on top-r11 | b86318f |
-| Outline goals | bank die <= 15,300 um2, top die <= 193,000 um2 | bank 14,604 um2, top 185,766 um2 | so-bank-10, so-top-6 | 6b5c1c0, 3294cf8 |
+| Four-state reset run | no unknown control output after reset | pass | release 1.0's `make signoff` | a4853da |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS as a release run, 28 checks passed, 6 not applicable | so-bank-11 on bank-r3 (release 1.0) | a4853da |
+| Bank setup and hold | >= 0 at SS and FF | +15.1 ps setup at SS, +15.2 ps hold at FF | bank-r3 final report, rebuilt by release 1.0 | a4853da |
+| Bank utilization | 54% (own band +- 2%) | 55.4% | `make layout-check`, release 1.0 | a4853da |
+| Bank SLVT share | <= 25% of cells | 14.9% | same | a4853da |
+| Bank clock sinks | narrow window | 191.6 to 247.1 ps at SS from the bank's clock pin, SRAM pins included | bank-r3 timed alone (`runs/bank_route_third.rst`) | 89f4ddd |
+| Bank static IR drop | <= 0.7% | 0.335% (2.35 mV) | so-bank-11 | a4853da |
+| Bank scan shift | every chain | 8 of 8 chains | `make scan-sim-bank`, release 1.0 | a4853da |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL as a release run, 26 passed; failed: slack, clocks, electrical | so-top-7 on top-r12 (release 1.0) | a4853da |
+| Top setup and hold, routed | >= 0 at SS and FF | -3.2 ps setup (4 endpoints) at SS; -6.2 ps hold at FF (15); -12.9 ps output hold in shift at FF; no timing ECO | so-top-7 | a4853da |
+| Top clocks | port skew <= 55.6 ps, clock slew <= 60 ps | port skew 104.6 ps at SS (4 lane-1 port registers), clock slew 80.2 ps at TT (5 pins) | so-top-7 | a4853da |
+| Top slew | <= 0.32 ns | 68 pins over at SS, worst 0.367 ns | so-top-7 | a4853da |
+| Top global routing | no overflow | 0, 1,197,678 um; +22.9 ps setup, +13.7 / +0.1 ps hold at SS / FF | top-r12 (release 1.0) | a4853da |
+| Top detailed routing | 0 violations | 4 after iteration 8, 0 after the route ECO | top-r12 | a4853da |
+| Core clock insertion | <= 595 ps | 635.9 ps at SS, 453.1 ps at FF, at the request hub's lane-1 slot-0 entries | `make flat`, release 1.0 | a4853da |
+| Core clock skew, both levels | <= 100 ps | 144.7 ps at SS, 136.4 ps at FF; top registers 491.2 to 635.9 ps at SS | same | a4853da |
+| Flat timing across both levels | closes | func SS -8.6 ps setup (8 endpoints), func FF -11.6 ps hold (56), shift FF -28.6 ps hold (72) | same | a4853da |
+| Bank budgets in all eight placements | held in both modes | missed at 364 pins (func SS, worst -97.1 ps), 210 (func FF), 293 (shift SS, worst -100.3 ps), 135 (shift FF) | same | a4853da |
+| Top SLVT share | <= 25% of cells | 11.0% | `make layout-check`, release 1.0 | a4853da |
+| Channels between banks | <= 12 um | 11.664 um | same | a4853da |
+| PLL keep-out and routing blockage | no cell within 8 um, no signal wire over the PLL | 0 cells, 0 shapes, blockage on all 10 routing layers | same | a4853da |
+| Static IR at the PLL supply pins | <= 1% (7.0 mV) | 1.99 mV VDD, 3.41 mV VSS | `make ir-check`, release 1.0 | a4853da |
+| Bank and top drop per rail | <= 2.5% (17.5 mV) | 9.84 mV VDD, 11.87 mV VSS | same, with so-bank-11's bank figures | a4853da |
+| Top scan shift | every chain | 12 of 12 chains, 18,109 shift cycles | `make scan-sim-top`, release 1.0 | a4853da |
+| Hand-off set read back | agrees with the final report | setup -3.25 ps at SS, hold -16.92 ps at FF, within 0.1 ps | `make handoff-check`, release 1.0 | a4853da |
+| Outline goals | bank die <= 15,300 um2, top die <= 193,000 um2 | bank 14,604 um2, top 185,766 um2 | so-bank-11, so-top-7 | a4853da |
+| `make signoff` time | under 5 hours | 228 minutes, with trials beside it | release 1.0 (`runs/release_1_0.rst`) | a4853da |
 
 The IR figures of the top come from the project's own check with the bumps of the specification; sign-off's own ir check of the top feeds every M9 strap instead. Figures that rest on the typical-only SRAM views or on the bank's abstract are estimates (integration notes, section 8).
 
@@ -54,10 +57,10 @@ Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS counts as
 
 | Run | Level and database | Verdict | Open checks | Commit |
 |---|---|---|---|---|
-| so-bank-10 | `dir_bank`, bank-r3 | SIGNOFF PASS, 27 passed | none (so-bank-8 and so-bank-9 on the same bank failed electrical and sdc, fixed since; `runs/bank_route_third.rst`) | 6b5c1c0 |
-| so-top-6 | `lenok_dir`, top-r11 | SIGNOFF FAIL, 24 passed | crossings (chain 11 ends on another register; the entry now takes any register of the register block, and `--only crossings` passes), clocks (one leaf of 89 um: 103 ps clock slew at TT, 65.1 ps port skew); open: slack (-6.3 ps setup at SS, -21.8 ps output hold in shift at FF), electrical (55 slew pins at SS) | 3294cf8 |
+| so-bank-11 (release) | `dir_bank`, bank-r3 rebuilt by release 1.0 | SIGNOFF PASS, 28 passed, 6 not applicable | none | a4853da |
+| so-top-7 (release) | `lenok_dir`, top-r12 of release 1.0 | SIGNOFF FAIL, 26 passed | slack (-3.2 ps setup at SS, -6.2 ps hold at FF, -12.9 ps output hold in shift at FF), clocks (port skew 104.6 ps at the request hub's lane-1 slot-0 entries, clock slew 80.2 ps at the north port gate's reset synchronizer), electrical (68 slew pins at SS) | a4853da |
 
-`make signoff` rebuilds every level from a clean checkout and runs both sign-off runs, the hand-off views and the project's own checks. The own checks stand beside `signoff` only for targets that it does not measure: flat timing, insertion and skew across both levels, the bank budgets in all eight placements, the scan shift simulation, the four-state reset run, the layout targets and the drop at the PLL pins.
+`make signoff` rebuilds every level from a clean checkout and runs both sign-off runs, the hand-off views and the project's own checks; `make signoff RELEASE=1` makes both sign-off runs release runs. The own checks stand beside `signoff` only for targets that it does not measure: flat timing, insertion and skew across both levels, the bank budgets in all eight placements, the scan shift simulation, the four-state reset run, the layout targets and the drop at the PLL pins.
 
 ## Hand-off
 
@@ -107,13 +110,13 @@ The project needs the machine's tools as installed: `signoff` (the sign-off comm
 
 ## Open items
 
-- **Top timing after routing.** top-r11, built on bank-r3 with the response hub's 45 ps setup margin before detailed routing and the shift mode's port input hold in the flow's repair, moved only 3.4 ps of setup from global routing to extraction (top-r10: 65.6 ps) and reads -6.3 ps setup (one endpoint, `u_bank3/out_rsp_msg[4]` into the hub's port-0 output) and -22.5 ps hold at FF without any timing ECO. A timing ECO on its extracted wires reached +5.4 ps setup and +10.0 ps hold, but its 452 cells congested global routing (GRT-0116) and their route among held nets did not end clean (`runs/top_route_twelfth.rst`, section 7). Timing passes on the routed wires with the other nets free (`eco_passes.sh`) stopped on a pin without access (DRT-1231); they are not yet a stage of the flow.
-- **Core clock across both levels.** top-r11: 602.2 ps insertion and 106.0 ps skew at SS in flat timing. The banks' sinks, SRAM pins included, lie within 62.2 ps and the bank clock pins within 6.6 ps, so the miss is the top's own register spread, 496.2 to 602.2 ps; the latest registers, the request hub's lane-1 slot-0 entries, sit on a leaf with 103 ps of clock slew at TT (sign-off's clocks check).
-- **Bank budgets in all eight placements.** The shift-mode misses at `u_bank0`'s scan inputs are gone with the scan budgets derived from the slice's; the worst misses left are the top's own paths (the hub's slot clock-gate enables clocked about 215 ps early, -87.2 ps; the pull bus to the end banks in shift, -84.1 ps), and the count of misses rose from top-r10c's without being examined.
-- **Slew on the top.** 55 pins over 0.32 ns at SS on top-r11 (top-r10c: 95), worst 0.354 ns.
+- **Top timing after routing.** top-r12 (release 1.0) reads -3.2 ps setup at SS (4 endpoints, `u_bank0/out_rsp_msg[4]` into the response hub's port-0 output), -6.2 ps hold at FF on bank outputs into the hub's slot entries, and -12.9 ps output hold in shift at the AHB outputs, with no timing ECO. Four timing ECOs on routed tops did not end clean: top-r10c's reroute lost the repair's wires, `eco_passes.sh`'s three routes on top-r10c did not converge, eco_t on top-r11 kept 3 router violations, and eco_u, with the clock balance, leaf splits and slew repair before its repair, kept 11 and stopped in its second route round with DRT-0218, its hold delay cell at `reply_ready` costing 38.4 ps of setup once routed (`runs/top_route_twelfth.rst`, sections 7 and 11).
+- **Core clock across both levels.** top-r12: 635.9 ps insertion and 144.7 ps skew at SS in flat timing, and 104.6 ps port skew in sign-off's clocks check. The latest registers are the request hub's lane-1 slot entries, whose two gates each clock a column 129 um tall beside the spine. Cloning those gates for the upper half of their registers brought the placed estimate of the top's registers from 506.9-602.3 ps to 508.1-558.0 ps on top-r11's placement, but cost setup at the clones' enable at global routing (-19.8 ps at best against -2.9 ps); it is in the flow, off by default (`runs/top_route_twelfth.rst`, section 12). A leaf split at the far register (eco_u) made it 4 ps later, not earlier.
+- **Clock slew at the north port gate.** 80.2 ps at TT against 60 ps on 5 pins of top-r12; in top-r11 that reset synchronizer's leaf reached it 93.8 um from its buffer.
+- **Bank budgets in all eight placements.** 364 misses in func at SS on top-r12. Most are output hold at the reply and response outputs, against a budget minimum of zero that ignores the bank's clock-to-output delay while the hub registers behind those outputs are clocked after the banks' mean (specification, section 7.4); the input setup misses lie at the end banks' pull bus and the injection bus from the register block (worst -97.1 ps at `u_bank4/in_inject_bit_b[0]`).
+- **Slew on the top.** 68 pins over 0.32 ns at SS on top-r12, worst 0.367 ns.
 - The slice's mutants check lists one survivor, `u_response_hub.g_bank[4].u_queue1.count_down[1]` stuck at 0. No bench case can kill it, because the credits of each bank and port always add up to the queue depth of 2 and the count never reaches 3; `make formal` proves this by k-induction, and `make formal-fault` fails as it must with a bank reset that the hub does not see.
 - The top's Liberty in the hand-off set has no timing arcs for the core-clock ports (request, response, pull and reply), because `core_clk` starts inside the block at the PLL; chip-level timing of those ports needs the flat netlist and SPEF.
 - The bench's scoreboard counts an eviction as two in-flight entries and so accepts a RETRY that the RTL would not give, and it applies the lane-0-first rule per set where the RTL applies it per bank at dispatch; three interface rules have no bench case or model (interface specification, section 5).
 - The current acquire latency is exactly the limit of 8 cycles, with no stage left for a spine station.
-- CI's early top run synthesizes the banks as black boxes, so it does not judge the bank paths. `.ci/run` in fresh clones of 3294cf8 and cf3d657 with an empty HOME passed its seven steps.
-- `make signoff` now runs the bank's sign-off beside the top's flow; it has not been timed end to end from a clean checkout, and release 1.0 waits for it.
+- CI's early top run synthesizes the banks as black boxes, so it does not judge the bank paths. CI now runs `make coverage` as well.

@@ -1,6 +1,6 @@
 # Earlier figures and open items
 
-The front page of the repository as it stood at f324d6a, before it was cut to the latest figures. It holds the history of every target's figures over the runs, the whole sign-off runs up to so-top-5 and so-bank-7 with their notes, and the open items of the runs up to top-r10c. The run table and the run records are in `runs.rst` and the `.rst` records beside it.
+The front page of the repository as it stood at f324d6a, before it was cut to the latest figures. It holds the history of every target's figures over the runs, the whole sign-off runs up to so-top-6 and so-bank-10 with their notes, the open items of the runs up to top-r10c, and the front page's figures at 9264685. The run table and the run records are in `runs.rst` and the `.rst` records beside it.
 
 ## Targets and measured results
 
@@ -59,6 +59,8 @@ The whole sign-off runs made so far are listed in the following table.
 | so-top-3 | `lenok_dir`, top-r8 | SIGNOFF FAIL, 22 passed | crossings (chain 11's entry named the wrong last register; fixed in 6fbc953, `--only crossings` passes); open: routing, drc, lvs, slack, clocks, electrical | c42f318 |
 | so-top-4 | `lenok_dir`, top-r10 | SIGNOFF FAIL, 23 passed | drc and clocks, only for their pending rows, under which nothing failed any more (removed since); open: routing (33 shorts), lvs (31 shorts), slack (-3.7 ps setup, -13.5 ps hold), electrical (58 slew pins at SS) | c784713 |
 | so-top-5 | `lenok_dir`, top-r10c | SIGNOFF FAIL, 25 passed | routing and lvs, only for their pending rows, under which nothing failed any more (removed since); open: slack (-38.1 ps setup at SS, -22.4 ps hold), electrical (95 slew pins at SS) | 7f3639c |
+| so-bank-10 | `dir_bank`, bank-r3 | SIGNOFF PASS, 27 passed | none (so-bank-8 and so-bank-9 on the same bank failed electrical and sdc, fixed since; `runs/bank_route_third.rst`) | 6b5c1c0 |
+| so-top-6 | `lenok_dir`, top-r11 | SIGNOFF FAIL, 24 passed | crossings (chain 11 ends on another register; the entry now takes any register of the register block, and `--only crossings` passes), clocks (one leaf of 89 um: 103 ps clock slew at TT, 65.1 ps port skew); open: slack (-6.3 ps setup at SS, -21.8 ps output hold in shift at FF), electrical (55 slew pins at SS) | 3294cf8 |
 
 so-top-5 was started in a clean working tree at 7f3639c with `-j 8 --record` on top-r10c (55 min; the README and records were edited while it ran) and wrote the present top figures in `runs/signoff.csv`; its log is `runs/so_top_5.log` and its figures are in `runs/top_route_eleventh.rst`, section 5. drc passed on 378 of 1,888 windows. With the stale rows removed, `--only routing,lvs --out build/so_top_5_rl` passed both (6 of 6 and 7 of 7 items, 23 min). so-top-4 was run in a clean working tree at c784713 with `-j 8 --record` on top-r10 (53 min) and wrote the present top figures in `runs/signoff.csv`; its log is `runs/so_top_4.log` and its figures are in `runs/top_route_ninth.rst`, section 8. Its drc judged no marker in the 378 of 1,888 windows that the deck ran on, its clocks check passed every item, and the shift-mode output hold at the AHB outputs passed; what stays open is the 33 shorts of the timing ECO's route (routing, lvs), a few picoseconds of setup and hold at SS and FF, and slew on 58 pins at SS.
 
@@ -90,3 +92,54 @@ so-bank-7 was run in a clean working tree at 7f3639c with `-j 4 --record` (25 mi
 - The current acquire latency is exactly the limit of 8 cycles, with no stage left for a spine station.
 - The counterexamples of the protocol models that concern L2 behaviour are not bench cases, because the bench's L2s keep every rule.
 - CI's early top run synthesizes the banks as black boxes, so it does not judge the bank paths. `.ci/run` in fresh clones of 7f3639c and d2db6fa with an empty HOME passed its seven steps (bench, xcheck, formal, mutants, bank_check, early_bank, early_top); the later commits change records only.
+
+## Front page figures at 9264685
+
+The targets table of the front page as it stood at 9264685, with the figures of bank-r3, top-r11 and their sign-off runs so-bank-10 and so-top-6, before release 1.0's run replaced them.
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Request rate (acquires and releases) | >= 2.0 a cycle | 2.000 | `make bench`, test=workload | 875b563 |
+| Pull and reply beat rates | >= 1.0 a cycle each | 1.000 and 1.000 | same | 875b563 |
+| Current acquire latency | <= 8 cycles | 8 | test=latency | 875b563 |
+| Bench runs | all pass | 11 of 11 | `make bench` | 6732e62 |
+| Coverage | 90% lines and branches | slice 100% lines, 98.7% branches; bank 100%, 99.0% | `make coverage`, so-bank-2 | 875b563, ecc2b7e |
+| Mutants | 26 of 30, 14 of 20 in control | bank 29 of 30, 20 of 20 in control; slice: one survivor, see open items | so-bank-2, `make mutants` | ecc2b7e |
+| Protocol models | pass within 5 minutes each | 8 of 8, longest 226 s | `make model` | 8073fc6 |
+| Four-state reset run | no unknown control output after reset | pass | `make xcheck` in CI | cf3d657 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | so-bank-10 on bank-r3 | 6b5c1c0 |
+| Bank setup and hold | >= 0 at SS and FF | +15.1 ps setup at SS, +15.2 ps hold at FF | bank-r3 final report | 89f4ddd |
+| Bank utilization | 54% (own band +- 2%) | 55.4% | `check_layout.py` on bank-r3 | 89f4ddd |
+| Bank SLVT share | <= 25% of cells | 14.9% | same | 89f4ddd |
+| Bank clock sinks | narrow window | 191.6 to 247.1 ps at SS from the bank's clock pin, SRAM pins included (bank-r2: 168.1 to 254.8 ps) | bank-r3 timed alone (`runs/bank_route_third.rst`) | 89f4ddd |
+| Bank static IR drop | <= 0.7% | 0.335% (2.35 mV) | so-bank-10 | 6b5c1c0 |
+| Bank scan shift | every chain | 8 of 8 chains, 4,292 flops, 2,405 shift cycles | `make scan-sim-bank` on bank-r3 before its slew ECO fix | 89f4ddd |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 passed; failed crossings (fixed since, `--only crossings` passes) and clocks; open: slack, electrical | so-top-6 on top-r11 | 3294cf8 |
+| Top setup and hold, routed | >= 0 at SS and FF | -6.3 ps setup (one endpoint) and -3.8 ps hold at SS, -22.5 ps hold at FF, no timing ECO | top-r11 final report | b86318f |
+| Top slew | <= 0.32 ns | 55 pins over at SS, worst 0.354 ns | so-top-6 on top-r11 | 3294cf8 |
+| Top global routing | no overflow | 0, 1,198,303 um; -2.9 ps setup, +14.0 / +0.1 ps hold at SS / FF | top-r11 | b86318f |
+| Top detailed routing | 0 violations | 7 after iteration 8, 0 after the route ECO | top-r11 | b86318f |
+| Core clock insertion | <= 595 ps | 602.2 ps at SS, 418.6 ps at FF, at the request hub's lane-1 slot-0 entries | `make flat` on top-r11 | b86318f |
+| Core clock skew, both levels | <= 100 ps | 106.0 ps at SS, 96.3 ps at FF; banks' sinks within 62.2 ps, top registers 496.2 to 602.2 ps | `make flat` on top-r11 | b86318f |
+| Flat timing across both levels | closes | func SS -11.1 ps setup (5 endpoints), func FF -9.7 ps hold (51), shift FF -36.3 ps hold (69) | `make flat` on top-r11 | b86318f |
+| Bank budgets in all eight placements | held in both modes | missed at 571 pins (func SS, worst -87.2 ps), 408 (func FF), 396 (shift SS, worst -84.1 ps), 295 (shift FF) | `make flat` on top-r11 | b86318f |
+| Top SLVT share | <= 25% of cells | 11.2% | `make layout-check` on top-r11 | b86318f |
+| Channels between banks | <= 12 um | 11.664 um | same | b86318f |
+| PLL keep-out and routing blockage | no cell within 8 um, no signal wire over the PLL | 0 cells, 0 shapes, blockage on all 10 routing layers | same | b86318f |
+| Static IR at the PLL supply pins | <= 1% (7.0 mV) | 1.99 mV VDD, 3.41 mV VSS | `make ir-check` on top-r11 | b86318f |
+| Bank and top drop per rail | <= 2.5% (17.5 mV) | 9.84 mV VDD, 11.87 mV VSS | same, with so-bank-10's bank figures | b86318f |
+| Top scan shift | every chain | 12 of 12 chains | `make scan-sim-top` on top-r11 | b86318f |
+| Outline goals | bank die <= 15,300 um2, top die <= 193,000 um2 | bank 14,604 um2, top 185,766 um2 | so-bank-10, so-top-6 | 6b5c1c0, 3294cf8 |
+| Run | Level and database | Verdict | Open checks | Commit |
+| Folder | Content |
+| `rtl/` | SystemVerilog of both levels, one module per file; `rtl/lib/` holds the wrappers of SRAMs, clock gates, clock muxes and synchronizers |
+| `tb/`, `ref/`, `tests/cases/` | the self-checking top-level bench, its Python reference model and the directed cases generated from it |
+| `murphi/` | the protocol models, run by `make model` |
+| `formal/` | the k-induction proof of the response credit loop, run by `make formal` |
+| `views/` | the PLL's abstract, timing views and behavioural model, and the 1R1W model of `fakeregfile_64x64` |
+| `constraints/` | SDC of each level by mode (`func`, `shift`) |
+| `flow/` | OpenROAD-flow-scripts settings by level and the project's hook scripts |
+| `signoff/` | sign-off configuration of each level with its locked limits |
+| `scripts/` | the project's own checks |
+| `doc/` | specification, interface, PLL datasheet, review table and integration notes |
+| `runs/` | the run table and the records of runs that decided something |
