@@ -315,7 +315,7 @@ handoff-check:
 # Landing checks and sign-off
 # =================================================================
 
-ci: bench xcheck formal mutants bank-check early-bank early-top
+ci: bench xcheck formal mutants coverage bank-check early-bank early-top
 
 signoff:
 	RELEASE=$(RELEASE) scripts/signoff_all.sh

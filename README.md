@@ -99,6 +99,8 @@ The project needs the machine's tools as installed: `signoff` (the sign-off comm
     make bank-views     # bank to GDS, views and picture
     make ci             # the landing checks, as .ci/run calls them
     make signoff        # every level to GDS, sign-off of both, and the project's own checks
+    make signoff RELEASE=1  # the same, with both sign-off runs as release runs
+    make coverage       # line and branch coverage of both levels
     make flat           # flat timing of both routed levels
     make scan-sim-bank  # scan shift through every bank chain (scan-sim-top for the top)
     make layout-check   # layout targets that sign-off does not measure
