@@ -72,7 +72,7 @@ The findings are listed in the following table.
      - An RVT trunk at 0.5 ps/um over about 620 um, with the mux and a bank tree, gives 615 ps against the 595 ps insertion limit.
      - serious
      - SLVT trunk buffers at about 0.37 ps/um and a budget of 40, 240 and 270 ps with 45 ps of margin.
-     - clock report of both levels after the top's tree: 577.7 ps insertion and 99.3 ps skew at SS with placement estimates (top-r6, sixth top run record, section 4); flat timing of routed top-r6f with the designed trunk: 629.8 ps insertion and 129.3 ps skew at SS (miss; sixth top run record, section 9); routed top-r10, trunk on M7 and M6: 590.4 ps insertion (pass) and 121.4 ps skew (miss) at SS in flat timing (ninth top run record, section 6); routed top-r11 on bank-r3: 602.2 ps insertion and 106.0 ps skew at SS (miss), the banks' sinks within 62.2 ps and the top's registers spread over 106.0 ps (twelfth top run record, section 6); routed top-r12 of release 1.0: 635.9 ps insertion and 144.7 ps skew at SS (miss), the latest registers in the request hub's lane-1 slot trees (release 1.0 run record, section 3); those slot gates cloned at the tree stage on top-r11's placement: 558.0 to 583.6 ps latest at the placement estimate, with setup lost at the clones' enable (twelfth top run record, section 12); routed top-r3, without the trunk, read 1163.1 ps
+     - clock report of both levels after the top's tree: 577.7 ps insertion and 99.3 ps skew at SS with placement estimates (top-r6, sixth top run record, section 4); flat timing of routed top-r6f with the designed trunk: 629.8 ps insertion and 129.3 ps skew at SS (miss; sixth top run record, section 9); routed top-r10, trunk on M7 and M6: 590.4 ps insertion (pass) and 121.4 ps skew (miss) at SS in flat timing (ninth top run record, section 6); routed top-r11 on bank-r3: 602.2 ps insertion and 106.0 ps skew at SS (miss), the banks' sinks within 62.2 ps and the top's registers spread over 106.0 ps (twelfth top run record, section 6); routed top-r12 of release 1.0: 635.9 ps insertion and 144.7 ps skew at SS (miss), the latest registers in the request hub's lane-1 slot trees (release 1.0 run record, section 3); those slot gates cloned at the tree stage on top-r11's placement: 558.0 to 588.5 ps latest at the placement estimate, with setup lost at the clones' enable (twelfth top run record, section 12); routed top-r3, without the trunk, read 1163.1 ps
    * - DR-12
      - Scan, tree and repair growth and about 5,000 SRAM hold buffers push a 122 x 120 um bank to 55 to 60% utilization.
      - moderate

@@ -43,7 +43,8 @@ top-r11        top     final     -6.3        -6.3        -22.5 FF     0         
 top-r11u       top     eco       -38.4       -49.6       -7.4 FF      --          71        --               35f81cb
 top-c1         top     grt       -76.4       -161.4      0.0 FF       0           --        --               40c8647
 top-c2         top     grt       -19.8       -38.5       0.0 FF       0           --        --               40c8647
-top-c3         top     grt       -73.1       -153.6      +0.5 FF      0           --        --               note
+top-c3         top     grt       -73.1       -153.6      +0.5 FF      0           --        --               6c40d94
+top-c4         top     grt       -16.7       -30.0       +0.2 FF      0           --        --               6c40d94
 top-r12        top     final     -3.2        -8.1        -16.9 FF     0           0         --               a4853da
 =============  ======  ========  ==========  ==========  ===========  ==========  ========  ===============  ==========
 
@@ -65,7 +66,7 @@ top-r10c is top-r10's flow built again from synthesis on an empty build folder a
 
 bank-r3 is the bank rebuilt at 89f4ddd with the changes of ``bank_route_third.rst``; its row gives the final report of the base (the slew ECO leaves its slack unchanged). top-r11t is a trial of the top to global routing on bank-r3's stand-in views from its tree stage (``make -C flow/dir_bank cts-views``), with the response hub's setup margin and the shift mode's port input hold in the flow's SDC and the bank inputs' 320 ps limit in the bank's views; it was not routed (``top_route_twelfth.rst``). top-r11 is the top's flow at b86318f on bank-r3's routed views, finished without a timing ECO; its row gives the final report. A timing ECO on it (variant eco_t) is recorded in the same file.
 
-top-r11u is the timing ECO trial eco_u on top-r11 (clock balance, leaf splits and slew repair before the repair); its row gives the extracted slack after the timing ECO's own route and that route's violations, since its second route round stopped with DRT-0218. top-c1 to top-c3 are the tree stage and global routing run again from top-r11's placement with the request hub's lane-1 slot gates cloned at 80 um: top-c1 with the late gates fed early, top-c2 without early feeds (``CTS_LATE_GATE_PS = 60``), top-c3 with the clones within 70 um of their gates (the reach option, in the commit after 40c8647); their rows give the global-routing stage with the response hub's margin in. All four are recorded in ``top_route_twelfth.rst``, sections 11 and 12. top-r12 is release 1.0's top, built by ``make signoff RELEASE=1`` from an empty build folder at a4853da on bank-r3 rebuilt the same; its synthesis differs from top-r11's, which read the bank views before they were written again, and its row gives the final report (``release_1_0.rst``).
+top-r11u is the timing ECO trial eco_u on top-r11 (clock balance, leaf splits and slew repair before the repair); its row gives the extracted slack after the timing ECO's own route and that route's violations, since its second route round stopped with DRT-0218. top-c1 to top-c4 are the tree stage and global routing run again from top-r11's placement with the request hub's lane-1 slot gates cloned at 80 um: top-c1 with the late gates fed early, top-c2 without early feeds (``CTS_LATE_GATE_PS = 60``), top-c3 with the clones within 70 um of their gates (``CTS_GATE_CLONE_REACH_UM``), top-c4 with both; their rows give the global-routing stage with the response hub's margin in. All four are recorded in ``top_route_twelfth.rst``, sections 11 and 12. top-r12 is release 1.0's top, built by ``make signoff RELEASE=1`` from an empty build folder at a4853da on bank-r3 rebuilt the same; its synthesis differs from top-r11's, which read the bank views before they were written again, and its row gives the final report (``release_1_0.rst``).
 
 Hold before the clock tree is read with ideal clocks at the merge files' write-data pins and is left to hold repair after the tree.
 
@@ -89,5 +90,5 @@ The runs that decided something have a record each.
 * ``top_route_tenth.rst``: route guides for a second route ECO, the core clock balanced again on extracted parasitics, the timing ECO's passes of top-r10b (memory, slew repair's repeaters, the resizer's hold buffers on long nets) and the second route ECO's rounds.
 * ``top_route_eleventh.rst``: the reroute stage after the timing ECO, both levels built again from an empty build folder (so-bank-7), top-r10c with its own checks and its whole sign-off run so-top-5.
 * ``bank_route_third.rst``: bank-r3 with delay cells for hold, the SRAM clocks aimed by trial feeds, the worst drivers and loads of the eight placements and the scan budgets from the slice's scan ports, and its slew ECO on a renamed net.
-* ``top_route_twelfth.rst``: timing ECO passes on top-r10c's routed database, the trial top-r11t to global routing on bank-r3's stand-in views, top-r11, its bank budget misses by kind, the ECO trial top-r11u and the gate clones top-c1 to top-c3.
+* ``top_route_twelfth.rst``: timing ECO passes on top-r10c's routed database, the trial top-r11t to global routing on bank-r3's stand-in views, top-r11, its bank budget misses by kind, the ECO trial top-r11u and the gate clones top-c1 to top-c4.
 * ``release_1_0.rst``: release 1.0's ``make signoff`` run, bank-r3 rebuilt and signed off as a release, top-r12 and its release sign-off run, the time of each step.

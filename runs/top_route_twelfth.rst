@@ -216,6 +216,7 @@ top-r11 as built (no clone)                      506.9 to 602.3 ps         -2.9 
 Clone at 80 um, late gates fed early (40 ps)     508.1 to 558.0 ps         -76.4 ps            0
 Clone at 80 um, no early feed (60 ps)            508.2 to 583.6 ps         -19.8 ps            0
 Clone at 80 um within 70 um, early feed          508.1 to 561.5 ps         -73.1 ps            0
+Clone at 80 um within 70 um, no early feed       508.2 to 588.5 ps         -16.7 ps            0
 ===============================================  ========================  ==================  =============
 
-The clone brings the lane-1 registers 20 to 45 ps earlier, which is what the insertion limit and the skew across both levels need, but every variant misses setup at the clones' enable: the clock gating check at a clone compares ``req1_valid``'s path through the slot's AND3 and four repeaters, about 143 um, with the clone's clock pin at about 190 ps, and read -24.9 ps there in the variant without early feed (-27.7 ps with it). Fed early from the trunk, a late gate's clock pin comes earlier still and the check loses the same again. No variant is a default of the flow; the enable's path to the clone is the next thing to shorten.
+The clone brings the lane-1 registers 20 to 45 ps earlier, which is what the insertion limit and the skew across both levels need, but every variant misses setup at the clones' enable: the clock gating check at a clone compares ``req1_valid``'s path through the slot's AND3 and four repeaters, about 143 um, with the clone's clock pin at about 190 ps, and read -24.9 ps there in the variant without early feed (-27.7 ps with it); the clone within 70 um of its gate and without early feed lost the least, -16.7 ps against -2.9 ps, for its registers' 588.5 ps. Fed early from the trunk, a late gate's clock pin comes earlier still and the check loses the same again. No variant is a default of the flow; the enable's path to the clone is the next thing to shorten.
