@@ -92,12 +92,12 @@ The findings are listed in the following table.
      - In shift both trees carry ``ref_clk``, the register block's flops clock about 400 ps before the core's, and a chain that steps between them races.
      - moderate
      - Chain 11 holds only the register block's flops.
-     - scan shift simulation: 12 of 12 top chains pass on routed top-r3's and top-r6f's netlists; on routed top-r6f no chain step misses hold between the trees, but functional crossings from the register domain into the core domain (synchronizer first stages and the data qualified by them) and chain 11's ``scan_out[11]`` port miss hold in shift mode, by up to 358 ps at SS (sign-off run so-top-2, flat timing; sixth top run record, sections 9 and 10); the next top run's flow times hold across the two domains (seventh top run record); the AHB outputs, launched by chain 11's register tree and timed in shift against the core tree's mean arrival, missed output hold by 203.0 ps at SS on routed top-r8 (so-top-3), and by 21.9 ps at FF in flat timing of top-r10, whose flow adds that requirement (ninth top run record)
+     - scan shift simulation: 12 of 12 top chains pass on routed top-r3's and top-r6f's netlists; on routed top-r6f no chain step misses hold between the trees, but functional crossings from the register domain into the core domain (synchronizer first stages and the data qualified by them) and chain 11's ``scan_out[11]`` port miss hold in shift mode, by up to 358 ps at SS (sign-off run so-top-2, flat timing; sixth top run record, sections 9 and 10); the next top run's flow times hold across the two domains (seventh top run record); the AHB outputs, launched by chain 11's register tree and timed in shift against the core tree's mean arrival, missed output hold by 203.0 ps at SS on routed top-r8 (so-top-3), and by 21.9 ps at FF in flat timing of top-r10, whose flow adds that requirement (ninth top run record); on routed top-r12 of release 1.0 they miss by 12.9 ps at FF in sign-off run so-top-7 and by 28.6 ps in flat timing, and 12 of 12 chains shift (release 1.0 run record)
    * - DR-16
      - A single via stack from the M8 grid to the PLL's M5 supply pin drops about 85 mV at 3 mA.
      - minor
      - A local M5 to M7 mesh outside the banks and at least 48 cuts at every via level of each PLL supply pin.
-     - own IR check at the PLL pins: 12.7 mV VDD and 18.1 mV VSS against 7.0 mV on routed top-r3 and on top-r5's tree database (miss); the M5 stripes between the open M6 bands and the point where the analysis draws the current cause it (sixth top run record, section 2), and a third open band read 3.4 / 6.7 mV on a trial grid (commit 7e5c78f) and on top-r7a's globally routed database (seventh top run record); routed top-r6f, with the old abstract, reads 12.70 / 18.05 mV and sign-off run so-top-2 3.57% / 3.70% at the PLL against 1.8%; with M8 and M9 at half the pitch as well, top-r8's globally routed database reads 1.99 / 3.41 mV at the PLL and passes every item of the check (eighth top run record); the routed top and sign-off's own ir check have not been run on it
+     - own IR check at the PLL pins: 12.7 mV VDD and 18.1 mV VSS against 7.0 mV on routed top-r3 and on top-r5's tree database (miss); the M5 stripes between the open M6 bands and the point where the analysis draws the current cause it (sixth top run record, section 2), and a third open band read 3.4 / 6.7 mV on a trial grid (commit 7e5c78f) and on top-r7a's globally routed database (seventh top run record); routed top-r6f, with the old abstract, reads 12.70 / 18.05 mV and sign-off run so-top-2 3.57% / 3.70% at the PLL against 1.8%; with M8 and M9 at half the pitch as well, top-r8's globally routed database reads 1.99 / 3.41 mV at the PLL and passes every item of the check (eighth top run record); on routed top-r12 of release 1.0 the own check reads 1.99 / 3.41 mV at the PLL pins (pass) and sign-off run so-top-7's ir check passes (0.58% / 0.70% with every M9 pin fed; release 1.0 run record)
 
 2 Second review
 ===============
