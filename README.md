@@ -113,7 +113,7 @@ The project needs the machine's tools as installed: `signoff` (the sign-off comm
 ## Open items
 
 - **Top timing after routing.** top-r12 (release 1.0) reads -3.2 ps setup at SS (4 endpoints, `u_bank0/out_rsp_msg[4]` into the response hub's port-0 output), -6.2 ps hold at FF on bank outputs into the hub's slot entries, and -12.9 ps output hold in shift at the AHB outputs, with no timing ECO. Four timing ECOs on routed tops did not end clean: top-r10c's reroute lost the repair's wires, `eco_passes.sh`'s three routes on top-r10c did not converge, eco_t on top-r11 kept 3 router violations, and eco_u, with the clock balance, leaf splits and slew repair before its repair, kept 11 and stopped in its second route round with DRT-0218, its hold delay cell at `reply_ready` costing 38.4 ps of setup once routed (`runs/top_route_twelfth.rst`, sections 7 and 11).
-- **Core clock across both levels.** top-r12: 635.9 ps insertion and 144.7 ps skew at SS in flat timing, and 104.6 ps port skew in sign-off's clocks check. The latest registers are the request hub's lane-1 slot entries, whose two gates each clock a column 129 um tall beside the spine. Cloning those gates for the upper half of their registers brought the placed estimate of the top's registers from 506.9-602.3 ps to 508.1-558.0 ps on top-r11's placement, but cost setup at the clones' enable at global routing (-16.7 ps at best, with the latest at 588.5 ps, against -2.9 ps); it is in the flow, off by default (`runs/top_route_twelfth.rst`, section 12). A leaf split at the far register (eco_u) made it 4 ps later, not earlier.
+- **Core clock across both levels.** top-r12: 635.9 ps insertion and 144.7 ps skew at SS in flat timing, and 104.6 ps port skew in sign-off's clocks check. The latest registers are the request hub's lane-1 slot entries, whose two gates each clock a column 129 um tall beside the spine. Cloning those gates for the upper half of their registers brought the placed estimate of the top's registers from 506.9-602.3 ps to 508.1-558.0 ps on top-r11's placement, but cost setup at the clones' enable at global routing (-16.7 ps at best, with the latest at 588.5 ps, against -2.9 ps), and on release 1.0's placement the same settings made the latest register later (622.8 ps against 607.6 ps); it is in the flow, off by default (`runs/top_route_twelfth.rst`, section 12). A leaf split at the far register (eco_u) made it 4 ps later, not earlier.
 - **Clock slew at the north port gate.** 80.2 ps at TT against 60 ps on 5 pins of top-r12; in top-r11 that reset synchronizer's leaf reached it 93.8 um from its buffer.
 - **Bank budgets in all eight placements.** 364 misses in func at SS on top-r12. Most are output hold at the reply and response outputs, against a budget minimum of zero that ignores the bank's clock-to-output delay while the hub registers behind those outputs are clocked after the banks' mean (specification, section 7.4); the input setup misses lie at the end banks' pull bus and the injection bus from the register block (worst -97.1 ps at `u_bank4/in_inject_bit_b[0]`).
 - **Slew on the top.** 68 pins over 0.32 ns at SS on top-r12, worst 0.367 ns.
