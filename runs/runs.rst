@@ -46,6 +46,7 @@ top-c2         top     grt       -19.8       -38.5       0.0 FF       0         
 top-c3         top     grt       -73.1       -153.6      +0.5 FF      0           --        --               6c40d94
 top-c4         top     grt       -16.7       -30.0       +0.2 FF      0           --        --               6c40d94
 top-r13t       top     tree      -99.3       -441.9      +9.3 FF      --          --        --               4f7fea2
+top-c5         top     grt       -146.6      -285.4      -2.2 FF      0           --        --               note
 top-r12        top     final     -3.2        -8.1        -16.9 FF     0           0         --               a4853da
 =============  ======  ========  ==========  ==========  ===========  ==========  ========  ===============  ==========
 
@@ -67,7 +68,7 @@ top-r10c is top-r10's flow built again from synthesis on an empty build folder a
 
 bank-r3 is the bank rebuilt at 89f4ddd with the changes of ``bank_route_third.rst``; its row gives the final report of the base (the slew ECO leaves its slack unchanged). top-r11t is a trial of the top to global routing on bank-r3's stand-in views from its tree stage (``make -C flow/dir_bank cts-views``), with the response hub's setup margin and the shift mode's port input hold in the flow's SDC and the bank inputs' 320 ps limit in the bank's views; it was not routed (``top_route_twelfth.rst``). top-r11 is the top's flow at b86318f on bank-r3's routed views, finished without a timing ECO; its row gives the final report. A timing ECO on it (variant eco_t) is recorded in the same file.
 
-top-r11u is the timing ECO trial eco_u on top-r11 (clock balance, leaf splits and slew repair before the repair); its row gives the extracted slack after the timing ECO's own route and that route's violations, since its second route round stopped with DRT-0218. top-c1 to top-c4 are the tree stage and global routing run again from top-r11's placement with the request hub's lane-1 slot gates cloned at 80 um: top-c1 with the late gates fed early, top-c2 without early feeds (``CTS_LATE_GATE_PS = 60``), top-c3 with the clones within 70 um of their gates (``CTS_GATE_CLONE_REACH_UM``), top-c4 with both; their rows give the global-routing stage with the response hub's margin in. top-r13t is top-c4's settings on release 1.0's placement, stopped after the tree stage; its row gives the slack after the repair that follows the tree. All five are recorded in ``top_route_twelfth.rst``, sections 11 and 12. top-r12 is release 1.0's top, built by ``make signoff RELEASE=1`` from an empty build folder at a4853da on bank-r3 rebuilt the same; its synthesis differs from top-r11's, which read the bank views before they were written again, and its row gives the final report (``release_1_0.rst``).
+top-r11u is the timing ECO trial eco_u on top-r11 (clock balance, leaf splits and slew repair before the repair); its row gives the extracted slack after the timing ECO's own route and that route's violations, since its second route round stopped with DRT-0218. top-c1 to top-c4 are the tree stage and global routing run again from top-r11's placement with the request hub's lane-1 slot gates cloned at 80 um: top-c1 with the late gates fed early, top-c2 without early feeds (``CTS_LATE_GATE_PS = 60``), top-c3 with the clones within 70 um of their gates (``CTS_GATE_CLONE_REACH_UM``), top-c4 with both; their rows give the global-routing stage with the response hub's margin in. top-r13t is top-c4's settings on release 1.0's placement, stopped after the tree stage; its row gives the slack after the repair that follows the tree. top-c5 is top-c1 with a copy of each clone's enable logic cell beside it (``CTS_GATE_CLONE_ENABLE = 1``, the commit after b241285). All six are recorded in ``top_route_twelfth.rst``, sections 11 and 12. top-r12 is release 1.0's top, built by ``make signoff RELEASE=1`` from an empty build folder at a4853da on bank-r3 rebuilt the same; its synthesis differs from top-r11's, which read the bank views before they were written again, and its row gives the final report (``release_1_0.rst``).
 
 Hold before the clock tree is read with ideal clocks at the merge files' write-data pins and is left to hold repair after the tree.
 

@@ -217,6 +217,7 @@ Clone at 80 um, late gates fed early (40 ps)     508.1 to 558.0 ps         -76.4
 Clone at 80 um, no early feed (60 ps)            508.2 to 583.6 ps         -19.8 ps            0
 Clone at 80 um within 70 um, early feed          508.1 to 561.5 ps         -73.1 ps            0
 Clone at 80 um within 70 um, no early feed       508.2 to 588.5 ps         -16.7 ps            0
+Clone at 80 um, early feed, enable logic copied   508.1 to 558.0 ps         -146.6 ps           0
 ===============================================  ========================  ==================  =============
 
-The clone brings the lane-1 registers 20 to 45 ps earlier, which is what the insertion limit and the skew across both levels need, but every variant misses setup at the clones' enable: the clock gating check at a clone compares ``req1_valid``'s path through the slot's AND3 and four repeaters, about 143 um, with the clone's clock pin at about 190 ps, and read -24.9 ps there in the variant without early feed (-27.7 ps with it); the clone within 70 um of its gate and without early feed lost the least, -16.7 ps against -2.9 ps, for its registers' 588.5 ps. The same settings on release 1.0's placement (top-r12's, trial top-r13t, stopped after the tree stage) did worse than no clone: the slot-1 clone came out 80.6 ps late and the placed estimate read 507.7 to 622.8 ps against top-r12's 508.2 to 607.6 ps, with -99.3 ps setup after the repair that follows the tree against +24.3 ps. The gain depends on where placement puts the slot's registers. Fed early from the trunk, a late gate's clock pin comes earlier still and the check loses the same again. No variant is a default of the flow; the enable's path to the clone is the next thing to shorten.
+The clone brings the lane-1 registers 20 to 45 ps earlier, which is what the insertion limit and the skew across both levels need, but every variant misses setup at the clones' enable: the clock gating check at a clone compares ``req1_valid``'s path through the slot's AND3 and four repeaters, about 143 um, with the clone's clock pin at about 190 ps, and read -24.9 ps there in the variant without early feed (-27.7 ps with it); the clone within 70 um of its gate and without early feed lost the least, -16.7 ps against -2.9 ps, for its registers' 588.5 ps. The same settings on release 1.0's placement (top-r12's, trial top-r13t, stopped after the tree stage) did worse than no clone: the slot-1 clone came out 80.6 ps late and the placed estimate read 507.7 to 622.8 ps against top-r12's 508.2 to 607.6 ps, with -99.3 ps setup after the repair that follows the tree against +24.3 ps. The gain depends on where placement puts the slot's registers. A copy of the enable's logic cell beside each clone (``CTS_GATE_CLONE_ENABLE``: an AND3x1 and a NOR2x1 from the two slot gates) moved the long wire ahead of that cell, and setup at global routing fell to -146.6 ps (-80.8 ps after the tree's repair): the cell's inputs come from as far as its output went. Fed early from the trunk, a late gate's clock pin comes earlier still and the check loses the same again. No variant is a default of the flow; the enable's path to the clone is the next thing to shorten.

@@ -63,6 +63,48 @@ proc trunk_leg { name input from to } {
 # at the centre of the registers above the median, which it then clocks.
 # The clone hangs on the gated tap like every gate.
 
+proc clone_enable_logic { clone x y } {
+  set block [ord::get_db_block]
+  set net [[$clone findITerm ENA] getNet]
+  set driver ""
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" } {
+      utl::warn FLW 954 "The enable of [$clone getName] has no driving cell; left shared."
+      return
+    }
+    set master [[$driver getInst] getMaster]
+    if { ![string match BUF* [$master getName]] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set logic [$driver getInst]
+  set master [$logic getMaster]
+  if { [$master isSequential] || [$master isBlock] } {
+    utl::warn FLW 954 "The enable of [$clone getName] comes from [$logic getName], not a logic cell; left shared."
+    return
+  }
+  set copy [odb::dbInst_create $block $master [$logic getName]_clone]
+  $copy setLocation [expr { $x - [$master getWidth] }] [expr { $y - [$master getHeight] / 2 }]
+  $copy setPlacementStatus PLACED
+  foreach iterm [$logic getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set enable [odb::dbNet_create $block [$clone getName]_ena]
+  [$copy findITerm [[$driver getMTerm] getName]] connect $enable
+  [$clone findITerm ENA] disconnect
+  [$clone findITerm ENA] connect $enable
+  utl::info FLW 955 "[$clone getName]: enable from a copy of [$logic getName] ([$master getName]) beside it."
+}
+
 proc clone_tall_gate { inst limit } {
   set block [ord::get_db_block]
   set output [[$inst findITerm GCLK] getNet]
@@ -122,6 +164,13 @@ proc clone_tall_gate { inst limit } {
   set clone_net [odb::dbNet_create $block ${name}_clk]
   $clone_net setSigType CLOCK
   [$clone findITerm GCLK] connect $clone_net
+  # With CTS_GATE_CLONE_ENABLE = 1 the clone gets its own copy of the
+  # logic cell that drives the enable, found back through buffers and
+  # placed beside the clone, so that the long wire lies ahead of that
+  # cell, driven by its inputs' drivers, instead of after it
+  if { [info exists ::env(CTS_GATE_CLONE_ENABLE)] && $::env(CTS_GATE_CLONE_ENABLE) } {
+    clone_enable_logic $clone $x $y
+  }
   foreach load $upper {
     set iterm [lindex $load 2]
     $iterm disconnect
