@@ -35,6 +35,9 @@ unset_case_analysis [get_ports scan_en]
 # minimum output delay against the core clock's mean register arrival,
 # timed across the two clocks as above, so that hold repair delays these
 # outputs. No setup check comes with it.
+# route_hold.tcl repairs these outputs once more after global routing
+# with a margin (GRT_AHB_HOLD_MARGIN), since the estimate there reads
+# them kinder than extraction does.
 set_output_delay {*}$core_ports -min -add_delay 0 [get_ports -filter "direction == output" ahb_*]
 
 # Port input hold in shift mode
@@ -63,6 +66,13 @@ foreach pin [all_registers -clock_pins] {
     lappend hub_clock_pins $pin
   }
 }
+# A clock pin's own uncertainty replaces its clock's for both checks, so
+# while this margin is in, hold on these pins is timed with no
+# uncertainty: release 1.0's top read -6.2 ps of hold at FF there. Set
+# on the pins as well, the clock's 10 ps of hold stopped the repair
+# after the tree early (RSZ-0064) with 42 buffers against 2,731 and left
+# -31.5 ps at FF elsewhere (trial top-s5), so route_hold.tcl takes the
+# margin out before its own hold delay cells instead.
 if { $hub_clock_pins != {} } {
   set_clock_uncertainty -setup [expr { 33 + $hub_setup_margin }] $hub_clock_pins
 }

@@ -118,6 +118,12 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/place_global.tcl
+# After global placement the top's cells north and south of the spine
+# move into a band of it, and each request hub slot's registers are drawn
+# into a box beside their clock gate (place_spine.tcl)
+export PLACE_SPINE_BAND_UM    ?= 12
+export PLACE_SPINE_COMPACT_UM ?= 30
+export PLACE_SPINE_COMPACT    ?= u_request_hub.u_lane?.g_slot*
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/place_repair.tcl
 
 # Scan chains 8 to 10 take the core tree's flops and chain 11 the
@@ -212,6 +218,13 @@ export TIMING_SDC_FILE        = $(PROJECT_ROOT)/constraints/lenok_dir_flow.sdc
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/route_setup.tcl
 export GLOBAL_ROUTE_BANKS_TCL = $(TOP_FLOW)/route_banks.tcl
 export ROUTE_SLEW_MARGIN      = 25
+# The flow's repair with global-routing parasitics keeps this margin of
+# slew and load (route_setup.tcl sets it for the stage). At SLEW_MARGIN's
+# 10% the routed top-r12 read 68 pins over the 0.32 ns limit at SS, on
+# eight long buffered nets of the response hub (worst 0.367 ns), and the
+# extracted sink slew of the hub's long spine nets ran up to 1.37 times
+# the estimate (twelfth top run record, section 1).
+export GRT_SLEW_MARGIN        ?= 30
 export ROUTE_LAYER_ADJUSTMENTS ?= M7 0.10
 # The flow's repair with global-routing parasitics and its incremental
 # routes run again: they stopped top-r2 with GRT-0116 in a crowded
@@ -228,6 +241,9 @@ export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_hold.tcl
 # the first stage of a synchronizer into the core domain, which it had
 # met at 10 ps.
 export GRT_HOLD_MARGIN        = 5
+# The AHB outputs' hold, repaired once more after that with this margin
+# (route_hold.tcl)
+export GRT_AHB_HOLD_MARGIN    ?= 25
 export ROUTE_TRUNK_TCL        = $(TOP_FLOW)/route_trunk.tcl
 
 # Detailed routing of the top left 14 violations in the spine after its

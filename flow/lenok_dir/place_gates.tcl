@@ -16,6 +16,11 @@ set dbu     [$block getDbUnitsPerMicron]
 set ::core  [$block getCoreArea]
 set ::inset [expr { round(1.0 * $dbu) }]
 
+source $::env(TOP_FLOW)/arrangement.tcl
+lassign [spine_span] spine_low spine_high
+set spine_low  [expr { round(($spine_low + 2.0) * $dbu) }]
+set spine_high [expr { round(($spine_high - 2.0) * $dbu) }]
+
 proc centre { box } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
@@ -96,9 +101,13 @@ foreach gate {u_north_port_gate u_east_port_gate} {
     utl::error FLW 810 "Port gate $gate ([llength $members] cells) drives no port."
   }
 
-  # The rest, the synchronizer, in the middle of the ports
+  # The rest, the synchronizer, in the middle of the ports, but inside
+  # the spine: in release 1.0 the north gate's synchronizer stood at the
+  # north edge, 93 um from the nearest leaf of the core tree, and its
+  # clock pins read 80.2 ps of slew at TT against 60 ps (so-top-7)
   set x [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }]
   set y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+  set y [expr { min(max($y, $spine_low), $spine_high) }]
   foreach inst $members {
     if { $inst ni $moved } {
       move_centre $inst $x $y

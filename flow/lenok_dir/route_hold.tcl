@@ -55,6 +55,48 @@ foreach pin [all_registers -clock_pins] {
 if { $hub_clock_pins != {} } {
   unset_clock_uncertainty -setup $hub_clock_pins
 }
+# AHB outputs' hold with margin
+# In shift mode the AHB outputs are launched by the register tree and
+# held against the core tree's mean register arrival (the flow's SDC).
+# On release 1.0's top the global-routing estimate read these paths 42
+# to 48 ps kinder than extraction (its fabric_clk port net estimated at
+# 23.4 fF against 9.7 fF extracted, the delay cells' nets about twice
+# their extracted load), and sign-off read -12.9 ps at ahb_hrdata[16].
+# With that margin in the SDC, the flow's own repair stopped early
+# (RSZ-0064) and left other endpoints short, so the outputs are repaired
+# here on their own: the minimum output delay takes the margin, hold is
+# repaired to 0, the new cells are legalized and routed, and the
+# minimum goes back to the SDC's.
+if { ![info exists ::core_ports] } {
+  utl::error FLW 964 "The flow's SDC was not read here: no core_ports."
+}
+set ahb_margin  $::env(GRT_AHB_HOLD_MARGIN)
+set ahb_outputs [get_ports -filter "direction == output" ahb_*]
+proc ahb_hold_worst { ports } {
+  set path [lindex [find_timing_paths -to $ports -path_delay min -sort_by_slack] 0]
+  return [expr { [get_property $path slack] * 1.0 }]
+}
+set ahb_before [ahb_hold_worst $ahb_outputs]
+set_output_delay {*}$::core_ports -min -add_delay [expr { -$ahb_margin }] $ahb_outputs
+set ahb_short [ahb_hold_worst $ahb_outputs]
+if { $ahb_short < 0 } {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+  detailed_placement
+  set congestion $::env(REPORTS_DIR)/congestion_post_ahb_hold.rpt
+  file delete -force $congestion
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+  if { [file exists $congestion] && [file size $congestion] > 0 } {
+    utl::warn FLW 966 "Global routing is congested after the AHB outputs' hold repair, see $congestion."
+  }
+  estimate_parasitics -global_routing
+  check_placement -verbose
+  write_guides $::env(RESULTS_DIR)/route.guide
+}
+set ahb_margined [ahb_hold_worst $ahb_outputs]
+set_output_delay {*}$::core_ports -min -add_delay 0 $ahb_outputs
+utl::info FLW 965 [format "AHB output hold: %.1f ps; with the %s ps margin %.1f ps before its repair, %.1f ps after; %.1f ps without it." \
+                     $ahb_before $ahb_margin $ahb_short $ahb_margined [ahb_hold_worst $ahb_outputs]]
 
 utl::info FLW 903 [format "%d delay cells after global routing; worst slack: setup %.1f ps, hold %.1f ps." \
                      $inserted [worst max] [worst min]]

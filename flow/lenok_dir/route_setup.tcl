@@ -33,6 +33,11 @@ check_placement -verbose
 estimate_parasitics -placement
 report_corner_slack cts_repair
 
+# The flow's own repair after global routing reads SLEW_MARGIN and
+# CAP_MARGIN when it runs, after this hook
+set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+set ::env(CAP_MARGIN)  $::env(GRT_SLEW_MARGIN)
+
 # Layer adjustments
 # Over a bank the top has only M7, and global routing's vertical
 # overflow in top-r2 lay over the north row; its straps already take
