@@ -66,7 +66,7 @@ if { $hub_clock_pins != {} } {
 # (RSZ-0064) and left other endpoints short, so the outputs are repaired
 # here on their own: the minimum output delay takes the margin, hold is
 # repaired to 0, the new cells are legalized and routed, and the
-# minimum goes back to the SDC's.
+# minimum goes back to the SDC's (FLW-0965 reports all three figures).
 if { ![info exists ::core_ports] } {
   utl::error FLW 964 "The flow's SDC was not read here: no core_ports."
 }
@@ -94,6 +94,9 @@ if { $ahb_short < 0 } {
   write_guides $::env(RESULTS_DIR)/route.guide
 }
 set ahb_margined [ahb_hold_worst $ahb_outputs]
+# With -add_delay a second minimum against the same clock and reference
+# keeps the lower of the two, so the margin's is taken out first
+unset_output_delay -min -clock core_clk $ahb_outputs
 set_output_delay {*}$::core_ports -min -add_delay 0 $ahb_outputs
 utl::info FLW 965 [format "AHB output hold: %.1f ps; with the %s ps margin %.1f ps before its repair, %.1f ps after; %.1f ps without it." \
                      $ahb_before $ahb_margin $ahb_short $ahb_margined [ahb_hold_worst $ahb_outputs]]
