@@ -71,8 +71,9 @@ foreach pin [all_registers -clock_pins] {
 # uncertainty: release 1.0's top read -6.2 ps of hold at FF there. Set
 # on the pins as well, the clock's 10 ps of hold stopped the repair
 # after the tree early (RSZ-0064) with 42 buffers against 2,731 and left
-# -31.5 ps at FF elsewhere (trial top-s5), so route_hold.tcl takes the
-# margin out before its own hold delay cells instead.
+# -31.5 ps at FF elsewhere (trial top-s5), so the repairs before
+# routing still time these pins' hold without uncertainty; top-r14 read
+# -6.4 ps at FF on the hub's port-1 skid registers after extraction.
 if { $hub_clock_pins != {} } {
   set_clock_uncertainty -setup [expr { 33 + $hub_setup_margin }] $hub_clock_pins
 }
