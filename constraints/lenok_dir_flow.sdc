@@ -37,7 +37,8 @@ unset_case_analysis [get_ports scan_en]
 # outputs. No setup check comes with it.
 # route_hold.tcl repairs these outputs once more after global routing
 # with a margin (GRT_AHB_HOLD_MARGIN), since the estimate there reads
-# them kinder than extraction does.
+# them kinder than extraction does, and keeps the margin for the timing
+# ECO on the routed wires.
 set_output_delay {*}$core_ports -min -add_delay 0 [get_ports -filter "direction == output" ahb_*]
 
 # Port input hold in shift mode

@@ -62,11 +62,14 @@ if { $hub_clock_pins != {} } {
 # to 48 ps kinder than extraction (its fabric_clk port net estimated at
 # 23.4 fF against 9.7 fF extracted, the delay cells' nets about twice
 # their extracted load), and sign-off read -12.9 ps at ahb_hrdata[16].
-# With that margin in the SDC, the flow's own repair stopped early
-# (RSZ-0064) and left other endpoints short, so the outputs are repaired
-# here on their own: the minimum output delay takes the margin, hold is
-# repaired to 0, the new cells are legalized and routed, and the
-# minimum goes back to the SDC's (FLW-0965 reports all three figures).
+# With that margin in the flow's SDC, the flow's own repair stopped
+# early (RSZ-0064) and left other endpoints short, so the outputs are
+# repaired here on their own: the minimum output delay takes the margin,
+# hold is repaired to 0, and the new cells are legalized and routed. The
+# margin stays in the stage's SDC, so that the timing ECO holds these
+# outputs to it on the extracted wires as well: on top-r14 the flow's
+# extraction read ahb_hrdata[29] at -21.7 ps without the margin and
+# sign-off -28.1 ps. The final report reads these outputs against it.
 if { ![info exists ::core_ports] } {
   utl::error FLW 964 "The flow's SDC was not read here: no core_ports."
 }
@@ -93,13 +96,8 @@ if { $ahb_short < 0 } {
   check_placement -verbose
   write_guides $::env(RESULTS_DIR)/route.guide
 }
-set ahb_margined [ahb_hold_worst $ahb_outputs]
-# With -add_delay a second minimum against the same clock and reference
-# keeps the lower of the two, so the margin's is taken out first
-unset_output_delay -min -clock core_clk $ahb_outputs
-set_output_delay {*}$::core_ports -min -add_delay 0 $ahb_outputs
-utl::info FLW 965 [format "AHB output hold: %.1f ps; with the %s ps margin %.1f ps before its repair, %.1f ps after; %.1f ps without it." \
-                     $ahb_before $ahb_margin $ahb_short $ahb_margined [ahb_hold_worst $ahb_outputs]]
+utl::info FLW 965 [format "AHB output hold: %.1f ps; with the %s ps margin %.1f ps before its repair, %.1f ps after." \
+                     $ahb_before $ahb_margin $ahb_short [ahb_hold_worst $ahb_outputs]]
 
 utl::info FLW 903 [format "%d delay cells after global routing; worst slack: setup %.1f ps, hold %.1f ps." \
                      $inserted [worst max] [worst min]]
