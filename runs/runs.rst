@@ -48,6 +48,14 @@ top-c4         top     grt       -16.7       -30.0       +0.2 FF      0         
 top-r13t       top     tree      -99.3       -441.9      +9.3 FF      --          --        --               4f7fea2
 top-c5         top     grt       -146.6      -285.4      -2.2 FF      0           --        --               note
 top-r12        top     final     -3.2        -8.1        -16.9 FF     0           0         --               a4853da
+top-s1         top     tree      +18.4       0           +8.7 FF      --          --        --               af90d78
+top-s2         top     tree      -150.3      -1,154.4    -13.6 FF     --          --        --               note
+top-s3         top     tree      +18.4       0           -65.8 FF     --          --        --               note
+top-s4         top     tree      +18.4       0           -31.5 FF     --          --        --               note
+top-s5         top     tree      +18.4       0           -31.5 FF     --          --        --               note
+top-s6         top     grt       +23.5       0           +0.1 FF      0           --        --               af90d78
+top-r14        top     final     +6.5        0           -47.3 FF     0           0         --               af90d78
+top-r14e       top     final     +6.6        0           +2.1 FF      0           0         --               8ba35f2
 =============  ======  ========  ==========  ==========  ===========  ==========  ========  ===============  ==========
 
 top-t1 was placed with stand-in bank views of the earlier bank outline and the RTL before 57931b9, and its global placement stopped at an overflow of 0.19. top-s2 is a synthesis count only. top-p1 is the flow of the top level committed in the last commit of this table's series, placed with bank views written by the bank's view stage from a bank database whose last flow edits are not committed, so it is not yet reproducible from committed files alone. Its trial global route had no overflow. Its worst paths run from the banks' response outputs through the response hub's bypass, using about 824 ps of the top's 650 ps share, and pass only because the bank drives those outputs in about 160 ps. With a stand-in bank using its full 428 ps they missed by 134 ps before the added setup repair.
@@ -69,6 +77,8 @@ top-r10c is top-r10's flow built again from synthesis on an empty build folder a
 bank-r3 is the bank rebuilt at 89f4ddd with the changes of ``bank_route_third.rst``; its row gives the final report of the base (the slew ECO leaves its slack unchanged). top-r11t is a trial of the top to global routing on bank-r3's stand-in views from its tree stage (``make -C flow/dir_bank cts-views``), with the response hub's setup margin and the shift mode's port input hold in the flow's SDC and the bank inputs' 320 ps limit in the bank's views; it was not routed (``top_route_twelfth.rst``). top-r11 is the top's flow at b86318f on bank-r3's routed views, finished without a timing ECO; its row gives the final report. A timing ECO on it (variant eco_t) is recorded in the same file.
 
 top-r11u is the timing ECO trial eco_u on top-r11 (clock balance, leaf splits and slew repair before the repair); its row gives the extracted slack after the timing ECO's own route and that route's violations, since its second route round stopped with DRT-0218. top-c1 to top-c4 are the tree stage and global routing run again from top-r11's placement with the request hub's lane-1 slot gates cloned at 80 um: top-c1 with the late gates fed early, top-c2 without early feeds (``CTS_LATE_GATE_PS = 60``), top-c3 with the clones within 70 um of their gates (``CTS_GATE_CLONE_REACH_UM``), top-c4 with both; their rows give the global-routing stage with the response hub's margin in. top-r13t is top-c4's settings on release 1.0's placement, stopped after the tree stage; its row gives the slack after the repair that follows the tree. top-c5 is top-c1 with a copy of each clone's enable logic cell beside it (``CTS_GATE_CLONE_ENABLE = 1``, the commit after b241285). All six are recorded in ``top_route_twelfth.rst``, sections 11 and 12. top-r12 is release 1.0's top, built by ``make signoff RELEASE=1`` from an empty build folder at a4853da on bank-r3 rebuilt the same; its synthesis differs from top-r11's, which read the bank views before they were written again, and its row gives the final report (``release_1_0.rst``).
+
+top-s1 to top-s6 are the tree stage and global routing run again from release 1.0's floorplan with the top's cells kept in the spine (``place_spine.tcl``); their rows give the slack after the repair that follows the tree (top-s6: after global routing, the response hub's margin in). top-s2 keeps the spine band without the slot boxes; top-s3 to top-s5 put the clock's hold uncertainty on the response hub's pins in the flow's SDC (top-s3 and top-s4 with an AHB output margin there as well), and each of their repairs stopped with RSZ-0064; they ran with the working tree before af90d78, which differs from it only there. top-r14 is top-s6 routed and finished without a timing repair; its FF hold is read on the stage SDC, which carries the AHB outputs' 25 ps margin (-6.4 ps with the functional SDC alone). top-r14e is the timing ECO on top-r14's routed database with hold repaired to 2 ps, whose route ended with no violation; 8ba35f2 made its settings the flow's defaults. All are recorded in ``top_route_thirteenth.rst``.
 
 Hold before the clock tree is read with ideal clocks at the merge files' write-data pins and is left to hold repair after the tree.
 
@@ -93,4 +103,5 @@ The runs that decided something have a record each.
 * ``top_route_eleventh.rst``: the reroute stage after the timing ECO, both levels built again from an empty build folder (so-bank-7), top-r10c with its own checks and its whole sign-off run so-top-5.
 * ``bank_route_third.rst``: bank-r3 with delay cells for hold, the SRAM clocks aimed by trial feeds, the worst drivers and loads of the eight placements and the scan budgets from the slice's scan ports, and its slew ECO on a renamed net.
 * ``top_route_twelfth.rst``: timing ECO passes on top-r10c's routed database, the trial top-r11t to global routing on bank-r3's stand-in views, top-r11, its bank budget misses by kind, the ECO trial top-r11u and the gate clones top-c1 to top-c4.
+* ``top_route_thirteenth.rst``: the causes of release 1.0's top misses, the top's cells kept in the spine after global placement with each request hub slot drawn together, the trials top-s1 to top-s6, top-r14 and its sign-off run so-top-8, and top-r14e, the first timing ECO on a routed top whose route ended clean, with so-top-9.
 * ``release_1_0.rst``: release 1.0's ``make signoff`` run, bank-r3 rebuilt and signed off as a release, top-r12 and its release sign-off run, the time of each step.

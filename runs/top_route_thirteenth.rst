@@ -1,0 +1,134 @@
+=====================================================================
+Thirteenth top run: the top's cells kept in the spine
+=====================================================================
+
+Release 1.0's top (top-r12, ``release_1_0.rst``) read SIGNOFF FAIL on three checks: clocks (port skew 104.6 ps at the request hub's lane-1 slot-0 entries, clock slew 80.2 ps at the north port gate's reset synchronizer), electrical (68 pins over the 0.32 ns slew limit at SS) and slack (-3.2 ps setup at SS, -6.2 ps hold at FF, -12.9 ps AHB output hold in shift mode at FF). This record reads the cause of each from top-r12's databases, gives the flow changes that follow, the trials at the tree stage and global routing that chose them, and top-r14, the run built with them.
+
+1 Causes read from top-r12
+==========================
+
+Each class was read from top-r12's placed and routed databases and sign-off reports (so-top-7); the following table gives the cause found.
+
+==============================================  ==============================================================
+Miss                                            Cause
+==============================================  ==============================================================
+Port skew and insertion at the request hub's    The global placer pulled the slot registers towards the north
+lane-1 slot entries                             ports: each lane-1 slot's 64 registers spanned x 303 to 446 um
+                                                and y 185 to 314 um, up the channel between banks 2 and 3 and
+                                                along the north margin above bank 2, while the architecture
+                                                routes the north ports over the banks on M7 to the hub in the
+                                                spine. 294 top registers and about 900 other cells lay outside
+                                                the spine in top-r12's placement
+Clock slew at the north port gate's reset       place_gates.tcl put the synchronizer in the middle of the north
+synchronizer                                    ports, at the north edge (y 317 um), 93 um from its leaf buffer
+                                                in the spine
+68 slew pins at SS                              Eight long buffered nets of the response hub (six to 48 loads,
+                                                up to 157 um); the repair after global routing kept the flow's
+                                                10% slew margin, and the hub's long spine nets extract up to
+                                                1.37 times the estimate's sink slew (twelfth top run record,
+                                                section 1)
+Hold at FF on the response hub's slot entries   The hub's setup margin in the flow's SDC is a clock pin
+                                                uncertainty, which replaces the clock's uncertainty for hold as
+                                                well: the repair before routing timed those pins' hold with no
+                                                uncertainty, so its 10 ps margin was about 0 ps of sign-off's
+AHB output hold in shift mode at FF             The global-routing estimate read these paths 42 to 48 ps kinder
+                                                than extraction: the fabric_clk port net 23.4 fF estimated
+                                                against 9.7 fF extracted, and the delay cells' nets about twice
+                                                their extracted load. The flow's requirement equals sign-off's
+                                                to 0.4 ps
+==============================================  ==============================================================
+
+The hold figures come from a comparison of top-r12's database after global routing, timed on the estimate, with its extracted database at FF, endpoint by endpoint; the comparison's own reproduction of the flow's estimate was within about 5 ps.
+
+2 Flow changes
+==============
+
+The changes of the following table went into the top's flow (af90d78, 0f82389).
+
+===========================================  ==============================================================
+Change                                       Where
+===========================================  ==============================================================
+After global placement, every top cell       ``place_spine.tcl`` (``PLACE_SPINE_BAND_UM`` 12), from
+north or south of the spine moves into a     ``place_global.tcl``
+12 um band of it, keeping its x and order
+Each request hub slot's registers drawn      ``place_spine.tcl`` (``PLACE_SPINE_COMPACT``,
+into a box of at most 30 by 12 um at their   ``PLACE_SPINE_COMPACT_UM`` 30)
+centre, their clock gate at its middle
+The north port gate's synchronizer in the    ``place_gates.tcl``
+spine below the middle of its ports
+The flow's repair after global routing       ``GRT_SLEW_MARGIN`` 30, set for the stage in
+with a 30% slew and load margin              ``route_setup.tcl``
+The AHB outputs' hold repaired once more     ``route_hold.tcl`` (``GRT_AHB_HOLD_MARGIN`` 25)
+after global routing with a 25 ps margin
+===========================================  ==============================================================
+
+``place_spine.tcl`` stops with FLW-0962 where a pattern of ``PLACE_SPINE_COMPACT`` matches no register group; it was seen to do so with ``u_request_hub.u_lane9.g_slot*``.
+
+3 Trials at the tree stage and global routing
+=============================================
+
+Each trial ran from release 1.0's floorplan (the same synthesis and floorplan, which global placement repeats exactly) on bank-r3's views, on six threads. The following table gives the top registers' arrival at the tree stage's estimate and the slack after the repair that follows the tree.
+
+=======  ============================================  ====================  ======================  ================
+Trial    Change                                        Top registers at SS   Setup SS / hold FF       Outcome
+                                                       (tree estimate)       after the tree's repair
+=======  ============================================  ====================  ======================  ================
+r12      release 1.0's placement (top-r13t record)     508.2 to 607.6 ps     +24.3 / -- ps           --
+top-s1   spine band and slot boxes                     507.4 to 552.6 ps     +18.4 / +8.7 ps         stopped in
+                                                                                                     global routing
+                                                                                                     with top-s2
+top-s2   spine band alone                              509.5 to 591.2 ps     -150.3 / -13.6 ps       stopped
+top-s3   top-s1, hub pins' hold uncertainty 10 ps and  507.4 to 552.6 ps     +18.4 / -65.8 ps        stopped
+         a 50 ps AHB hold margin in the flow's SDC
+top-s4   as top-s3 with a 25 ps AHB margin             507.4 to 552.6 ps     +18.4 / -31.5 ps        stopped
+top-s5   top-s1, hub pins' hold uncertainty 10 ps      507.4 to 552.6 ps     +18.4 / -31.5 ps        stopped
+top-s6   top-s1, the AHB margin after global routing   507.4 to 552.6 ps     +18.4 / +8.7 ps         routed as top-r14
+=======  ============================================  ====================  ======================  ================
+
+The slot boxes decide the clock: with the spine band alone the lane-1 slots' trees still reach 591.2 ps. In top-s3 to top-s5 the repair after the tree stopped with RSZ-0064 ("unable to repair all hold checks within margin") after 39 to 42 hold buffers, against 2,731 in top-s1, and left the core status block's synchronizer first stages at -33.6 ps and the AHB outputs at -20.6 ps (top-s4, read again with the repair repeated on its database). Restating the hold uncertainty on the hub's pins therefore stays out of the flow's SDC, and the AHB outputs take their margin in a repair of their own after global routing.
+
+top-s6's global routing read no overflow and 1,205,445 um of wire; setup +23.5 ps at SS with the hub's margin in, hold +0.1 ps at FF. Its AHB step read +11.5 ps before the margin, -13.5 ps with it, and +0.2 ps with it after its repair (39 hold buffers). The stage's SDC kept the margin's -25 ps minimum, since ``set_output_delay -add_delay`` against the same clock and reference keeps the lower minimum; 0f82389 takes it out with ``unset_output_delay`` first, which was seen to give the SDC's 0 again on top-s6's database. top-r14's own stage SDC, which the route ECO and the final report read, still carries it.
+
+4 top-r14
+=========
+
+top-r14 is top-s6 carried on: the flow of af90d78 from global placement, on release 1.0's synthesis and floorplan and bank-r3's views, detailed routing on 14 threads, the route ECO and the timing ECO stage without repair (``ECO_TIMING_REPAIR = 0``, as for top-r12). Its figures are given in the following table, with top-r12's.
+
+================================  ================================  ================================
+Stage                             top-r14                           top-r12 (release 1.0)
+================================  ================================  ================================
+Top registers, tree estimate      507.4 to 552.6 ps                 508.2 to 607.6 ps
+Global route, setup at SS         +23.5 ps (hub margin in)          +22.9 ps
+Global route, hold at SS / FF     +21.8 / +0.1 ps                   +13.7 / +0.1 ps
+Overflow, wire length             0, 1,205,445 um                   0, 1,197,678 um
+Detailed route                    25,547 after iteration 0,         4 after iteration 8
+                                  0 after iteration 8 (47 min)
+Route ECO                         not needed (0)                    0
+Extracted, setup at SS            +6.5 ps                           -3.2 ps
+Extracted, hold at SS / FF        +14.2 / -47.3 ps (stage SDC)      +8.8 / -16.9 ps
+================================  ================================  ================================
+
+The extracted FF hold of the stage's SDC carries the AHB outputs' -25 ps margin (section 3). Read with the functional SDC that sign-off uses, the worst FF hold is -6.4 ps at ``u_response_hub.u_port1.u_output.skid_data[82]`` with 17 endpoints under 0: 15 of the response hub's port-1 output skid registers and the lane-1 request slots' ``entry[14]`` (-1.9 and -1.3 ps). On the worst, the launching slot register's clock arrives at 311.6 ps and the skid register's at 394.6 ps, and the hub pins' hold was repaired without its uncertainty (section 1).
+
+Flat timing (``make flat`` with bank-r3's routed netlist and SPEF) and the clock report on top-r14 gave the figures of the following table, with top-r12's from release 1.0.
+
+==========================================  ==========================  ==========================
+Figure                                      top-r14                     top-r12 (release 1.0)
+==========================================  ==========================  ==========================
+Insertion at SS                             595.4 ps                    635.9 ps
+Skew at SS / FF, flat                       100.4 / 96.6 ps             144.7 / 136.4 ps
+Skew at SS, clock report                    104.9 ps                    not read
+Top registers at SS                         495.0 to 595.4 ps           491.2 to 635.9 ps
+Latest top register                         a response hub slot entry   the request hub's lane-1
+                                            (g_bank[6], queue 0)        slot-0 entries
+Bank sinks at SS, SRAM pins included        505.4 to 565.2 ps           503.0 to 563.2 ps
+func SS setup                               -13.7 ps (1 endpoint)       -8.6 ps (8)
+func FF hold                                -15.2 ps (59)               -11.6 ps (56)
+shift FF hold                               -42.0 ps (89)               -28.6 ps (72)
+Bank budget misses, func SS / FF            353 / 133                   364 / 210
+Bank budget misses, shift SS / FF           338 / 122                   293 / 135
+==========================================  ==========================  ==========================
+
+The slot boxes took 40.5 ps off the insertion and 44.3 ps off the skew at SS; both now miss by 0.4 ps. The worst shift hold is the AHB outputs again (``ahb_hrdata[29]``): the 25 ps margin after global routing was short of the estimate's gap.
+
+The other own checks passed on top-r14: the layout check (the bank's four targets as before; the top's nine, 11.4% SLVT), the IR check (PLL pins 1.99 mV VDD and 3.41 mV VSS, bank and top 9.84 / 11.87 mV, as on top-r12) and the scan shift of all 12 top chains (18,109 shift cycles).
