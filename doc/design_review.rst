@@ -72,7 +72,7 @@ The findings are listed in the following table.
      - An RVT trunk at 0.5 ps/um over about 620 um, with the mux and a bank tree, gives 615 ps against the 595 ps insertion limit.
      - serious
      - SLVT trunk buffers at about 0.37 ps/um and a budget of 40, 240 and 270 ps with 45 ps of margin.
-     - clock report of both levels after the top's tree: 577.7 ps insertion and 99.3 ps skew at SS with placement estimates (top-r6, sixth top run record, section 4); flat timing of routed top-r6f with the designed trunk: 629.8 ps insertion and 129.3 ps skew at SS (miss; sixth top run record, section 9); routed top-r10, trunk on M7 and M6: 590.4 ps insertion (pass) and 121.4 ps skew (miss) at SS in flat timing (ninth top run record, section 6); routed top-r11 on bank-r3: 602.2 ps insertion and 106.0 ps skew at SS (miss), the banks' sinks within 62.2 ps and the top's registers spread over 106.0 ps (twelfth top run record, section 6); routed top-r12 of release 1.0: 635.9 ps insertion and 144.7 ps skew at SS (miss), the latest registers in the request hub's lane-1 slot trees (release 1.0 run record, section 3); those slot gates cloned at the tree stage on top-r11's placement: 558.0 to 588.5 ps latest at the placement estimate, with setup lost at the clones' enable (twelfth top run record, section 12); routed top-r3, without the trunk, read 1163.1 ps
+     - clock report of both levels after the top's tree: 577.7 ps insertion and 99.3 ps skew at SS with placement estimates (top-r6, sixth top run record, section 4); flat timing of routed top-r6f with the designed trunk: 629.8 ps insertion and 129.3 ps skew at SS (miss; sixth top run record, section 9); routed top-r10, trunk on M7 and M6: 590.4 ps insertion (pass) and 121.4 ps skew (miss) at SS in flat timing (ninth top run record, section 6); routed top-r11 on bank-r3: 602.2 ps insertion and 106.0 ps skew at SS (miss), the banks' sinks within 62.2 ps and the top's registers spread over 106.0 ps (twelfth top run record, section 6); routed top-r12 of release 1.0: 635.9 ps insertion and 144.7 ps skew at SS (miss), the latest registers in the request hub's lane-1 slot trees (release 1.0 run record, section 3); routed top-r14, with the top's cells kept in the spine and each request hub slot's registers drawn together after global placement: 595.4 ps insertion and 100.4 ps skew at SS (miss by 0.4 ps each), and top-r14e after its timing ECO 595.0 ps and 100.2 ps (miss by under 0.1 and 0.2 ps), the port skew of sign-off's clocks check passing on both (thirteenth top run record, sections 4 and 5); those slot gates cloned at the tree stage on top-r11's placement: 558.0 to 588.5 ps latest at the placement estimate, with setup lost at the clones' enable (twelfth top run record, section 12); routed top-r3, without the trunk, read 1163.1 ps
    * - DR-12
      - Scan, tree and repair growth and about 5,000 SRAM hold buffers push a 122 x 120 um bank to 55 to 60% utilization.
      - moderate
@@ -92,7 +92,7 @@ The findings are listed in the following table.
      - In shift both trees carry ``ref_clk``, the register block's flops clock about 400 ps before the core's, and a chain that steps between them races.
      - moderate
      - Chain 11 holds only the register block's flops.
-     - scan shift simulation: 12 of 12 top chains pass on routed top-r3's and top-r6f's netlists; on routed top-r6f no chain step misses hold between the trees, but functional crossings from the register domain into the core domain (synchronizer first stages and the data qualified by them) and chain 11's ``scan_out[11]`` port miss hold in shift mode, by up to 358 ps at SS (sign-off run so-top-2, flat timing; sixth top run record, sections 9 and 10); the next top run's flow times hold across the two domains (seventh top run record); the AHB outputs, launched by chain 11's register tree and timed in shift against the core tree's mean arrival, missed output hold by 203.0 ps at SS on routed top-r8 (so-top-3), and by 21.9 ps at FF in flat timing of top-r10, whose flow adds that requirement (ninth top run record); on routed top-r12 of release 1.0 they miss by 12.9 ps at FF in sign-off run so-top-7 and by 28.6 ps in flat timing, and 12 of 12 chains shift (release 1.0 run record)
+     - scan shift simulation: 12 of 12 top chains pass on routed top-r3's and top-r6f's netlists; on routed top-r6f no chain step misses hold between the trees, but functional crossings from the register domain into the core domain (synchronizer first stages and the data qualified by them) and chain 11's ``scan_out[11]`` port miss hold in shift mode, by up to 358 ps at SS (sign-off run so-top-2, flat timing; sixth top run record, sections 9 and 10); the next top run's flow times hold across the two domains (seventh top run record); the AHB outputs, launched by chain 11's register tree and timed in shift against the core tree's mean arrival, missed output hold by 203.0 ps at SS on routed top-r8 (so-top-3), and by 21.9 ps at FF in flat timing of top-r10, whose flow adds that requirement (ninth top run record); on routed top-r12 of release 1.0 they miss by 12.9 ps at FF in sign-off run so-top-7 and by 28.6 ps in flat timing, and 12 of 12 chains shift (release 1.0 run record); with a 25 ps margin repaired after global routing and kept for the timing ECO, routed top-r14 still missed by 28.1 ps (so-top-8) without that ECO, and top-r14e, after it, passes output hold in sign-off run so-top-9, and the worst shift hold at FF in its flat timing, -3.7 ps, lies on response hub entries (thirteenth top run record, section 5)
    * - DR-16
      - A single via stack from the M8 grid to the PLL's M5 supply pin drops about 85 mV at 3 mA.
      - minor

@@ -132,3 +132,53 @@ Bank budget misses, shift SS / FF           338 / 122                   293 / 13
 The slot boxes took 40.5 ps off the insertion and 44.3 ps off the skew at SS; both now miss by 0.4 ps. The worst shift hold is the AHB outputs again (``ahb_hrdata[29]``): the 25 ps margin after global routing was short of the estimate's gap.
 
 The other own checks passed on top-r14: the layout check (the bank's four targets as before; the top's nine, 11.4% SLVT), the IR check (PLL pins 1.99 mV VDD and 3.41 mV VSS, bank and top 9.84 / 11.87 mV, as on top-r12) and the scan shift of all 12 top chains (18,109 shift cycles).
+
+Sign-off run so-top-8 (``-j 8 --record`` in the repository at 0f82389 with top-r14's build folder, 62 min) read SIGNOFF FAIL with 25 checks passed: drc, routing, lvs, ir and the rest passed; slack, clocks and electrical are open, and levels failed. The following table gives the open checks against so-top-7's on top-r12.
+
+==========================================  ==================================  ==================================
+Check                                       so-top-8 on top-r14                 so-top-7 on top-r12
+==========================================  ==================================  ==================================
+Setup at SS                                 -4.3 ps, 1 endpoint (``pull_valid`` -3.2 ps, 4 endpoints
+                                            into ``u_data_hub.pull_event``)
+Hold at FF, func and shift                  -10.1 ps, 29 endpoints (bank        -6.2 ps, 15 and 16
+                                            outputs into hub slot entries)
+Output hold in shift at FF (AHB)            -28.1 ps, 25 endpoints              -12.9 ps, 9
+Port skew                                   pass                                104.6 ps against 55.6 ps
+Clock slew at TT                            61.7 ps, 1 pin                      80.2 ps, 5 pins
+Slew at SS                                  49 pins, worst 0.4925 ns            68 pins, worst 0.367 ns
+==========================================  ==================================  ==================================
+
+The levels check failed with "dir_bank: no run of its own has judged this GDS": the top was signed off against the bank report of release 1.0's run, whose bank GDS was built in another folder and differs from this machine's bank-r3 GDS in its header. The bank's own run so-bank-12 on this GDS followed (section 6). The worst slew pins are the inputs of two buffers on ``u_bank2``'s response outputs, whose nets run 125 to 147 um to two loads with no buffer at the bank pin; the repair after global routing with its 30% margin did not buffer them.
+
+5 top-r14e: the timing ECO on top-r14
+=====================================
+
+top-r14e ran the timing ECO on top-r14's routed database (variant ``eco_t``): repair on the extracted wires with 5 ps of setup and 2 ps of hold margin, the changed nets routed among held nets, and the route ECO on what that left, both on six threads. Its steps are given in the following table.
+
+==========================================  ==============================================================
+Step                                        Result
+==========================================  ==============================================================
+Extracted, before the repair                setup +6.5 ps at SS, hold +14.2 ps at SS and -47.3 ps at FF
+                                            (stage SDC, the AHB margin in)
+Repair                                      91 endpoints under the hold margin, 146 hold buffers; 196
+                                            cells new, moved or resized; setup +6.5 ps, hold +1.7 ps
+Route of 390 nets among 47,952 held         18 violations after iteration 3
+Route ECO, round 1 (358 nets, 0.3 um)       2,672, 601, 395, 75 ... 30 violations, 0 after iteration 8
+Final report                                setup +6.6 ps at SS, hold +14.1 ps at SS and +2.1 ps at FF
+==========================================  ==============================================================
+
+This is the first timing ECO on a routed top whose route ended with no violation; the four before it (top-r10c's reroute, eco_passes.sh on top-r10c, eco_t and eco_u on top-r11) repaired 242 to 506 cells in a crowded spine. 8ba35f2 makes its settings the flow's defaults (``ECO_TIMING_REPAIR = 1``, ``ECO_HOLD_MARGIN = 2``, ``ECO_ROUTE_CORES = 6``).
+
+Flat timing of top-r14e gave the figures of the following table.
+
+==========================================  ==========================  ==========================
+Figure                                      top-r14e                    top-r14
+==========================================  ==========================  ==========================
+Insertion at SS                             595.0 ps (over by less      595.4 ps
+                                            than 0.1 ps)
+Skew at SS / FF                             100.2 / 96.2 ps             100.4 / 96.6 ps
+func SS setup                               -12.9 ps (1, ``pull_valid``) -13.7 ps (1)
+func FF hold / shift FF hold                -3.7 ps (16) / -3.7 ps (16) -15.2 ps (59) / -42.0 ps (89)
+Bank budget misses, func SS / FF            345 / 127                   353 / 133
+Bank budget misses, shift SS / FF           335 / 117                   338 / 122
+==========================================  ==========================  ==========================
