@@ -19,16 +19,16 @@ lenok_dir,bench_acquire_latency_cycles,8
 lenok_dir,bench_pull_rate,1
 lenok_dir,bench_reply_rate,1
 lenok_dir,bench_request_rate,2
-lenok_dir,cell_area_um2,8371
+lenok_dir,cell_area_um2,8390.98
 lenok_dir,core_area_um2,183962
 lenok_dir,die_area_um2,185766
 lenok_dir,excepted_endpoints,578
 lenok_dir,exceptions,16
-lenok_dir,hold_slack_ns,-0.028134
+lenok_dir,hold_slack_ns,0.002229
 lenok_dir,max_delays_ns,3.111
 lenok_dir,period_ns,10
-lenok_dir,power_mw,22.6451
-lenok_dir,setup_slack_ns,-0.004343
+lenok_dir,power_mw,22.6489
+lenok_dir,setup_slack_ns,-0.004458
 lenok_dir,synth_cells,31808
 lenok_dir,timed_endpoints,63548
-lenok_dir,wire_length_um,1.10088e+06
+lenok_dir,wire_length_um,1.10207e+06

@@ -182,3 +182,38 @@ func FF hold / shift FF hold                -3.7 ps (16) / -3.7 ps (16) -15.2 ps
 Bank budget misses, func SS / FF            345 / 127                   353 / 133
 Bank budget misses, shift SS / FF           335 / 117                   338 / 122
 ==========================================  ==========================  ==========================
+
+The other own checks passed on top-r14e: the layout check (the bank's four targets, the top's nine, 11.4% SLVT), the IR check (PLL pins 1.99 mV VDD and 3.41 mV VSS, bank and top 9.84 / 11.87 mV with so-bank-12's bank figures) and the scan shift of all 12 top chains. The clock report read 595.0 ps insertion and 104.7 ps skew at SS (miss) and 415.3 / 96.2 ps at FF (pass).
+
+6 Sign-off of top-r14e and of the bank
+======================================
+
+so-bank-12 (``-j 4 --record`` at 4adfda0 on this machine's bank-r3, 23 min) read SIGNOFF PASS with 28 checks passed; it was run because so-top-8's levels check would not take release 1.0's bank report for this GDS. With its report in place, ``signoff run --only levels`` passed for top-r14 and for top-r14e.
+
+so-top-9 (``-j 6 --record`` in a checkout of 8ba35f2 whose build folder links top-r14e's results as the top's final ones and this machine's bank-r3, 62 min) read SIGNOFF FAIL with 24 checks passed. Its levels check failed as so-top-8's did, since the run read the bank's report before so-bank-12's was copied in; lock read not applicable in that checkout, which has no lock beside it. The open checks are given in the following table.
+
+==========================================  ==================================  ==================================
+Check                                       so-top-9 on top-r14e                so-top-8 on top-r14
+==========================================  ==================================  ==================================
+Setup at SS                                 -4.5 ps, 1 endpoint (``pull_valid`` -4.3 ps, 1 endpoint
+                                            into ``u_data_hub.pull_event``)
+Hold at SS and FF, func and shift           pass                                -10.1 ps, 29 endpoints
+Output hold in shift at FF (AHB)            pass                                -28.1 ps, 25 endpoints
+Port skew                                   pass                                pass
+Clock slew at TT                            62.4 ps, 2 pins                     61.7 ps, 1 pin
+Slew at SS                                  60 pins, worst 0.4925 ns            49 pins, worst 0.4925 ns
+==========================================  ==================================  ==================================
+
+The timing ECO closed every hold check of sign-off, the AHB outputs with the margin that it kept; sign-off read 11 more slew pins on top-r14e than on top-r14, which were not examined. Its logs are ``so_top_8.log``, ``so_top_9.log`` and ``so_bank_12.log``, and so-top-9's and so-bank-12's figures are in ``signoff.csv``.
+
+7 Open, and the next fixes
+==========================
+
+The misses left on top-r14e, each with the cause read and the fix that follows from it, none of them run yet:
+
+* Setup at SS on ``pull_valid`` into ``u_data_hub.pull_event`` (-4.5 ps in sign-off, -12.9 ps in flat timing): the flow's final report read this input path above its 5 ps ECO margin, so sign-off's view of the port differs from the flow's by about 11 ps; not yet read path by path.
+* Slew on nets that bank outputs drive straight over 125 to 147 um (bank 2's response outputs, worst 0.4925 ns): a buffer beside each bank output pin whose net runs further than a set length, placed after global placement.
+* Clock slew of 62.4 ps at TT on two response hub slot registers against 60 ps: one leaf of ``u_response_hub.g_bank[0].u_queue1.g_slot[0]``; not yet read.
+* Insertion 595.0 ps and skew 100.2 ps at SS: the latest register is now a response hub slot entry (``g_bank[6]``, queue 0, slot 1) and the earliest ``u_core_status.inject_bit_b[4]`` at 494.8 ps; lifting the earliest top registers by a few ps with the existing leaf delay of the tree stage, or drawing the response hub's slots together as the request hub's are, would close both, by the figures above; neither was run.
+* Hold at FF on the response hub's slot entries (-3.7 ps in flat timing on top-r14e, -10.1 ps in sign-off on top-r14 before its ECO): the hub's hold uncertainty is missing from the repairs before routing (section 1); taking the hub's setup margin out before ``route_hold.tcl``'s delay cells, rather than after them, gives those cells the true figure.
+* The bank budgets (345 misses in func at SS on top-r14e), as listed for release 1.0.
