@@ -69,21 +69,21 @@ after global routing with a 25 ps margin
 
 Each trial ran from release 1.0's floorplan (the same synthesis and floorplan, which global placement repeats exactly) on bank-r3's views, on six threads. The following table gives the top registers' arrival at the tree stage's estimate and the slack after the repair that follows the tree.
 
-=======  ============================================  ====================  ======================  ================
-Trial    Change                                        Top registers at SS   Setup SS / hold FF       Outcome
-                                                       (tree estimate)       after the tree's repair
-=======  ============================================  ====================  ======================  ================
-r12      release 1.0's placement (top-r13t record)     508.2 to 607.6 ps     +24.3 / -- ps           --
-top-s1   spine band and slot boxes                     507.4 to 552.6 ps     +18.4 / +8.7 ps         stopped in
-                                                                                                     global routing
-                                                                                                     with top-s2
-top-s2   spine band alone                              509.5 to 591.2 ps     -150.3 / -13.6 ps       stopped
-top-s3   top-s1, hub pins' hold uncertainty 10 ps and  507.4 to 552.6 ps     +18.4 / -65.8 ps        stopped
-         a 50 ps AHB hold margin in the flow's SDC
-top-s4   as top-s3 with a 25 ps AHB margin             507.4 to 552.6 ps     +18.4 / -31.5 ps        stopped
-top-s5   top-s1, hub pins' hold uncertainty 10 ps      507.4 to 552.6 ps     +18.4 / -31.5 ps        stopped
-top-s6   top-s1, the AHB margin after global routing   507.4 to 552.6 ps     +18.4 / +8.7 ps         routed as top-r14
-=======  ============================================  ====================  ======================  ================
+========  ============================================  ====================  ========================  ==================
+Trial     Change                                        Top registers at SS   Setup SS / hold FF        Outcome
+                                                        (tree estimate)       after the tree's repair
+========  ============================================  ====================  ========================  ==================
+top-r12   release 1.0's placement (top-r13t record)     508.2 to 607.6 ps     +24.3 / -- ps             --
+top-s1    spine band and slot boxes                     507.4 to 552.6 ps     +18.4 / +8.7 ps           stopped in
+                                                                                                        global routing
+                                                                                                        with top-s2
+top-s2    spine band alone                              509.5 to 591.2 ps     -150.3 / -13.6 ps         stopped
+top-s3    top-s1, hub pins' hold uncertainty 10 ps and  507.4 to 552.6 ps     +18.4 / -65.8 ps          stopped
+          a 50 ps AHB hold margin in the flow's SDC
+top-s4    as top-s3 with a 25 ps AHB margin             507.4 to 552.6 ps     +18.4 / -31.5 ps          stopped
+top-s5    top-s1, hub pins' hold uncertainty 10 ps      507.4 to 552.6 ps     +18.4 / -31.5 ps          stopped
+top-s6    top-s1, the AHB margin after global routing   507.4 to 552.6 ps     +18.4 / +8.7 ps           routed as top-r14
+========  ============================================  ====================  ========================  ==================
 
 The slot boxes decide the clock: with the spine band alone the lane-1 slots' trees still reach 591.2 ps. In top-s3 to top-s5 the repair after the tree stopped with RSZ-0064 ("unable to repair all hold checks within margin") after 39 to 42 hold buffers, against 2,731 in top-s1, and left the core status block's synchronizer first stages at -33.6 ps and the AHB outputs at -20.6 ps (top-s4, read again with the repair repeated on its database). Restating the hold uncertainty on the hub's pins therefore stays out of the flow's SDC, and the AHB outputs take their margin in a repair of their own after global routing.
 
@@ -138,8 +138,9 @@ Sign-off run so-top-8 (``-j 8 --record`` in the repository at 0f82389 with top-r
 ==========================================  ==================================  ==================================
 Check                                       so-top-8 on top-r14                 so-top-7 on top-r12
 ==========================================  ==================================  ==================================
-Setup at SS                                 -4.3 ps, 1 endpoint (``pull_valid`` -3.2 ps, 4 endpoints
-                                            into ``u_data_hub.pull_event``)
+Setup at SS                                 -4.3 ps, 1 endpoint                 -3.2 ps, 4 endpoints
+                                            (``pull_valid`` into
+                                            ``u_data_hub.pull_event``)
 Hold at FF, func and shift                  -10.1 ps, 29 endpoints (bank        -6.2 ps, 15 and 16
                                             outputs into hub slot entries)
 Output hold in shift at FF (AHB)            -28.1 ps, 25 endpoints              -12.9 ps, 9
@@ -171,17 +172,18 @@ This is the first timing ECO on a routed top whose route ended with no violation
 
 Flat timing of top-r14e gave the figures of the following table.
 
-==========================================  ==========================  ==========================
-Figure                                      top-r14e                    top-r14
-==========================================  ==========================  ==========================
-Insertion at SS                             595.0 ps (over by less      595.4 ps
+==========================================  ==============================  ==============================
+Figure                                      top-r14e                        top-r14
+==========================================  ==============================  ==============================
+Insertion at SS                             595.0 ps (over by less          595.4 ps
                                             than 0.1 ps)
-Skew at SS / FF                             100.2 / 96.2 ps             100.4 / 96.6 ps
-func SS setup                               -12.9 ps (1, ``pull_valid``) -13.7 ps (1)
-func FF hold / shift FF hold                -3.7 ps (16) / -3.7 ps (16) -15.2 ps (59) / -42.0 ps (89)
-Bank budget misses, func SS / FF            345 / 127                   353 / 133
-Bank budget misses, shift SS / FF           335 / 117                   338 / 122
-==========================================  ==========================  ==========================
+Skew at SS / FF                             100.2 / 96.2 ps                 100.4 / 96.6 ps
+func SS setup                               -12.9 ps (1, ``pull_valid``)    -13.7 ps (1)
+func FF hold                                -3.7 ps (16)                    -15.2 ps (59)
+shift FF hold                               -3.7 ps (16)                    -42.0 ps (89)
+Bank budget misses, func SS / FF            345 / 127                       353 / 133
+Bank budget misses, shift SS / FF           335 / 117                       338 / 122
+==========================================  ==============================  ==============================
 
 The other own checks passed on top-r14e: the layout check (the bank's four targets, the top's nine, 11.4% SLVT), the IR check (PLL pins 1.99 mV VDD and 3.41 mV VSS, bank and top 9.84 / 11.87 mV with so-bank-12's bank figures) and the scan shift of all 12 top chains. The clock report read 595.0 ps insertion and 104.7 ps skew at SS (miss) and 415.3 / 96.2 ps at FF (pass).
 
@@ -195,8 +197,9 @@ so-top-9 (``-j 6 --record`` in a checkout of 8ba35f2 whose build folder links to
 ==========================================  ==================================  ==================================
 Check                                       so-top-9 on top-r14e                so-top-8 on top-r14
 ==========================================  ==================================  ==================================
-Setup at SS                                 -4.5 ps, 1 endpoint (``pull_valid`` -4.3 ps, 1 endpoint
-                                            into ``u_data_hub.pull_event``)
+Setup at SS                                 -4.5 ps, 1 endpoint                 -4.3 ps, 1 endpoint
+                                            (``pull_valid`` into
+                                            ``u_data_hub.pull_event``)
 Hold at SS and FF, func and shift           pass                                -10.1 ps, 29 endpoints
 Output hold in shift at FF (AHB)            pass                                -28.1 ps, 25 endpoints
 Port skew                                   pass                                pass
