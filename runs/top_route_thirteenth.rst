@@ -214,7 +214,7 @@ The timing ECO closed every hold check of sign-off, the AHB outputs with the mar
 
 The misses left on top-r14e, each with the cause read and the fix that follows from it, none of them run yet:
 
-* Setup at SS on ``pull_valid`` into ``u_data_hub.pull_event`` (-4.5 ps in sign-off, -12.9 ps in flat timing): the flow's final report read this input path above its 5 ps ECO margin, so sign-off's view of the port differs from the flow's by about 11 ps; not yet read path by path.
+* Setup at SS on ``pull_valid`` into ``u_data_hub.pull_event`` (-4.5 ps in sign-off, -12.9 ps in flat timing): the flow's final report read this input path above its 5 ps ECO margin, so sign-off's view of the port differs from the flow's by about 11 ps. In so-top-9 the register is clocked from column 0's tap at the spine's west end, while ``pull_valid`` enters at the east edge: the port's input buffer, an AND3x4 and three BUFx3 repeaters take 404 ps against the port's 550 ps budget. Placing ``pull_event`` towards its port, or moving the ECO's setup margin to the measured gap, follows from this; neither was run.
 * Slew on nets that bank outputs drive straight over 125 to 147 um (bank 2's response outputs, worst 0.4925 ns): a buffer beside each bank output pin whose net runs further than a set length, placed after global placement.
 * Clock slew of 62.4 ps at TT on two response hub slot registers against 60 ps: one leaf of ``u_response_hub.g_bank[0].u_queue1.g_slot[0]``; not yet read.
 * Insertion 595.0 ps and skew 100.2 ps at SS: the latest register is now a response hub slot entry (``g_bank[6]``, queue 0, slot 1) and the earliest ``u_core_status.inject_bit_b[4]`` at 494.8 ps; lifting the earliest top registers by a few ps with the existing leaf delay of the tree stage, or drawing the response hub's slots together as the request hub's are, would close both, by the figures above; neither was run.

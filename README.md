@@ -31,7 +31,7 @@ Each target is listed once in the following table, with its latest figure, the r
 | Bank clock sinks | narrow window | 191.6 to 247.1 ps at SS from the bank's clock pin, SRAM pins included | bank-r3 timed alone (`runs/bank_route_third.rst`) | 89f4ddd |
 | Bank static IR drop | <= 0.7% | 0.335% (2.35 mV) | so-bank-11 | a4853da |
 | Bank scan shift | every chain | 8 of 8 chains | `make scan-sim-bank`, release 1.0 | a4853da |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL with 24 checks passed; open: slack, clocks, electrical | so-top-9 on top-r14e | 8ba35f2 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL with 24 checks passed; open: slack, clocks, electrical; levels failed on release 1.0's bank report and passed alone after so-bank-12 | so-top-9 on top-r14e | 8ba35f2 |
 | Top setup and hold, routed | >= 0 at SS and FF | -4.5 ps setup at SS (1 endpoint, `pull_valid` into `u_data_hub.pull_event`); hold at SS and FF and output hold in shift met | so-top-9 | 8ba35f2 |
 | Top clocks | port skew <= 55.6 ps, clock slew <= 60 ps | port skew met; clock slew 62.4 ps at TT (2 pins of one response hub slot) | so-top-9 | 8ba35f2 |
 | Top slew | <= 0.32 ns | 60 pins over at SS, worst 0.4925 ns, on bank 2's response outputs | so-top-9 | 8ba35f2 |
@@ -48,7 +48,7 @@ Each target is listed once in the following table, with its latest figure, the r
 | Bank and top drop per rail | <= 2.5% (17.5 mV) | 9.84 mV VDD, 11.87 mV VSS | same, with so-bank-12's bank figures | 8ba35f2 |
 | Top scan shift | every chain | 12 of 12 chains, 18,109 shift cycles | `make scan-sim-top` on top-r14e | 8ba35f2 |
 | Hand-off set read back | agrees with the final report | setup -3.25 ps at SS, hold -16.92 ps at FF, within 0.1 ps | `make handoff-check`, release 1.0 | a4853da |
-| Outline goals | bank die <= 15,300 um2, top die <= 193,000 um2 | bank 14,604 um2, top 185,766 um2 | so-bank-12, so-top-9 | 8ba35f2 |
+| Outline goals | bank die <= 15,300 um2, top die <= 193,000 um2 | bank 14,604 um2, top 185,766 um2 | so-bank-12, so-top-9 | 4adfda0, 8ba35f2 |
 | `make signoff` time | under 5 hours | 228 minutes, with trials beside it | release 1.0 (`runs/release_1_0.rst`) | a4853da |
 
 The IR figures of the top come from the project's own check with the bumps of the specification; sign-off's own ir check of the top feeds every M9 strap instead. Figures that rest on the typical-only SRAM views or on the bank's abstract are estimates (integration notes, section 8).
