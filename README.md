@@ -126,4 +126,4 @@ The project needs the machine's tools as installed: `signoff` (the sign-off comm
 - The top's Liberty in the hand-off set has no timing arcs for the core-clock ports (request, response, pull and reply), because `core_clk` starts inside the block at the PLL; chip-level timing of those ports needs the flat netlist and SPEF.
 - The bench's scoreboard counts an eviction as two in-flight entries and so accepts a RETRY that the RTL would not give, and it applies the lane-0-first rule per set where the RTL applies it per bank at dispatch; three interface rules have no bench case or model (interface specification, section 5).
 - The current acquire latency is exactly the limit of 8 cycles, with no stage left for a spine station.
-- CI's early top run synthesizes the banks as black boxes, so it does not judge the bank paths. CI now runs `make coverage` as well: `.ci/run` in a fresh clone of 4a05738 with an empty HOME passed its 8 steps in 23 minutes, part of them beside a six-thread trial run.
+- CI's early top run synthesizes the banks as black boxes, so it does not judge the bank paths. CI now runs `make coverage` as well: `.ci/run` in a fresh clone of 8c69c37 with an empty HOME passed its 8 steps in 19 minutes.
