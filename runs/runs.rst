@@ -54,6 +54,7 @@ top-s3         top     tree      +18.4       0           -65.8 FF     --        
 top-s4         top     tree      +18.4       0           -31.5 FF     --          --        --               note
 top-s5         top     tree      +18.4       0           -31.5 FF     --          --        --               note
 top-s6         top     grt       +23.5       0           +0.1 FF      0           --        --               af90d78
+top-s7         top     tree      --          --          --           --          --        --               note
 top-r14        top     final     +6.5        0           -47.3 FF     0           0         --               af90d78
 top-r14e       top     final     +6.6        0           +2.1 FF      0           0         --               8ba35f2
 =============  ======  ========  ==========  ==========  ===========  ==========  ========  ===============  ==========
@@ -78,7 +79,7 @@ bank-r3 is the bank rebuilt at 89f4ddd with the changes of ``bank_route_third.rs
 
 top-r11u is the timing ECO trial eco_u on top-r11 (clock balance, leaf splits and slew repair before the repair); its row gives the extracted slack after the timing ECO's own route and that route's violations, since its second route round stopped with DRT-0218. top-c1 to top-c4 are the tree stage and global routing run again from top-r11's placement with the request hub's lane-1 slot gates cloned at 80 um: top-c1 with the late gates fed early, top-c2 without early feeds (``CTS_LATE_GATE_PS = 60``), top-c3 with the clones within 70 um of their gates (``CTS_GATE_CLONE_REACH_UM``), top-c4 with both; their rows give the global-routing stage with the response hub's margin in. top-r13t is top-c4's settings on release 1.0's placement, stopped after the tree stage; its row gives the slack after the repair that follows the tree. top-c5 is top-c1 with a copy of each clone's enable logic cell beside it (``CTS_GATE_CLONE_ENABLE = 1``, the commit after b241285). All six are recorded in ``top_route_twelfth.rst``, sections 11 and 12. top-r12 is release 1.0's top, built by ``make signoff RELEASE=1`` from an empty build folder at a4853da on bank-r3 rebuilt the same; its synthesis differs from top-r11's, which read the bank views before they were written again, and its row gives the final report (``release_1_0.rst``).
 
-top-s1 to top-s6 are the tree stage and global routing run again from release 1.0's floorplan with the top's cells kept in the spine (``place_spine.tcl``); their rows give the slack after the repair that follows the tree (top-s6: after global routing, the response hub's margin in). top-s2 keeps the spine band without the slot boxes; top-s3 to top-s5 put the clock's hold uncertainty on the response hub's pins in the flow's SDC (top-s3 and top-s4 with an AHB output margin there as well), and each of their repairs stopped with RSZ-0064; they ran with the working tree before af90d78, which differs from it only there. top-r14 is top-s6 routed and finished without a timing repair; its FF hold is read on the stage SDC, which carries the AHB outputs' 25 ps margin (-6.4 ps with the functional SDC alone). top-r14e is the timing ECO on top-r14's routed database with hold repaired to 2 ps, whose route ended with no violation; 8ba35f2 made its settings the flow's defaults. All are recorded in ``top_route_thirteenth.rst``.
+top-s1 to top-s6 are the tree stage and global routing run again from release 1.0's floorplan with the top's cells kept in the spine (``place_spine.tcl``); their rows give the slack after the repair that follows the tree (top-s6: after global routing, the response hub's margin in). top-s2 keeps the spine band without the slot boxes; top-s3 to top-s5 put the clock's hold uncertainty on the response hub's pins in the flow's SDC (top-s3 and top-s4 with an AHB output margin there as well), and each of their repairs stopped with RSZ-0064; they ran with the working tree before af90d78, which differs from it only there. top-r14 is top-s6 routed and finished without a timing repair; its FF hold is read on the stage SDC, which carries the AHB outputs' 25 ps margin (-6.4 ps with the functional SDC alone). top-s7 is top-s1 with the response hub's slots drawn together as well, stopped after the tree stage (its row has no repair figures; the top's registers read 509.4 to 559.7 ps at the estimate). top-r14e is the timing ECO on top-r14's routed database with hold repaired to 2 ps, whose route ended with no violation; 8ba35f2 made its settings the flow's defaults. All are recorded in ``top_route_thirteenth.rst``.
 
 Hold before the clock tree is read with ideal clocks at the merge files' write-data pins and is left to hold repair after the tree.
 

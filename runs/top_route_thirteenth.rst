@@ -217,6 +217,6 @@ The misses left on top-r14e, each with the cause read and the fix that follows f
 * Setup at SS on ``pull_valid`` into ``u_data_hub.pull_event`` (-4.5 ps in sign-off, -12.9 ps in flat timing): the flow's final report read this input path above its 5 ps ECO margin, so sign-off's view of the port differs from the flow's by about 11 ps. In so-top-9 the register is clocked from column 0's tap at the spine's west end, while ``pull_valid`` enters at the east edge: the port's input buffer, an AND3x4 and three BUFx3 repeaters take 404 ps against the port's 550 ps budget. Placing ``pull_event`` towards its port, or moving the ECO's setup margin to the measured gap, follows from this; neither was run.
 * Slew on nets that bank outputs drive straight over 125 to 147 um (bank 2's response outputs, worst 0.4925 ns): a buffer beside each bank output pin whose net runs further than a set length, placed after global placement.
 * Clock slew of 62.4 ps at TT on two response hub slot registers against 60 ps: one leaf of ``u_response_hub.g_bank[0].u_queue1.g_slot[0]``; not yet read.
-* Insertion 595.0 ps and skew 100.2 ps at SS: the latest register is now a response hub slot entry (``g_bank[6]``, queue 0, slot 1) and the earliest ``u_core_status.inject_bit_b[4]`` at 494.8 ps; lifting the earliest top registers by a few ps with the existing leaf delay of the tree stage, or drawing the response hub's slots together as the request hub's are, would close both, by the figures above; neither was run.
+* Insertion 595.0 ps and skew 100.2 ps at SS: the latest register is now a response hub slot entry (``g_bank[6]``, queue 0, slot 1) and the earliest ``u_core_status.inject_bit_b[4]`` at 494.8 ps. Drawing the response hub's 32 slots together as well (trial top-s7: ``PLACE_SPINE_COMPACT`` with ``u_response_hub.g_bank*.u_queue?.g_slot*``, each slot's 96 registers from about 130 by 20 um into 30 by 12 um) gave no gain at the tree stage's estimate: the top's registers 509.4 to 559.7 ps against top-s1's 507.4 to 552.6 ps; it was stopped there. Lifting the earliest top registers by a few ps with the tree stage's leaf delay remains, not run.
 * Hold at FF on the response hub's slot entries (-3.7 ps in flat timing on top-r14e, -10.1 ps in sign-off on top-r14 before its ECO): the hub's hold uncertainty is missing from the repairs before routing (section 1); taking the hub's setup margin out before ``route_hold.tcl``'s delay cells, rather than after them, gives those cells the true figure.
 * The bank budgets (345 misses in func at SS on top-r14e), as listed for release 1.0.
