@@ -46,7 +46,8 @@
       "+test=ecc_sweep",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=recall_count,lane_turns,pull_rate,ecc_count"
     ]
   },
   "spec": "doc/spec.rst",

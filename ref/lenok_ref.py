@@ -301,10 +301,12 @@ class System:
             for owner in mask_of(entry.owners & ~(1 << src)):
                 messages.append(Message(dest=owner, code=RECALL, line=region_base(region)))
                 self.write_back(owner, region, False)
+            # A releaser that was already an owner keeps dirty bytes of earlier
+            # versions, so the count goes on and V - C still bounds them
             flag_a = int(seen == entry.version)
+            entry.count = min(entry.count + 1, MAX_COUNT) if entry.owners >> src & 1 else 1
             entry.version += 1
             entry.owners = 1 << src
-            entry.count = 1
             messages.append(Message(code=REL_ACK, version=entry.version, owners=entry.owners,
                                     flag_a=flag_a, flag_b=1, **requester))
         elif kind == "concurrent":

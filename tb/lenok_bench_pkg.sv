@@ -19,6 +19,10 @@ package lenok_bench_pkg;
   // port event that ends it, while the end travels into the bank.
   localparam int END_SLACK    = 32;
 
+  // Longest wait of a request's messages for the other lane's requests to its
+  // set, after which the request is checked on the directory as it stands
+  localparam int ORDER_SLACK  = 64;
+
   localparam int OP_ACQUIRE   = 0;
   localparam int OP_RELEASE   = 1;
   localparam int OP_READ      = 2;
@@ -182,13 +186,21 @@ package lenok_bench_pkg;
   // Error count shared by every check
   // =================================================================
 
+  // The first 40 failures of each case are printed
   class check_log;
-    static int    errors    = 0;
-    static string case_name = "startup";
+    static int    errors       = 0;
+    static int    printed      = 0;
+    static string case_name    = "startup";
+    static string printed_case = "startup";
 
     static function void fail(string text);
       errors++;
-      if (errors <= 40) begin
+      if (case_name != printed_case) begin
+        printed      = 0;
+        printed_case = case_name;
+      end
+      printed++;
+      if (printed <= 40) begin
         $display("CHECK FAIL [%s] t=%0t %s", case_name, $realtime, text);
       end
     endfunction
@@ -716,12 +728,95 @@ package lenok_bench_pkg;
       end while (progress);
     endfunction
 
-    // Lane 0 goes first when both lanes were accepted in one cycle to one set
+    // =================================================================
+    // Order of the two lanes on one set
+    // =================================================================
+
+    // The ports do not show in which order a bank performed requests of both
+    // lanes to one set, because the lanes take turns for its last credit. The
+    // head of a lane therefore waits for the other lane's requests to its set
+    // that can have been performed before it, and goes first only when its
+    // messages fit the directory as it stands. A request that changes the
+    // directory lets one that only reads it, and fits, go first.
     function bit lane_may_go(int b, int l);
-      request_record other;
-      if (l == 0 || pending[b][0].size() == 0) return 1;
-      other = pending[b][0][0];
-      return !(other.accept_tick == pending[b][1][0].accept_tick && other.set_key == pending[b][1][0].set_key);
+      request_record h;
+      request_record g;
+      int            index;
+      longint        tick;
+      bit            fits;
+      h     = pending[b][l][0];
+      index = first_message(h);
+      if (index < 0) return 1;
+      tick = pool[index].tick;
+      if (now > tick + ORDER_SLACK) return 1;
+      fits = fits_directory(h);
+      foreach (pending[b][1 - l][i]) begin
+        g = pending[b][1 - l][i];
+        if (g.set_key != h.set_key || g.accept_tick >= tick) continue;
+        if (first_message(g) < 0) begin
+          if (!fits || changes_directory(h)) return 0;
+        end else if (fits_directory(g)) begin
+          if (!fits) return 0;
+          if (changes_directory(h) && !changes_directory(g)) return 0;
+        end
+        if (changes_directory(g)) break;
+      end
+      return 1;
+    endfunction
+
+    // Pool index of the first message that h caused, or -1
+    function int first_message(request_record h);
+      int index;
+      index = find_identity(h, 1);
+      if (index < 0) index = find_identity(h, 0);
+      if (index >= 0) return index;
+      foreach (pool[i]) begin
+        if (pool[i].msg.code == RECALL && int'(pool[i].msg.tag[7:5]) == h.bank &&
+            region_set_key(region_of(pool[i].msg.line)) == h.set_key) return i;
+      end
+      return -1;
+    endfunction
+
+    function bit changes_directory(request_record h);
+      if (find_identity(h, 1) >= 0) return 0;
+      return h.msg.op inside {OP_RELEASE, OP_CLEAN} || classify(h) == K_MERGE;
+    endfunction
+
+    // The first message of h agrees with the directory as it stands
+    function bit fits_directory(request_record h);
+      int          kind;
+      int          region;
+      int          index;
+      response_t   got;
+      logic [15:0] own;
+      logic [15:0] others;
+      region = region_of(h.msg.line);
+      kind   = classify(h);
+      own    = 16'd1 << h.msg.src;
+      if (find_identity(h, 1) >= 0) return retry_permitted(h, kind);
+      if (recall_kind(kind)) return find_recall(h, kind) >= 0;
+      index = find_identity(h, 0);
+      if (index < 0) return 0;
+      got = pool[index].msg;
+      case (kind)
+        K_ACQ_MISS:    return got.code == ACQ_STALE && got.version == 0 && got.owners == 0 && got.flag_a;
+        K_ACQ_CURRENT: return got.code == ACQ_CURRENT && int'(got.version) == version_of[region] &&
+                              got.owners == owners_of[region];
+        K_ACQ_STALE:   return got.code == ACQ_STALE && int'(got.version) == version_of[region] &&
+                              got.owners == owners_of[region];
+        K_READ_MEMORY: return got.code == READ_MEMORY;
+        K_FORWARD, K_MERGE: begin
+          others = owners_of[region] & ~own;
+          return got.code == ((kind == K_FORWARD) ? FORWARD : PULL) && others[got.dest];
+        end
+        K_CLEAN_MISS:  return got.code == CLEAN_ACK && got.version == 0 && got.owners == 0;
+        K_CLEAN:       return got.code == CLEAN_ACK && int'(got.version) == version_of[region] &&
+                              got.owners == (owners_of[region] & ~own);
+        K_ALLOCATE:    return got.code == REL_ACK && got.version == 1 && got.owners == own;
+        K_SOLE:        return got.code == REL_ACK && int'(got.version) == version_of[region] + 1 && got.owners == own;
+        default:       return got.code == REL_ACK && int'(got.version) == version_of[region] + 1 &&
+                              got.owners == (owners_of[region] | own);
+      endcase
     endfunction
 
     function bit resolve(request_record h);
@@ -1055,6 +1150,7 @@ package lenok_bench_pkg;
       expectation    e;
       int            region;
       int            version;
+      int            count;
       h      = entry.origin;
       region = entry.region;
       if (entry.kind == K_MERGE) return;
@@ -1066,9 +1162,11 @@ package lenok_bench_pkg;
       case (entry.kind)
         K_OWNER_RECALL: begin
           version       = version_of[region] + 1;
+          count         = owners_of[region][h.msg.src] ? ((count_of[region] < MAX_COUNT) ? count_of[region] + 1 :
+                                                          MAX_COUNT) : 1;
           e.msg.flag_a  = (int'(h.msg.seen) == version_of[region]);
           e.msg.flag_b  = 1;
-          add_region(region, version, 16'd1 << h.msg.src, 1);
+          add_region(region, version, 16'd1 << h.msg.src, count);
         end
         K_WRAP: begin
           e.msg.flag_b  = 1;

@@ -443,7 +443,7 @@ module lenok_tb;
     repeat (count) @(core_step);
   endtask
 
-  task automatic wait_quiet(string where, int limit = 40000);
+  task automatic wait_quiet(string where, int limit = 40000, bit stop = 1);
     int waited;
     int still;
     waited = 0;
@@ -457,7 +457,8 @@ module lenok_tb;
         check_log::fail($sformatf("%s: slice not quiet after %0d cycles (%0d transactions in flight)", where, limit,
                                   env.busy_total()));
         env.model.report_open(where);
-        finish_bench();
+        if (stop) finish_bench();
+        return;
       end
     end
   endtask
@@ -809,7 +810,41 @@ module lenok_tb;
     reply_ready_percent = 100;
     wait_core_ready("power on");
     $display("TEST %s seed %0d, core ready at %0t", test_name, seed, $realtime);
-    case (test_name)
+    split_tests(test_name, test_list);
+    foreach (test_list[i]) begin
+      if (i > 0) begin
+        wait_quiet({"end of test ", test_list[i - 1]}, 4000, 0);
+        env.model.report_open({"end of test ", test_list[i - 1]});
+        check_counters({"end of test ", test_list[i - 1]});
+        core_reset_pulse();
+        wait_core_ready({"core reset before test ", test_list[i]});
+      end
+      run_test(test_list[i]);
+    end
+    wait_quiet("end of test");
+    env.model.report_open("end of test");
+    check_counters("end of test");
+    $display("SIM TIME %0t", $realtime);
+    finish_bench();
+  end
+
+  // Several tests in one run, separated by commas, each after a core reset
+  string test_list [$];
+
+  function automatic void split_tests(string names, ref string list [$]);
+    int start;
+    list.delete();
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        if (i > start) list.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload":      test_workload();
       "latency":       test_latency();
       "directed":      test_directed();
@@ -820,14 +855,13 @@ module lenok_tb;
       "core_reset":    test_core_reset();
       "fabric_reset":  test_fabric_reset();
       "both_resets":   test_both_resets();
-      default: check_log::fail($sformatf("unknown test %s", test_name));
+      "recall_count":  test_recall_count();
+      "lane_turns":    test_lane_turns();
+      "pull_rate":     test_pull_rate();
+      "ecc_count":     test_ecc_count();
+      default: check_log::fail($sformatf("unknown test %s", name));
     endcase
-    wait_quiet("end of test");
-    env.model.report_open("end of test");
-    check_counters("end of test");
-    $display("SIM TIME %0t", $realtime);
-    finish_bench();
-  end
+  endtask
 
   // =================================================================
   // Directed cases from the reference model
@@ -2407,6 +2441,456 @@ module lenok_tb;
     $display("ecc sweep: %0d probes, %0d injection writes refused", probes, refused);
     reg_expect(ADDR_ECC_CORRECTED, 32'(2 * probes), "two corrected lookups for every injected word");
     reg_expect(ADDR_ECC_FATAL, 0, "single-bit injections");
+  endtask
+
+  // =================================================================
+  // Owner recall by a releaser that already owns the region
+  // =================================================================
+
+  // L2 A writes X = 1 and releases, B releases concurrently, E acquires
+  // after A's release, and A releases again. A keeps X = 1 dirty through
+  // its own owner recall of B, so E's empty release must recall A, and D's
+  // read after E writes X = 2 must return 2.
+  localparam int RECALL_A = 4;
+  localparam int RECALL_B = 7;
+  localparam int RECALL_E = 2;
+  localparam int RECALL_D = 9;
+  localparam int BYTE_X   = 10;
+  localparam int BYTE_Y   = 40;
+
+  function automatic void expect_case_message(int dest, int code, int l2, int txn, logic [37:0] line,
+                                              int version, logic [15:0] owners, bit flag_a, bit flag_b);
+    case_expect_t e;
+    e.msg         = '0;
+    e.msg.dest    = dest[3:0];
+    e.msg.code    = code[3:0];
+    e.msg.req     = l2[3:0];
+    e.msg.txn     = txn[7:0];
+    e.msg.line    = line;
+    e.msg.version = version[11:0];
+    e.msg.owners  = owners;
+    e.msg.flag_a  = flag_a;
+    e.msg.flag_b  = flag_b;
+    e.victim      = 0;
+    case_expects.push_back(e);
+  endfunction
+
+  // The seen of each step is the one that the L2 rules give
+  function automatic int case_request(int l2, int op, logic [37:0] line, int seen);
+    request_t r;
+    int       txn;
+    if (seen != env.seen_of(l2, line)) begin
+      check_log::fail($sformatf("L2 %0d holds version %0d, the case sends seen %0d", l2, env.seen_of(l2, line), seen));
+    end
+    txn    = env.free_txn(l2);
+    r      = '0;
+    r.src  = l2[3:0];
+    r.op   = op[1:0];
+    r.line = line;
+    r.seen = seen[11:0];
+    r.txn  = txn[7:0];
+    case_requests.push_back(r);
+    return txn;
+  endfunction
+
+  // Each step waits for its transactions, not for the scoreboard, so that a
+  // wrong outcome still reaches the read at the end
+  task automatic run_recall_step();
+    int waited;
+    step_log.delete();
+    step_replies.delete();
+    record_step = 1;
+    foreach (case_requests[i]) begin
+      void'(env.send(int'(case_requests[i].src), int'(case_requests[i].op), case_requests[i].line,
+                     int'(case_requests[i].seen), int'(case_requests[i].txn)));
+    end
+    for (waited = 0; waited < 4000; waited++) begin
+      @(core_step);
+      if (env.busy_total() == 0 && env.answer_queue.size() == 0 && env.lane_queue[0].size() == 0 &&
+          env.lane_queue[1].size() == 0 && !env.offer_valid[0] && !env.offer_valid[1] &&
+          core_tick - last_activity > 12) break;
+    end
+    if (waited == 4000) check_log::fail($sformatf("%0d transactions still open after 4000 cycles", env.busy_total()));
+    record_step = 0;
+    compare_case_step();
+    case_requests.delete();
+    case_expects.delete();
+    case_replies.delete();
+  endtask
+
+  task automatic test_recall_count();
+    logic [37:0] line;
+    logic [15:0] owner_a;
+    logic [15:0] owner_b;
+    logic [15:0] owner_e;
+    logic [7:0]  value_y;
+    logic [7:0]  value;
+    longint      key;
+    int          txn;
+    line    = region_line(5, 8'h33, 24'hD100);
+    owner_a = 16'd1 << RECALL_A;
+    owner_b = 16'd1 << RECALL_B;
+    owner_e = 16'd1 << RECALL_E;
+    value_y = 8'h5C;
+    start_case("recall_count");
+
+    // 1. Both writers acquire a region not in the directory
+    txn = case_request(RECALL_A, OP_ACQUIRE, line, 0);
+    expect_case_message(RECALL_A, ACQ_STALE, RECALL_A, txn, line, 0, '0, 1, 0);
+    run_recall_step();
+    txn = case_request(RECALL_B, OP_ACQUIRE, line, 0);
+    expect_case_message(RECALL_B, ACQ_STALE, RECALL_B, txn, line, 0, '0, 1, 0);
+    run_recall_step();
+
+    // 2. A writes X = 1 and allocates version 1
+    env.write_byte(RECALL_A, line, BYTE_X, 8'h01);
+    txn = case_request(RECALL_A, OP_RELEASE, line, 0);
+    expect_case_message(RECALL_A, REL_ACK, RECALL_A, txn, line, 1, owner_a, 1, 0);
+    run_recall_step();
+
+    // 3. B writes Y and releases concurrently
+    env.write_byte(RECALL_B, line, BYTE_Y, value_y);
+    txn = case_request(RECALL_B, OP_RELEASE, line, 0);
+    expect_case_message(RECALL_B, REL_ACK, RECALL_B, txn, line, 2, owner_a | owner_b, 0, 0);
+    run_recall_step();
+
+    // 4. E adopts version 2, after A's release of X = 1
+    txn = case_request(RECALL_E, OP_ACQUIRE, line, 0);
+    expect_case_message(RECALL_E, ACQ_STALE, RECALL_E, txn, line, 2, owner_a | owner_b, 0, 0);
+    run_recall_step();
+
+    // 5. A releases with seen 1 > V - C = 0: B is recalled, A stays owner, C goes on to 3
+    txn = case_request(RECALL_A, OP_RELEASE, line, 1);
+    expect_case_message(RECALL_B, RECALL, 0, 0, line, 0, '0, 0, 0);
+    expect_case_message(RECALL_A, REL_ACK, RECALL_A, txn, line, 3, owner_a, 0, 1);
+    run_recall_step();
+
+    // 6. E's empty release with seen 2 > V - C = 0 recalls A, which writes back X = 1
+    txn = case_request(RECALL_E, OP_RELEASE, line, 2);
+    expect_case_message(RECALL_A, RECALL, 0, 0, line, 0, '0, 0, 0);
+    expect_case_message(RECALL_E, REL_ACK, RECALL_E, txn, line, 4, owner_e, 0, 1);
+    run_recall_step();
+
+    // 7. E writes X = 2 and releases as the sole owner
+    env.write_byte(RECALL_E, line, BYTE_X, 8'h02);
+    txn = case_request(RECALL_E, OP_RELEASE, line, 2);
+    expect_case_message(RECALL_E, REL_ACK, RECALL_E, txn, line, 5, owner_e, 0, 0);
+    run_recall_step();
+
+    // 8. D acquires and reads: forwarded from E alone
+    txn = case_request(RECALL_D, OP_ACQUIRE, line, 0);
+    expect_case_message(RECALL_D, ACQ_STALE, RECALL_D, txn, line, 5, owner_e, 0, 0);
+    run_recall_step();
+    txn = case_request(RECALL_D, OP_READ, line, 5);
+    expect_case_message(RECALL_E, FORWARD, RECALL_D, txn, line, 0, '0, 0, 0);
+    run_recall_step();
+
+    key = longint'(line) * 16 + RECALL_D;
+    if (!env.read_data.exists(key)) begin
+      check_log::fail($sformatf("L2 %0d has no read result for line %h", RECALL_D, line));
+    end else begin
+      value = env.read_data[key][BYTE_X*8 +: 8];
+      $display("recall count: L2 %0d reads X = %0d and Y = %h", RECALL_D, value, env.read_data[key][BYTE_Y*8 +: 8]);
+      if (value != 8'h02) begin
+        check_log::fail($sformatf("L2 %0d read X (byte %0d of line %h) as %0d, expected 2, written after X = 1",
+                                  RECALL_D, BYTE_X, line, value));
+      end
+      if (env.read_data[key][BYTE_Y*8 +: 8] != value_y) begin
+        check_log::fail($sformatf("L2 %0d read Y (byte %0d) as %h, expected %h", RECALL_D, BYTE_Y,
+                                  env.read_data[key][BYTE_Y*8 +: 8], value_y));
+      end
+    end
+    env.model.report_open(check_log::case_name);
+  endtask
+
+  // =================================================================
+  // Both lanes against the last credit of one bank
+  // =================================================================
+
+  // Port 0's eight L2s keep two acquires each outstanding in one bank, which
+  // answers at most two messages in three cycles on response port 0, so its
+  // request queue stays full. A request of port 1 for that bank is sent at
+  // the latest at the bank's second returned credit, then waits behind at
+  // most eight queued requests that drain at two in three cycles, and is
+  // answered on the idle port 1 within 8 cycles: about 30 cycles in all.
+  localparam int FLOOD_BANK   = 3;
+  localparam int FLOOD_CYCLES = 1500;
+  localparam int TURN_BOUND   = 64;
+  localparam int FLAG_LIMIT   = 3000;
+  localparam int SPIN_BOUND   = 200;
+
+  bit          flood_on;
+  logic [37:0] flag_line;
+
+  function automatic logic [37:0] flood_line(int l2, int slot);
+    return region_line(FLOOD_BANK, 8'h10 + l2 + slot, 24'hD200);
+  endfunction
+
+  // Each answer is followed at once by the same acquire. With spin set, the
+  // first slot acquires the flag, and an L2 stops once it has seen the flag.
+  task automatic flood_thread(bit spin);
+    int          txn [NUM_L2][2];
+    logic [37:0] line;
+    foreach (txn[l2, slot]) txn[l2][slot] = -1;
+    while (flood_on) begin
+      for (int l2 = 0; l2 < NUM_L2; l2 += 2) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          if (txn[l2][slot] >= 0 && env.txn_busy.exists(l2 * 256 + txn[l2][slot])) continue;
+          if (spin && env.seen_of(l2, flag_line) != 0) continue;
+          line              = (spin && slot == 0) ? flag_line : flood_line(l2, slot);
+          txn[l2][slot] = env.send(l2, OP_ACQUIRE, line, env.seen_of(l2, line));
+        end
+      end
+      @(core_step);
+    end
+  endtask
+
+  function automatic bit port1_takes(int l2, int op, logic [37:0] line, int txn);
+    request_t r;
+    r = request_t'(req1_data);
+    return req1_valid && req1_ready && int'(r.src) == l2 && int'(r.op) == op && r.line == line && int'(r.txn) == txn;
+  endfunction
+
+  task automatic test_lane_turns();
+    logic [37:0] target;
+    int          target_txn;
+    longint      accepted_tick;
+    longint      answered_tick;
+    longint      seen_tick;
+    int          accepted;
+    int          stall;
+    int          stall_max;
+    int          flood_held;
+    int          spinners;
+    bit          sent;
+
+    // Port 1 sends to the other banks every cycle, with one acquire for the flooded bank
+    start_case("lane_turns_flood");
+    target     = region_line(FLOOD_BANK, 8'h40, 24'hD300);
+    flood_on   = 1;
+    fork
+      flood_thread(0);
+    join_none
+    cycles(200);
+    sent          = 0;
+    target_txn    = -1;
+    accepted_tick = -1;
+    answered_tick = -1;
+    accepted      = 0;
+    stall         = 0;
+    stall_max     = 0;
+    flood_held    = 0;
+    for (int n = 0; n < FLOOD_CYCLES; n++) begin
+      if (env.lane_queue[1].size() < 2) begin
+        if (!sent && n >= 100) begin
+          target_txn = env.send(1, OP_ACQUIRE, target, 0);
+          sent       = 1;
+        end else begin
+          void'(env.send(1 + 2 * (n % 8), OP_ACQUIRE,
+                         region_line((FLOOD_BANK + 1 + n % 7) % NUM_BANKS, 8'h40 + n % 16, 24'hD300), 0));
+        end
+      end
+      @(core_step);
+      if (req1_valid && req1_ready) accepted++;
+      if (req1_valid && !req1_ready) stall++;
+      else stall = 0;
+      if (stall > stall_max) stall_max = stall;
+      if (req0_valid && !req0_ready) flood_held++;
+      if (sent && accepted_tick < 0 && port1_takes(1, OP_ACQUIRE, target, target_txn)) accepted_tick = core_tick;
+      if (accepted_tick >= 0 && answered_tick < 0 && !env.txn_busy.exists(256 + target_txn)) answered_tick = core_tick;
+    end
+    flood_on = 0;
+    $display("lane turns: port 0 held in %0d of %0d cycles, port 1 took %0d requests, longest port 1 stall %0d, bank %0d request of port 1 answered after %0d cycles",
+             flood_held, FLOOD_CYCLES, accepted, stall_max, FLOOD_BANK,
+             (answered_tick >= 0) ? int'(answered_tick - accepted_tick) : -1);
+    if (flood_held < FLOOD_CYCLES / 4) begin
+      check_log::fail($sformatf("port 0 held back in only %0d of %0d cycles, so bank %0d was not flooded", flood_held,
+                                FLOOD_CYCLES, FLOOD_BANK));
+    end
+    if (accepted_tick < 0) begin
+      check_log::fail($sformatf("port 1 never took its request for bank %0d", FLOOD_BANK));
+    end else if (answered_tick < 0 || answered_tick - accepted_tick > TURN_BOUND) begin
+      check_log::fail($sformatf("port 1's ACQUIRE of bank %0d not answered within %0d cycles while port 0 floods it (%0s)",
+                                FLOOD_BANK, TURN_BOUND, (answered_tick < 0) ? "still waiting" :
+                                $sformatf("%0d cycles", answered_tick - accepted_tick)));
+    end
+    if (stall_max > TURN_BOUND) begin
+      check_log::fail($sformatf("port 1 held req1_ready low for %0d cycles while port 0 floods bank %0d", stall_max,
+                                FLOOD_BANK));
+    end
+    if (accepted < FLOOD_CYCLES / 2) begin
+      check_log::fail($sformatf("port 1 took %0d requests in %0d cycles while port 0 floods bank %0d", accepted,
+                                FLOOD_CYCLES, FLOOD_BANK));
+    end
+    end_case();
+
+    // Port 0's L2s spin on a flag that only port 1's RELEASE sets
+    start_case("lane_turns_flag_release");
+    flag_line = region_line(FLOOD_BANK, 8'h50, 24'hD400);
+    flood_on  = 1;
+    fork
+      flood_thread(1);
+    join_none
+    cycles(200);
+    target_txn    = env.send(1, OP_RELEASE, flag_line, 0);
+    accepted_tick = -1;
+    answered_tick = -1;
+    seen_tick     = -1;
+    flood_held    = 0;
+    for (int n = 0; n < FLAG_LIMIT && seen_tick < 0; n++) begin
+      @(core_step);
+      if (req0_valid && !req0_ready) flood_held++;
+      if (accepted_tick < 0 && port1_takes(1, OP_RELEASE, flag_line, target_txn)) accepted_tick = core_tick;
+      if (accepted_tick >= 0 && answered_tick < 0 && !env.txn_busy.exists(256 + target_txn)) answered_tick = core_tick;
+      spinners = 0;
+      for (int l2 = 0; l2 < NUM_L2; l2 += 2) begin
+        if (env.seen_of(l2, flag_line) == 0) spinners++;
+      end
+      if (spinners == 0) seen_tick = core_tick;
+    end
+    flood_on = 0;
+    $display("lane turns: flag RELEASE taken at cycle %0d, acknowledged at %0d, every spinning L2 saw the flag at %0d, port 0 held in %0d cycles",
+             accepted_tick, answered_tick, seen_tick, flood_held);
+    if (accepted_tick < 0) begin
+      check_log::fail("port 1 never took the RELEASE of the flag");
+    end else if (answered_tick < 0) begin
+      check_log::fail($sformatf("RELEASE of the flag on port 1 not performed %0d cycles after it was taken, while port 0's L2s spin on it",
+                                FLAG_LIMIT));
+    end else if (answered_tick - accepted_tick > TURN_BOUND) begin
+      check_log::fail($sformatf("RELEASE of the flag acknowledged %0d cycles after it was taken, bound %0d",
+                                answered_tick - accepted_tick, TURN_BOUND));
+    end
+    if (answered_tick >= 0 && (seen_tick < 0 || seen_tick - answered_tick > SPIN_BOUND)) begin
+      check_log::fail($sformatf("port 0's L2s still spin %0d cycles after the flag was released", SPIN_BOUND));
+    end
+    end_case();
+  endtask
+
+  // =================================================================
+  // Pull port during a burst of one bank's owner answers
+  // =================================================================
+
+  // Twelve merges of one bank, four owners each with bytes in both beats,
+  // so their 96 answer beats all go to that bank
+  localparam int BURST_BANK   = 6;
+  localparam int BURST_MERGES = 12;
+  localparam int BURST_OWNERS = 4;
+  localparam int BURST_BEATS  = BURST_MERGES * BURST_OWNERS * 2;
+
+  function automatic int burst_owner(int merge, int k);
+    return (merge * 3 + k * 4) % NUM_L2;
+  endfunction
+
+  function automatic int burst_reader(int merge);
+    return (merge * 3 + 2) % NUM_L2;
+  endfunction
+
+  function automatic logic [37:0] burst_line(int merge);
+    return make_line(BURST_BANK, 8'h60 + merge, 24'hD500, merge % 64);
+  endfunction
+
+  task automatic test_pull_rate();
+    int first_total;
+    int offered;
+    int refused;
+    int waited;
+
+    start_case("pull_rate_setup");
+    for (int m = 0; m < BURST_MERGES; m++) begin
+      for (int k = 0; k < BURST_OWNERS; k++) void'(env.send(burst_owner(m, k), OP_ACQUIRE, burst_line(m), 0));
+    end
+    wait_quiet("pull rate setup");
+    for (int k = 0; k < BURST_OWNERS; k++) begin
+      for (int m = 0; m < BURST_MERGES; m++) begin
+        env.write_byte(burst_owner(m, k), burst_line(m), k * 8 + m % 8, 8'($urandom));
+        env.write_byte(burst_owner(m, k), burst_line(m), 32 + k * 8 + m % 8, 8'($urandom));
+        void'(env.send(burst_owner(m, k), OP_RELEASE, burst_line(m), 0));
+      end
+      wait_quiet("pull rate setup");
+    end
+
+    // Every answer is held until all PULLs are out, then offered back to back
+    start_case("pull_rate_burst");
+    env.hold_pull_answers = 1;
+    for (int m = 0; m < BURST_MERGES; m++) void'(env.send(burst_reader(m), OP_READ, burst_line(m), 0));
+    for (waited = 0; waited < 2000 && env.answer_queue.size() < BURST_MERGES * BURST_OWNERS; waited++) @(core_step);
+    if (env.answer_queue.size() != BURST_MERGES * BURST_OWNERS) begin
+      check_log::fail($sformatf("%0d owner answers owed, expected %0d", env.answer_queue.size(),
+                                BURST_MERGES * BURST_OWNERS));
+    end
+    cycles(8);
+    first_total           = env.pull_total;
+    offered               = 0;
+    refused               = 0;
+    env.hold_pull_answers = 0;
+    for (waited = 0; waited < 4 * BURST_BEATS && env.pull_total < first_total + BURST_BEATS; waited++) begin
+      @(core_step);
+      if (pull_valid) offered++;
+      if (pull_valid && !pull_ready) refused++;
+    end
+    $display("pull rate: %0d beats of bank %0d accepted in %0d cycles with an answer waiting, pull_ready low in %0d",
+             env.pull_total - first_total, BURST_BANK, offered, refused);
+    if (env.pull_total - first_total != BURST_BEATS) begin
+      check_log::fail($sformatf("%0d of %0d answer beats accepted", env.pull_total - first_total, BURST_BEATS));
+    end
+    if (refused != 0 || offered != BURST_BEATS) begin
+      check_log::fail($sformatf("pull_ready low in %0d of %0d cycles while an answer of bank %0d waited, expected one beat every cycle",
+                                refused, offered, BURST_BANK));
+    end
+    end_case();
+  endtask
+
+  // =================================================================
+  // ECC reports of lookups that find four words in error
+  // =================================================================
+
+  // Four regions fill the ways of one set, then each is released again
+  // after an injection, so its word is written with the error. Those four
+  // releases see 0, 1, 2 and 3 words in error, and every acquire after them
+  // sees all four, so ECC_ACQUIRES acquires count 4 * ECC_ACQUIRES + 6.
+  localparam int ECC_BANK     = 4;
+  localparam int ECC_ACQUIRES = 300;
+  localparam int ECC_EXPECTED = 4 * ECC_ACQUIRES + 6;
+
+  function automatic logic [37:0] ecc_way_line(int set_index, int way);
+    return region_line(ECC_BANK, set_index, 24'hD600 + way);
+  endfunction
+
+  task automatic ecc_four_words(int set_index, bit double_error);
+    logic [37:0] line;
+    int          l2;
+    for (int way = 0; way < NUM_WAYS; way++) request_wait(2, OP_RELEASE, ecc_way_line(set_index, way));
+    for (int way = 0; way < NUM_WAYS; way++) begin
+      reg_write(ADDR_ECC_INJECT, inject_word(ECC_BANK, 3 + 7 * way, 40 + way, double_error));
+      snapshot_settle();
+      request_wait(2, OP_RELEASE, ecc_way_line(set_index, way));
+
+      // A word with a fatal error is a free way, so its region is no longer tracked
+      if (double_error) env.model.remove_region(region_of(ecc_way_line(set_index, way)));
+    end
+
+    // Acquires from both request ports at full rate
+    for (int n = 0; n < ECC_ACQUIRES; n++) begin
+      l2   = 3 + n % 13;
+      line = ecc_way_line(set_index, n % NUM_WAYS);
+      void'(env.send(l2, OP_ACQUIRE, line, env.seen_of(l2, line)));
+    end
+    wait_quiet("ecc acquires");
+    snapshot_settle();
+  endtask
+
+  task automatic test_ecc_count();
+    start_case("ecc_count_single");
+    ecc_four_words(8'h77, 0);
+    reg_expect(ADDR_ECC_CORRECTED, ECC_EXPECTED, "single errors in four ways, 300 acquires");
+    reg_expect(ADDR_ECC_FATAL, 0, "single errors in four ways, 300 acquires");
+    end_case();
+
+    start_case("ecc_count_double");
+    ecc_four_words(8'h78, 1);
+    reg_expect(ADDR_ECC_FATAL, ECC_EXPECTED, "double errors in four ways, 300 acquires");
+    reg_expect(ADDR_ECC_CORRECTED, ECC_EXPECTED, "double errors in another set");
+    end_case();
   endtask
 
   // =================================================================

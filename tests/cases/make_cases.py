@@ -201,6 +201,27 @@ def writer_cases(w):
         w.request(l2, RELEASE, g, seen=0)
     w.request(15, RELEASE, g, seen=0)
 
+    # L2 4 releases again after writing X = 1, so its owner recall of L2 7
+    # keeps the count, and L2 2's release, ordered after X = 1 through its
+    # acquire, recalls L2 4 before L2 2 writes X = 2
+    r = line_address(5, 0x26, 0x2B006)
+    w.case("owner_recall_by_an_owner_keeps_count")
+    w.request(4, ACQUIRE, r)
+    w.request(7, ACQUIRE, r)
+    w.write(4, r, 10, 0x01)
+    w.request(4, RELEASE, r)
+    w.write(7, r, 40, 0x5C)
+    w.request(7, RELEASE, r)
+    w.request(2, ACQUIRE, r)
+    w.request(4, RELEASE, r)
+    w.request(2, RELEASE, r)
+    w.write(2, r, 10, 0x02)
+    w.request(2, RELEASE, r)
+    w.request(9, ACQUIRE, r)
+    w.request(9, READ, r)
+    for index in (10, 40):
+        w.read_value(9, r, index)
+
     h = line_address(2, 0x25, 0x2B005)
     w.case("same_cycle_lane_zero_first")
     w.same_cycle((0, RELEASE, h, 0), (1, RELEASE, h, 0))
