@@ -869,8 +869,12 @@ ruleset s: Slot do
     case OWNER_RECALL:
       first := entry[s].seen = directory.version;
       directory.version := directory.version + 1;
+      if !directory.owners[a] then
+        directory.count := 1;
+      elsif directory.count < COUNT_MAX then
+        directory.count := directory.count + 1;
+      end;
       for b: L2 do directory.owners[b] := (b = a); end;
-      directory.count := 1;
       publish(a, r);
       became_owner(a, r);
       answer(a, REL_ACK, r, first, true);

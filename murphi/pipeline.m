@@ -312,7 +312,13 @@ begin
       assert stage2.ways[w_way].valid & stage2.ways[w_way].region = q.region "replayed way lost its region";
       w_word.version := stage2.ways[w_way].version + 1;
       w_word.owners := only;
-      w_word.count := 1;
+      if !stage2.ways[w_way].owners[q.source] then
+        w_word.count := 1;
+      elsif stage2.ways[w_way].count < COUNT_MAX then
+        w_word.count := stage2.ways[w_way].count + 1;
+      else
+        w_word.count := stage2.ways[w_way].count;
+      end;
     end;
     release := true;
     push_response(REL_ACK, q.source, only, 0);

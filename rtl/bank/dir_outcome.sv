@@ -247,12 +247,14 @@ module dir_outcome
           response_flag_a  = replay_flag;
           write_count      = 4'd1;
         end
+        // A releaser that was already an owner keeps the dirty bytes of
+        // its earlier releases, so the count goes on rather than restart.
         default: begin
           response_version = entry_next_version;
           response_owners  = source_bit;
           response_flag_a  = replay_flag;
           response_flag_b  = 1'b1;
-          write_count      = 4'd1;
+          write_count      = |(entry_owners & source_bit) ? entry_next_count : 4'd1;
         end
       endcase
     end else if (held) begin
