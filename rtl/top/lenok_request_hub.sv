@@ -39,11 +39,14 @@ module lenok_request_hub
   logic [2:0]           bank0;
   logic [2:0]           bank1;
   logic                 same_bank;
+  logic                 contest;
+  logic                 lane1_turn;
   logic                 go0;
   logic                 go1;
   logic [NUM_BANKS-1:0] credit_return;
   logic [NUM_BANKS-1:0] credit_one;
   logic [NUM_BANKS-1:0] credit_two;
+  logic [NUM_BANKS-1:0] turn;
   logic [3:0]           credit_count [NUM_BANKS];
 
   // Lanes
@@ -78,12 +81,26 @@ module lenok_request_hub
   );
 
   // Dispatch
-  // Lane 0 takes the first credit when both lanes want one bank.
-  assign bank0     = candidate0_msg[BANK_LSB +: 3];
-  assign bank1     = candidate1_msg[BANK_LSB +: 3];
-  assign same_bank = candidate0_valid && bank0 == bank1;
-  assign go0       = candidate0_valid & credit_one[bank0];
-  assign go1       = candidate1_valid & (same_bank ? credit_two[bank1] : credit_one[bank1]);
+  // When both lanes want a bank that has one credit, the lanes take turns
+  // for it, so that a flood from one port cannot hold the other back. With
+  // two credits both go, and lane 0's request is first in the bank.
+  assign bank0      = candidate0_msg[BANK_LSB +: 3];
+  assign bank1      = candidate1_msg[BANK_LSB +: 3];
+  assign same_bank  = candidate0_valid && candidate1_valid && bank0 == bank1;
+  assign contest    = same_bank & credit_one[bank0] & ~credit_two[bank0];
+  assign lane1_turn = turn[bank0];
+  assign go0        = candidate0_valid & credit_one[bank0] & ~(contest & lane1_turn);
+  assign go1        = candidate1_valid & (same_bank ? credit_two[bank1] | (contest & lane1_turn)
+                                                    : credit_one[bank1]);
+
+  // Turn of each bank, passed on at every contest for its last credit
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn <= '0;
+    end else if (contest) begin
+      turn[bank0] <= ~lane1_turn;
+    end
+  end
 
   // Bank credits
   always_ff @(posedge clk) begin
