@@ -21,7 +21,7 @@ package lenok_pkg;
   // Credits across the bank boundary
   localparam int REQ_QUEUE_DEPTH   = 8;
   localparam int RSP_FIFO_DEPTH    = 2;
-  localparam int PULL_FIFO_DEPTH   = 4;
+  localparam int PULL_FIFO_DEPTH   = 5;
   localparam int REPLY_FIFO_DEPTH  = 2;
 
   // Request codes
