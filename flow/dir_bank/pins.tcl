@@ -35,7 +35,7 @@ foreach name {in_pull_valid in_pull_tag* in_pull_beat in_pull_last in_pull_done 
 
 # Error injection, status and scan
 foreach name {in_inject_valid in_inject_bank* in_inject_bit_a* in_inject_bit_b* in_inject_double
-              out_ecc_corrected out_ecc_fatal out_ready scan_en scan_in* scan_out*} {
+              out_ecc_corrected* out_ecc_fatal* out_ready scan_en scan_in* scan_out*} {
   lappend south {*}[pin_bits $name]
 }
 

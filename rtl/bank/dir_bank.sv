@@ -58,8 +58,8 @@ module dir_bank
   input  logic                  in_inject_double,
 
   // Status
-  output logic                  out_ecc_corrected,
-  output logic                  out_ecc_fatal,
+  output logic [2:0]            out_ecc_corrected,
+  output logic [2:0]            out_ecc_fatal,
   output logic                  out_ready,
 
   // Scan

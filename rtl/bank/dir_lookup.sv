@@ -55,8 +55,8 @@ module dir_lookup
   input  logic [5:0]                in_inject_bit_a,
   input  logic [5:0]                in_inject_bit_b,
   input  logic                      in_inject_double,
-  output logic                      out_ecc_corrected,
-  output logic                      out_ecc_fatal,
+  output logic [2:0]                out_ecc_corrected,
+  output logic [2:0]                out_ecc_fatal,
   output logic                      out_ready
 );
 
@@ -166,8 +166,6 @@ module dir_lookup
   logic                      armed_double;
 
   // Error reports
-  logic [2:0]                corrected_pending;
-  logic [2:0]                fatal_pending;
   logic [2:0]                corrected_found;
   logic [2:0]                fatal_found;
 
@@ -471,7 +469,7 @@ module dir_lookup
     end
   end
 
-  // Every way word decoded by a lookup counts, one pulse a cycle
+  // Words in error found by each lookup, up to four of each kind
   always_comb begin
     corrected_found = '0;
     fatal_found     = '0;
@@ -483,23 +481,12 @@ module dir_lookup
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      corrected_pending <= '0;
-      fatal_pending     <= '0;
-      out_ecc_corrected <= 1'b0;
-      out_ecc_fatal     <= 1'b0;
+      out_ecc_corrected <= '0;
+      out_ecc_fatal     <= '0;
     end else begin
-      corrected_pending <= pending_next(corrected_pending, corrected_found);
-      fatal_pending     <= pending_next(fatal_pending, fatal_found);
-      out_ecc_corrected <= (corrected_pending != '0);
-      out_ecc_fatal     <= (fatal_pending != '0);
+      out_ecc_corrected <= corrected_found;
+      out_ecc_fatal     <= fatal_found;
     end
   end
-
-  // Pending reports saturate at seven
-  function automatic logic [2:0] pending_next(input logic [2:0] pending, input logic [2:0] found);
-    logic [3:0] total;
-    total = {1'b0, pending} + {1'b0, found} - {3'b000, (pending != '0)};
-    return (total > 4'd7) ? 3'd7 : total[2:0];
-  endfunction
 
 endmodule

@@ -15,8 +15,8 @@ module lenok_core_status
   input  logic [1:0]           retry_event,
   input  logic                 pull_event,
   input  logic                 reply_event,
-  input  logic [NUM_BANKS-1:0] bank_ecc_corrected,
-  input  logic [NUM_BANKS-1:0] bank_ecc_fatal,
+  input  logic [NUM_BANKS-1:0][2:0] bank_ecc_corrected,
+  input  logic [NUM_BANKS-1:0][2:0] bank_ecc_fatal,
   input  logic                 banks_ready,
 
   // Snapshot handshake with the register block
@@ -45,10 +45,12 @@ module lenok_core_status
 
   // Counter order: ECC_CORRECTED, ECC_FATAL, REQ, RSP, PULL, REPLY, RETRY
   logic [6:0][31:0]     count;
-  logic [NUM_BANKS-1:0] corrected;
-  logic [NUM_BANKS-1:0] fatal;
-  logic [3:0]           corrected_total;
-  logic [3:0]           fatal_total;
+  logic [NUM_BANKS-1:0][2:0] corrected;
+  logic [NUM_BANKS-1:0][2:0] fatal;
+  logic [5:0]           corrected_total;
+  logic [5:0]           fatal_total;
+  logic [5:0]           corrected_added;
+  logic [5:0]           fatal_added;
   logic [32:0]          corrected_sum;
   logic [32:0]          fatal_sum;
   logic                 snapshot_sync;
@@ -107,7 +109,7 @@ module lenok_core_status
     end
   end
 
-  // Error pulses from the banks
+  // Error reports from the banks, up to four of each kind a cycle each
   always_ff @(posedge clk) begin
     if (rst) begin
       corrected <= '0;
@@ -119,16 +121,26 @@ module lenok_core_status
   end
 
   always_comb begin
-    corrected_total = 4'd0;
-    fatal_total     = 4'd0;
+    corrected_total = 6'd0;
+    fatal_total     = 6'd0;
     for (int k = 0; k < NUM_BANKS; k++) begin
       corrected_total = corrected_total + {3'd0, corrected[k]};
       fatal_total     = fatal_total + {3'd0, fatal[k]};
     end
   end
 
-  assign corrected_sum = {1'b0, count[0]} + {29'd0, corrected_total};
-  assign fatal_sum     = {1'b0, count[1]} + {29'd0, fatal_total};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      corrected_added <= '0;
+      fatal_added     <= '0;
+    end else begin
+      corrected_added <= corrected_total;
+      fatal_added     <= fatal_total;
+    end
+  end
+
+  assign corrected_sum = {1'b0, count[0]} + {27'd0, corrected_added};
+  assign fatal_sum     = {1'b0, count[1]} + {27'd0, fatal_added};
 
   // Saturating error counters
   always_ff @(posedge clk) begin

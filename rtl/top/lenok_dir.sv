@@ -109,8 +109,8 @@ module lenok_dir
   logic [NUM_BANKS-1:0] bank_reply_valid;
   logic [344:0]         bank_reply_record [NUM_BANKS];
   logic [NUM_BANKS-1:0] bank_reply_credit;
-  logic [NUM_BANKS-1:0] bank_ecc_corrected;
-  logic [NUM_BANKS-1:0] bank_ecc_fatal;
+  logic [NUM_BANKS-1:0][2:0] bank_ecc_corrected;
+  logic [NUM_BANKS-1:0][2:0] bank_ecc_fatal;
   logic [NUM_BANKS-1:0] bank_ready;
   logic [8:0][7:0]      scan_thread;
 
