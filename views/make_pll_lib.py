@@ -14,6 +14,10 @@ corners = {
 slews = [10, 80, 320]
 loads = [1.44, 11.52, 46.08]
 
+# clk_out transition by load, the same at every corner
+edge_loads  = [1.44, 20, 40]
+edge_values = [30, 30, 45]
+
 def table(fn):
     rows = [", ".join(f"{fn(s, c):.1f}" for c in loads) for s in slews]
     return rows
@@ -86,6 +90,10 @@ for key, c in corners.items():
     L.append(f'    index_1 ("{", ".join(str(s) for s in slews)}");')
     L.append(f'    index_2 ("{", ".join(str(x) for x in loads)}");')
     L.append("  }")
+    L.append("  lu_table_template (pll_edge_3) {")
+    L.append("    variable_1 : total_output_net_capacitance;")
+    L.append(f'    index_1 ("{", ".join(str(x) for x in edge_loads)}");')
+    L.append("  }")
     L.append("")
     for bus, width in (("fbdiv", 7), ("postdiv", 2)):
         L.append(f"  type (pll_{bus}) {{")
@@ -155,12 +163,27 @@ for key, c in corners.items():
             L.append("      }")
         L.append("    }")
     L.append("")
-    L.append("    /* Output clock, a clock source with no arc from any input */")
+    L.append("    /* Output clock. The arc from ref_clk only gives clk_out the")
+    L.append("       datasheet's transition, 30 ps up to 20 fF. core_clk is created")
+    L.append("       on clk_out, which stops ref_clk there, so its delay of 0 is")
+    L.append("       never timed. */")
     L.append("    pin (clk_out) {")
     L.append("      direction          : output;")
     L.append("      max_capacitance    : 40;")
     L.append('      related_power_pin  : "VDD";')
     L.append('      related_ground_pin : "VSS";')
+    L.append("      timing () {")
+    L.append('        related_pin  : "ref_clk";')
+    L.append("        timing_type  : combinational;")
+    L.append("        timing_sense : positive_unate;")
+    L.append('        cell_rise (scalar) { values ("0"); }')
+    L.append('        cell_fall (scalar) { values ("0"); }')
+    for edge in ("rise_transition", "fall_transition"):
+        L.append(f"        {edge} (pll_edge_3) {{")
+        L.append(f'          index_1 ("{", ".join(str(x) for x in edge_loads)}");')
+        L.append(f'          values ("{", ".join(str(x) for x in edge_values)}");')
+        L.append("        }")
+    L.append("      }")
     L.append("    }")
     L.append("")
     L.append("    /* Lock falls at once when reset_n falls. Its rise follows the")
