@@ -12,7 +12,7 @@ Every L2 in the package has an identifier from 0 to 15. L2 ``n`` sends requests 
 2 Ports
 =======
 
-The ports are listed in the following table. Core-domain ports are timed from ``core_clk``, which is generated inside the slice and leaves it on ``core_clk_north`` and ``core_clk_east`` (section 10). Every valid/ready port transfers on a core clock edge where both are 1. Once a valid is asserted it stays asserted, with its data unchanged, until the transfer. The one exception is a core reset, which drops ``rsp0_valid``, ``rsp1_valid`` and ``reply_valid`` at once without a transfer (section 7).
+The ports are listed in the following table. Core-domain ports are timed from ``core_clk``, which is generated inside the slice and leaves it on ``core_clk_north`` and ``core_clk_east`` (section 10). Every valid/ready port transfers on a core clock edge where both are 1. Once a valid is asserted it stays asserted, with its data unchanged, until the transfer. The one exception is a core reset, at which the slice drops ``rsp0_valid``, ``rsp1_valid`` and ``reply_valid`` at once without a transfer (section 7), and the L2s drop ``pull_valid`` and every answer that they owed.
 
 =========================  =====  ===  ===========  =========================================================
 Port                       Width  Dir  Domain       Description
@@ -286,14 +286,14 @@ Each bank has ``IFT_DEPTH`` in-flight entries (24 in this release). An entry hol
      - PULL to each L2 in ``others``
      - beat 1 of the reply has been accepted at the reply port
 
-An eviction uses one entry, which holds both the victim and the released region. The victim is the first valid way of the set that no entry holds, searched from a per-bank pointer that moves to the victim's way plus one after each eviction. A release that finds no free way and no victim outside the in-flight entries is answered RETRY.
+An eviction uses one entry, which holds both the victim and the released region. The victim is the first valid way of the set that no entry holds, searched from a per-bank pointer that moves to the victim's way plus one after each eviction. The pointer is way 0 after a core reset. The victim search sees the held ways one cycle earlier than the free entries, so an entry that has just ended can still keep its way from being the victim while its entry number can already be given to the eviction. When the release does not wait in the slice, this is the case for a RELEASE that evicts and is accepted two cycles before beat 1 of a merged reply of its set is accepted. Its RECALLs can then carry the merge's entry number, and the victim is a way other than the merged region's. A release that finds no free way and no victim outside the in-flight entries is answered RETRY.
 
 4.5 Rules for the L2s
 ---------------------
 
-The slice's correctness rests on the following rules, which every L2 keeps. The protocol models check them (design specification, section 12), and each rule below was needed to pass one of their checks.
+The slice's correctness rests on the following rules, which every L2 keeps. The protocol models check them (design specification, section 12), and each rule below was needed to pass one of their checks. The one exception is the loss of permission at a software acquire, which the message model, whose directory holds one region at a time, does not exercise.
 
-* An L2 writes to a region only while it holds write permission. It gains it from an acquire answer that lists no owner other than itself, or from a REL_ACK. It loses it at any RECALL of the region and at any acquire answer that lists an owner other than itself. A release that carries no dirty bytes is allowed and serves to gain permission.
+* An L2 writes to a region only while it holds write permission. It gains it from an acquire answer that lists no owner other than itself, or from a REL_ACK. It loses it at any RECALL of the region and at any acquire answer that lists an owner other than itself. A release that carries no dirty bytes is allowed and serves to gain permission. Synchronization is per region. An L2 loses write permission of every region at each acquire that its software performs, and from then on it writes a region only once it has acquired that region again.
 * On REL_ACK the L2 adopts ``version`` only if ``flag_a`` is 1, and otherwise keeps its previous one. An L2 that receives a RECALL with ``flag_a`` = 1 while its RELEASE of that region is outstanding does not adopt the version of that release's REL_ACK. On an acquire answer it adopts ``version``. On ACQ_STALE it drops every clean line of the region and keeps its dirty bytes. On a RECALL with ``flag_a`` = 1 it drops every line of the region and adopts 0.
 * An L2 answers every PULL and RECALL (3.3) and every FORWARD, and accepts responses whether or not its own requests can be sent. It answers a PULL, FORWARD or RECALL of a region only after every write-back of that region that it started, capacity evictions included, has reached memory. A FORWARD is answered with the owner's dirty bytes of the line only, or by sending the requester to memory when it has none, and the requester takes every other byte from memory.
 * A reader keeps its own dirty bytes over reply, forward and memory data, and reads memory through its own write-back buffer. The merged reply of a read can reach the requester after a later FORWARD to it, because a merge ends when its reply is accepted at the port.
@@ -371,7 +371,7 @@ Requests meet on one region, one bank, one port or one in-flight entry, and rese
      - The scoreboard checks this order in every run for messages caused by requests of one port, except the acknowledgement of a replayed release. No check covers the order of messages to one L2 caused by requests of both ports.
    * - O-15
      - Messages of several banks for one response port
-     - Each port takes the banks' stored messages in turn, starting after the bank that it served last. A message that arrives alone while nothing is stored for the port goes straight to it. The order between banks is otherwise free.
+     - Each port takes the banks' stored messages in turn, in ascending bank order, from 7 back to 0, starting after the bank that it served last. A message that arrives alone while nothing is stored for the port goes straight to it. The order between banks is otherwise free.
      - test=inflight, case response_rotation.
    * - O-16
      - One message for several L2s (RECALL, PULL)
@@ -403,11 +403,11 @@ Requests meet on one region, one bank, one port or one in-flight entry, and rese
      - test=core_reset, case core_reset_mid_traffic (ports checked idle at every fabric edge of the reset, both held requests taken in the first ready cycle), and test=both_resets.
    * - O-23
      - Core reset during AHB accesses
-     - Transfers complete with zero wait states. ``STATUS`` reads 0 in both fields and every counter reads 0 while the core is in reset. After the reset the counters start again from 0.
+     - Transfers complete with zero wait states. ``STATUS`` reads 0 in both fields and every counter reads 0 while the core is in reset. They read 0 in every read whose address phase is sampled on the third rising edge of ``fabric_clk`` after ``core_rst_n`` falls or later, or on the fourth because the fall is asynchronous, and an earlier read can return the values from before the reset. After the reset the counters start again from 0.
      - test=core_reset, case core_reset_during_ahb_reads.
    * - O-24
      - Fabric reset during traffic and AHB accesses
-     - The core and the PLL run on. A transfer in progress is dropped, and no transfer is taken while ``ahb_hresetn`` is low. ``PLL_DIV`` returns to its reset value without effect on the running PLL. Counters and ``STATUS.core_ready`` read 0 until the next snapshot, which returns the core's counts, because a fabric reset does not clear them. The first transfer after the release is taken.
+     - The core and the PLL run on. A transfer in progress is dropped, and no transfer is taken while ``ahb_hresetn`` is low. ``PLL_DIV`` returns to its reset value without effect on the running PLL. Counters and ``STATUS.core_ready`` read 0 until the next snapshot, which returns the core's counts, because a fabric reset does not clear them. ``STATUS.pll_lock`` is not reset by ``ahb_hresetn`` and goes on showing the PLL's lock. The first transfer after the release is taken.
      - test=fabric_reset, cases fabric_reset_first_transfer, fabric_reset_refuses_transfers, pll_div_write_and_fabric_reset_while_locked and fabric_reset_through_snapshot_refresh.
    * - O-25
      - Either reset during an ECC_CLEAR or ECC_INJECT crossing
@@ -423,7 +423,7 @@ Requests meet on one region, one bank, one port or one in-flight entry, and rese
      - No case or model covers it.
    * - O-28
      - An ECC injection and the bank's directory writes
-     - The injection acts on the next directory word that its bank writes after it reaches the bank, never on the reset clear. A new injection replaces one that its bank has not yet applied.
+     - The injection acts on the next directory word that its bank writes after it reaches the bank, never on the reset clear. A new injection replaces one that its bank has not yet applied. A bank writes one directory word for every REL_ACK that it sends and for every CLEAN of a region in the directory, whether or not the sender is an owner. These are the REL_ACKs of an allocation, a sole owner, a concurrent release and every replayed release, and the replay of an eviction writes the new region over the victim. ACQUIRE, READ, RETRY and the start of a recall write none.
      - test=registers, cases ecc_injection_names_its_bank and ecc_one_injection_per_write. No case writes two injections for one bank before a directory write.
    * - O-29
      - A response message or reply beat that its port's ready holds back
@@ -435,7 +435,7 @@ What each Murphi model leaves out is stated in the Lenok-DIR design specificatio
 6 Registers
 ===========
 
-The register block is an AHB-Lite slave on ``fabric_clk`` with zero wait states. Only 32-bit transfers (``ahb_hsize`` = 2) to word-aligned addresses of the table are accepted. Any other transfer gets a two-cycle ERROR response and has no effect. Reads never wait for the core clock and complete while the core is in reset. Core-domain values are read from a snapshot that is refreshed continuously, at most 40 fabric cycles old while the core clock runs at 900 MHz, and all 0 after a core reset until the first refresh. Reads of write-only registers return 0, and writes to read-only registers are ignored with an OKAY response.
+The register block is an AHB-Lite slave on ``fabric_clk`` with zero wait states. Only 32-bit transfers (``ahb_hsize`` = 2) to word-aligned addresses of the table are accepted. Any other transfer gets a two-cycle ERROR response and has no effect. Reads never wait for the core clock and complete while the core is in reset. Core-domain values are read from a snapshot that is refreshed continuously, at most 40 fabric cycles old while the core clock runs at 900 MHz, and all 0 after a core reset until the first refresh. Reads of write-only registers return 0, and writes to read-only registers are ignored with an OKAY response. Bits that the table does not name read 0, and writes to them are ignored.
 
 The registers are listed in the following table.
 
@@ -456,7 +456,7 @@ Offset   Name             Access  Reset         Fields
 0x030    RETRY_COUNT      RO      0             RETRY responses sent, wrapping
 =======  ===============  ======  ============  ================================================================
 
-An injection flips bit ``bit_a`` (and ``bit_b`` when ``double`` is 1) of the next directory word that the named bank writes after the injection reaches it. Every lookup of the word's set counts one corrected or one fatal error for it until the word is written again. A corrected word is used as corrected. A word with a fatal error is treated as a free way, so its region is no longer tracked, and system software must then apply a core reset with the rule of section 4.5. Clear and inject act at most once per write. A write to ECC_CLEAR or ECC_INJECT while the previous write to the same register is not yet acknowledged by the core gets the ERROR response, and software writes it again. The core acknowledges a clear or an injection only once it is in effect in every bank, so once a later write to ECC_INJECT has been taken without ERROR, the earlier injection is armed in its bank. A write while ``core_ready`` is 0 has no effect. ECC_CORRECTED and ECC_FATAL saturate at 0xFFFF_FFFF and the event counters wrap. Where register accesses meet traffic, a reset or each other, the outcome is given in section 5 (O-18 to O-21 and O-23 to O-25).
+An injection flips bit ``bit_a`` (and ``bit_b`` when ``double`` is 1) of the next directory word that the named bank writes after the injection reaches it. With ``double`` = 1 and ``bit_b`` equal to ``bit_a`` that one bit is flipped, so the word reads as corrected. The requests that write a directory word are listed in section 5, O-28. Every lookup of the word's set counts one corrected or one fatal error for it until the word is written again. A corrected word is used as corrected. A word with a fatal error is treated as a free way, so its region is no longer tracked, and system software must then apply a core reset with the rule of section 4.5. Clear and inject act at most once per write. A write to ECC_CLEAR or ECC_INJECT while the previous write to the same register is not yet acknowledged by the core gets the ERROR response, and software writes it again. The core acknowledges a clear or an injection only once it is in effect in every bank, so once a later write to ECC_INJECT has been taken without ERROR, the earlier injection is armed in its bank. A write while ``core_ready`` is 0 has no effect. ECC_CORRECTED and ECC_FATAL saturate at 0xFFFF_FFFF and the event counters wrap. Where register accesses meet traffic, a reset or each other, the outcome is given in section 5 (O-18 to O-21 and O-23 to O-25).
 
 7 Resets
 ========
@@ -475,7 +475,7 @@ The two resets and their effects are listed in the following table.
      - Asynchronous assertion. Every core port's valid and ready fall at once, also while the core clock is stopped. The PLL restarts and takes ``PLL_DIV``. The directory, in-flight entries, queues and counters are cleared. ``pull_ready`` rises when the core leaves reset. Both request ports become ready on the 278th rising edge of the core clock after PLL lock, or on the 279th because lock is asynchronous. The count covers the lock synchronizer, 16 cycles, the 256-cycle directory clear and the ready pipeline. AHB transfers continue and read ``core_ready`` = 0.
    * - ``ahb_hresetn``
      - 2 ``fabric_clk`` cycles
-     - Registers return to their reset values and a transfer in progress is dropped. The counters and ``STATUS.core_ready`` read 0 until the next snapshot, and the core's counts are not cleared. The first transfer after release is taken. The core and the PLL run on, and the new ``PLL_DIV`` value takes effect only at the next core reset.
+     - Registers other than ``STATUS.pll_lock`` return to their reset values and a transfer in progress is dropped. The counters and ``STATUS.core_ready`` read 0 until the next snapshot, and the core's counts are not cleared. The first transfer after release is taken. The core and the PLL run on, and the new ``PLL_DIV`` value takes effect only at the next core reset.
 
 No port accepts a transfer while the logic behind it is in reset. After a core reset the rule of section 4.5 applies. The bench runs each reset at its minimum length, alone, together and in mid-traffic, with an access in the first cycle after it (section 5, O-22 to O-26).
 

@@ -179,7 +179,7 @@ The bank's own timing at its boundary is given in the following table, in edges 
 =======================================  ==========================================================
 Event                                    Timing
 =======================================  ==========================================================
-``out_ready`` after reset                Rises 257 edges after the first edge with ``rst`` = 0
+``out_ready`` after reset                Rises on the 257th edge, counting the first edge with ``rst`` = 0 as the first
 Reply after the last owner answer        Beat 0 driven at edge P + 3 when the last pull beat is captured at edge P
 Credit return                            One cycle after the pop
 =======================================  ==========================================================
@@ -197,7 +197,7 @@ Each request lane of the hub captures its port into one of two input slots, so i
 4.2 Response arbitration
 ------------------------
 
-The hub keeps, for each bank, one two-entry FIFO per response port. Each response port takes one message per cycle from the eight FIFOs by round-robin into its port register and returns a credit to the bank for each message taken. A message that arrives alone while nothing is stored for its port goes straight to the port register. Messages from one bank to one L2 keep their order because they share one FIFO. L2s accept responses independently of their own requests (interface specification, section 4.5), so the response ports never wait on the request ports.
+The hub keeps, for each bank, one two-entry FIFO per response port. Each response port takes one message per cycle from the eight FIFOs by round-robin in ascending bank order, from 7 back to 0, into its port register and returns a credit to the bank for each message taken. A message that arrives alone while nothing is stored for its port goes straight to the port register. Messages from one bank to one L2 keep their order because they share one FIFO. L2s accept responses independently of their own requests (interface specification, section 4.5), so the response ports never wait on the request ports.
 
 4.3 Data hub and reply chain
 ----------------------------
@@ -297,7 +297,7 @@ Step  Event                                                                     
 2     ``core_rst_n`` high, PLL takes ``PLL_DIV`` and starts to lock               lock time of the core_pll datasheet
 3     PLL lock synchronized into the core domain                                  2 core cycles
 4     Settle count of 16 cycles, then the registered ``rst`` falls                17 core cycles, ``rst`` low 19 cycles after lock
-5     Directory clear, then ``out_ready`` of every bank rises                     257 core cycles after the first edge with ``rst`` low
+5     Directory clear, then ``out_ready`` of every bank rises                     On the 257th core edge, counting the first edge with ``rst`` low as the first
 6     Hub sees every ``out_ready``, request ports ready                           278 core cycles after lock
 ====  ==========================================================================  ============================================
 
