@@ -306,7 +306,7 @@ The bank's Liberty views                           Made from the bank's timing, 
 Flat timing and the top's sign-off slack           Include the SRAM paths, and so-top-7 times the banks by their Liberty views
 Bank and slice power, all IR drops                 Analysis powers of the SRAMs and the PLL's stated current
 PLL supply drop                                    The PLL's abstract, whose pins stand for a layout that the slice does not hold
-PLL timing                                         Liberty views written for the abstract, with no arc to ``clk_out``
+PLL timing                                         Liberty views written for the abstract, whose only arc to ``clk_out`` gives its stated transition
 Top DRC and LVS                                    ``core_pll`` is a black box and ``dir_bank`` is traced to its pins
 =================================================  ===================================================================
 

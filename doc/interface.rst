@@ -213,7 +213,7 @@ A request whose region is held by an in-flight entry (4.4) is answered RETRY, an
      - ``V`` + 1, owners = {src}, ``C`` + 1 (1 if owners was empty). REL_ACK, ``flag_a`` = (``seen`` = ``V``)
    * - RELEASE
      - ``others`` not empty, ``C`` = 15 or ``seen`` > ``V`` - ``C``
-     - owner recall (4.4), then ``V`` + 1, owners = {src}, ``C`` = 1. REL_ACK, ``flag_a`` = (``seen`` = ``V``), ``flag_b`` = 1
+     - owner recall (4.4), then ``V`` + 1, owners = {src}, ``C`` + 1 when src was an owner (``C`` = 15 stays 15), else ``C`` = 1. REL_ACK, ``flag_a`` = (``seen`` = ``V``), ``flag_b`` = 1
    * - RELEASE
      - ``others`` not empty, ``C`` < 15, ``seen`` <= ``V`` - ``C``
      - ``V`` + 1, src added to owners, ``C`` + 1. REL_ACK, ``flag_a`` = 0
@@ -235,7 +235,7 @@ A request whose region is held by an in-flight entry (4.4) is answered RETRY, an
 
 After an eviction the release is performed as an allocation, so its REL_ACK has ``flag_b`` = 0.
 
-``V`` - ``C`` is the version just before the current owner set's first release. A release whose ``seen`` is above it may have observed that owner set's writes, so their dirty bytes must reach memory before its own can. A release at or below it is concurrent with them. A saturated count is always treated as observed.
+``V`` - ``C`` is the version just before the current owner set's first release. A release whose ``seen`` is above it may have observed that owner set's writes, so their dirty bytes must reach memory before its own can. A release at or below it is concurrent with them. A saturated count is always treated as observed. An owner recall writes back only the other owners. A releaser that was already an owner keeps the dirty bytes of its earlier releases, which may be as old as the owner set's first release, so its count goes on and ``V`` - ``C`` is unchanged.
 
 Every row of the table is a directed case of the testbench (``tests/cases/``, run as ``test=directed``), whose expected messages are written by the reference model. The cases are listed in the following table.
 
@@ -323,7 +323,7 @@ Requests meet on one region, one bank, one port or one in-flight entry, and rese
      - test=inflight, case flood_each_bank (every request credit of one bank in use, every request answered). The order is free, so nothing else is checked.
    * - O-3
      - The oldest waiting requests of both request ports name one bank
-     - Sent in one cycle when the bank has two free request queue entries, with port 0's performed first. With one free entry, port 0's is sent first. In every other case the order between the ports is free.
+     - Sent in one cycle when the bank has two free request queue entries, with port 0's performed first. With one free entry the ports take turns for it: each time both wait for one bank's last free entry, the port that was not sent at the previous such wait for that bank is sent, port 0 first after a core reset. A request is therefore sent at the latest with the second entry that its bank frees while the other port floods it. In every other case the order between the ports is free.
      - test=directed, case same_cycle_lane_zero_first. The scoreboard applies port 0 first only to requests accepted in one cycle for one set. No case makes both ports wait for a single free entry.
    * - O-4
      - Requests of both request ports for one region
@@ -375,7 +375,7 @@ Requests meet on one region, one bank, one port or one in-flight entry, and rese
      - test=inflight, case response_rotation.
    * - O-16
      - One message for several L2s (RECALL, PULL)
-     - Each response port sends it to its L2s lowest first, one a cycle, and sends none of the bank's later messages on that port before the last one.
+     - Each response port sends it to its L2s lowest first, at most one a cycle and at the rate of O-17, and sends none of the bank's later messages on that port before the last one.
      - The scoreboard checks that every named L2 gets it. No case checks the lowest-first order.
    * - O-17
      - Traffic of one bank against its credits

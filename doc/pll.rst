@@ -79,7 +79,7 @@ Lock time after ``reset_n`` rises                   20 cycles    Of ``ref_clk``
 ``clk_out`` jitter                                  within the   33 ps of setup uncertainty
                                                     uncertainty  on ``core_clk``
 ``clk_out`` load                                    40 fF max
-``clk_out`` transition at 20 fF                     30 ps max    Not in the Liberty views
+``clk_out`` transition at 20 fF                     30 ps max    In the Liberty views
 ==================================================  ===========  ==========================
 
 4 Timing views
@@ -97,7 +97,7 @@ FF      ``core_pll_ff.lib``    0.77 V     0 C          PVT_0P77V_0C      2.31 mW
 
 The cell has an area of 750 um2. Its input capacitances are 1.2 fF on ``ref_clk``, 0.8 fF on ``reset_n`` and 0.6 fF on each divider bit.
 
-The views hold one timing arc, from ``reset_n`` falling to ``lock`` falling. ``clk_out`` has no arc from any input, because it is a clock source. The constraints create ``core_clk`` on ``u_pll/clk_out``. ``lock`` has no arc from a clock, because its rise follows the loop and is asynchronous to every clock of the slice. The divider inputs have a setup and a hold check against ``reset_n`` rising with no margin, so that the paths into them end at the PLL and carry the exception below. The 20 ns of setup and hold in the table above are kept by the reset sequence (``PLL_DIV`` is written before ``core_rst_n`` is released), which no timing run can check.
+The views hold two timing arcs. One runs from ``reset_n`` falling to ``lock`` falling. The other runs from ``ref_clk`` to ``clk_out`` and carries only the output transition, 30 ps up to 20 fF and 45 ps at the 40 fF maximum in every corner, with a delay of 0. The constraints create ``core_clk`` on ``u_pll/clk_out``, which stops ``ref_clk`` there, so that delay is never timed. ``lock`` has no arc from a clock, because its rise follows the loop and is asynchronous to every clock of the slice. The divider inputs have a setup and a hold check against ``reset_n`` rising with no margin, so that the paths into them end at the PLL and carry the exception below. The 20 ns of setup and hold in the table above are kept by the reset sequence (``PLL_DIV`` is written before ``core_rst_n`` is released), which no timing run can check.
 
 The slice's constraints (``constraints/lenok_dir_common.sdc``) state two exceptions for the PLL. The paths into ``fbdiv`` and ``postdiv`` are bounded to 2 ns, with no hold check, because the PLL reads them only when ``reset_n`` rises. The paths through ``lock`` are bounded to one core period and have no hold check, because ``lock`` is read only through the two-stage synchronizers of the core and register domains. They start at ``core_rst_n``, which reaches ``lock`` through ``reset_n`` by the one arc of the views.
 

@@ -110,7 +110,7 @@ Spare          56:55      62, 63              Written as 0
 
 The position ranges skip the check positions. Check bit ``k`` (0 to 5) sits at position 1, 2, 4, 8, 16 or 32 and is the XOR of every position whose index has bit ``k`` set. Position 0 holds even parity over the whole word. The all-zero word is a valid codeword with a free state, so the reset clear writes zeros.
 
-On a read, odd overall parity means a single error, which is corrected at the position that the syndrome gives. Even parity with a non-zero syndrome means a double error, which is fatal, and the way is then treated as free. Every lookup counts each way word that it finds in error, as one corrected or one fatal report. ``out_ecc_corrected`` and ``out_ecc_fatal`` each pulse at most once per cycle, and up to seven reports of each kind wait their turn.
+On a read, odd overall parity means a single error, which is corrected at the position that the syndrome gives. Even parity with a non-zero syndrome means a double error, which is fatal, and the way is then treated as free. Every lookup counts each way word that it finds in error, as one corrected or one fatal report. The 3-bit outputs ``out_ecc_corrected`` and ``out_ecc_fatal`` carry the number of each kind that a lookup found, 0 to 4, in the cycle after L2. The top registers the eight banks' counts, adds them in the next cycle and adds the sum to ECC_CORRECTED and ECC_FATAL in the cycle after that, so every report is counted three cycles after its lookup.
 
 An injection from the register block flips one or two bits of the next write-back word of the addressed bank. The reset clear is never flipped, and a new injection replaces one that has not yet been applied.
 
@@ -159,18 +159,19 @@ Flow            Credits held by   Initial credits   Credit returned on          
 ==============  ================  ================  ==============================  ===========================
 Requests        request hub       8 per bank        ``out_req_credit``              bank request queue
 Responses       bank              2 per port        ``in_rsp_credit0/1``            hub FIFO per bank and port
-Owner answers   data hub          4 per bank        ``out_pull_credit``             none, credits cover the loop
+Owner answers   data hub          5 per bank        ``out_pull_credit``             none, credits cover the loop
 Reply beats     bank              2                 ``in_reply_credit``             reply station, one line per bank
 ==============  ================  ================  ==============================  ===========================
 
 A bank starts a reply line only with two credits and sends its two beats in consecutive cycles, so its reply station holds at most one of its lines. The reply-done, error-injection and reset inputs are broadcasts that need no flow control.
 
-The credit loops limit what one bank alone can carry, as the following table shows. The slice reaches the rates of the Lenok-DIR interface specification, section 8, only with traffic spread over the banks.
+The credit loops set what one bank alone can carry, as the following table shows. Owner answers reach the full rate from one bank, and responses and reply beats reach the rates of the Lenok-DIR interface specification, section 8, only with traffic spread over the banks.
 
 ==================  =======  ==========  ======================  ==================================
 Flow                Credits  Loop        Rate of one bank        Full rate needs
 ==================  =======  ==========  ======================  ==================================
 Response messages   2        3 cycles    0.667 of one port       Two banks sending to the port
+Owner answers       5        5 cycles    1 beat per cycle        One bank
 Reply beats         2        6 cycles    0.333 beat per cycle    Merges spread over three banks
 ==================  =======  ==========  ======================  ==================================
 
@@ -192,7 +193,7 @@ Credit return                            One cycle after the pop
 4.1 Request hub
 ---------------
 
-Each request lane of the hub captures its port into one of two input slots, so its ready comes from a register and the lane accepts one request per cycle. The lane dispatches only from its slots. Its oldest request is loaded into the lane's spine register, and from there reaches all eight banks, once the addressed bank has a credit. While it waits the lane takes at most one more request and then holds its ready low, so a lane is held up only by its own bank. Both lanes can deliver to one bank in the same cycle when that bank has two credits. When both want a bank that has one credit, lane 0 goes first. Both readies stay low until every bank reports ``out_ready``.
+Each request lane of the hub captures its port into one of two input slots, so its ready comes from a register and the lane accepts one request per cycle. The lane dispatches only from its slots. Its oldest request is loaded into the lane's spine register, and from there reaches all eight banks, once the addressed bank has a credit. While it waits the lane takes at most one more request and then holds its ready low, so a lane is held up only by its own bank. Both lanes can deliver to one bank in the same cycle when that bank has two credits, lane 0's request first. When both want a bank that has one credit, they take turns for it. A turn bit per bank, cleared by reset, passes to the other lane at each such contest, so a lane held up by a flood from the other lane is sent at the latest with the bank's second returned credit. The turn bit is selected beside the registered credit flags and adds no stage to the dispatch. Both readies stay low until every bank reports ``out_ready``.
 
 4.2 Response arbitration
 ------------------------
