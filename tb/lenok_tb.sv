@@ -2622,18 +2622,21 @@ module lenok_tb;
   bit          flood_on;
   logic [37:0] flag_line;
 
+  localparam int TURN_PAIRS   = 8;
+  localparam int HOLD_SLACK   = 10;
+
   function automatic logic [37:0] flood_line(int l2, int slot);
-    return region_line(FLOOD_BANK, 8'h10 + l2 + slot, 24'hD200);
+    return region_line(FLOOD_BANK, 8'h10 + 2 * l2 + slot, 24'hD200);
   endfunction
 
   // Each answer is followed at once by the same acquire. With spin set, the
   // first slot acquires the flag, and an L2 stops once it has seen the flag.
-  task automatic flood_thread(bit spin);
+  task automatic flood_thread(bit spin, bit both_ports = 0);
     int          txn [NUM_L2][2];
     logic [37:0] line;
     foreach (txn[l2, slot]) txn[l2][slot] = -1;
     while (flood_on) begin
-      for (int l2 = 0; l2 < NUM_L2; l2 += 2) begin
+      for (int l2 = 0; l2 < NUM_L2; l2 += both_ports ? 1 : 2) begin
         for (int slot = 0; slot < 2; slot++) begin
           if (txn[l2][slot] >= 0 && env.txn_busy.exists(l2 * 256 + txn[l2][slot])) continue;
           if (spin && env.seen_of(l2, flag_line) != 0) continue;
@@ -2644,6 +2647,10 @@ module lenok_tb;
       @(core_step);
     end
   endtask
+
+  function automatic logic [37:0] contest_line(int index);
+    return region_line(FLOOD_BANK, 8'h80 + index, 24'hD800);
+  endfunction
 
   function automatic bit port1_takes(int l2, int op, logic [37:0] line, int txn);
     request_t r;
@@ -2663,6 +2670,51 @@ module lenok_tb;
     int          flood_held;
     int          spinners;
     bit          sent;
+    int          taken [2];
+    int          pair_txn [2];
+    int          lane_one_first;
+    logic [37:0] pair_line;
+    int          filled;
+    int          contested;
+    int          owner;
+    int          sends;
+    int          contest_txn [200];
+
+    // After a core reset the turn of every bank is lane 0. Port 0 fills the
+    // bank with releases of new regions, its responses held, until it stalls
+    // with two releases waiting, and port 1 then releases the region of the
+    // second. Port 0 wins the first contest and port 1 the second, so port
+    // 1's release allocates. Port 1's acknowledgement is held until port
+    // 0's has been taken, so the scoreboard sees them in the other order.
+    start_case("lane_turns_first_contests");
+    rsp_hold = '{1, 1};
+    filled   = 0;
+    sends    = 0;
+    for (int n = 0; n < 200 && !(req0_valid && !req0_ready); n++) begin
+      if (env.lane_queue[0].size() == 0 && !env.offer_valid[0]) begin
+        contest_txn[sends] = env.send(2 * (sends % 8), OP_RELEASE, contest_line(sends), 0);
+        sends++;
+      end
+      @(core_step);
+      if (req0_valid && req0_ready) filled++;
+    end
+    contested  = filled - 1;
+    owner      = 2 * (contested % 8);
+    target_txn = env.send(1, OP_RELEASE, contest_line(contested), 0);
+    cycles(8);
+    rsp_hold[0] = 0;
+    for (int n = 0; n < 2000 && env.txn_busy.exists(owner * 256 + contest_txn[contested]); n++) @(core_step);
+    cycles(HOLD_SLACK);
+    rsp_hold[1] = 0;
+    wait_quiet("first contests");
+    $display("lane turns: port 0 stalled after %0d releases, port 1's release of the region of the last one adopted version %0d, port 0's %0d",
+             filled, env.seen_of(1, contest_line(contested)), env.seen_of(owner, contest_line(contested)));
+    if (filled < 8) check_log::fail($sformatf("port 0 stalled after %0d releases, before the bank's credits were used", filled));
+    if (env.seen_of(1, contest_line(contested)) != 1 || env.seen_of(owner, contest_line(contested)) != 0) begin
+      check_log::fail($sformatf("second contest for bank %0d after the core reset won by port 0: its release of line %h was performed before port 1's",
+                                FLOOD_BANK, contest_line(contested)));
+    end
+    end_case();
 
     // Port 1 sends to the other banks every cycle, with one acquire for the flooded bank
     start_case("lane_turns_flood");
@@ -2731,12 +2783,18 @@ module lenok_tb;
     fork
       flood_thread(1);
     join_none
-    cycles(200);
+    flood_held = 0;
+    for (int n = 0; n < 200; n++) begin
+      @(core_step);
+      if (req0_valid && !req0_ready) flood_held++;
+    end
+    if (flood_held < 50) begin
+      check_log::fail($sformatf("port 0 held back in only %0d of 200 cycles before the flag's RELEASE", flood_held));
+    end
     target_txn    = env.send(1, OP_RELEASE, flag_line, 0);
     accepted_tick = -1;
     answered_tick = -1;
     seen_tick     = -1;
-    flood_held    = 0;
     for (int n = 0; n < FLAG_LIMIT && seen_tick < 0; n++) begin
       @(core_step);
       if (req0_valid && !req0_ready) flood_held++;
@@ -2749,7 +2807,7 @@ module lenok_tb;
       if (spinners == 0) seen_tick = core_tick;
     end
     flood_on = 0;
-    $display("lane turns: flag RELEASE taken at cycle %0d, acknowledged at %0d, every spinning L2 saw the flag at %0d, port 0 held in %0d cycles",
+    $display("lane turns: flag RELEASE taken at cycle %0d, acknowledged at %0d, every spinning L2 saw the flag at %0d, port 0 held in %0d cycles from 200 before it",
              accepted_tick, answered_tick, seen_tick, flood_held);
     if (accepted_tick < 0) begin
       check_log::fail("port 1 never took the RELEASE of the flag");
@@ -2762,6 +2820,44 @@ module lenok_tb;
     end
     if (answered_tick >= 0 && (seen_tick < 0 || seen_tick - answered_tick > SPIN_BOUND)) begin
       check_log::fail($sformatf("port 0's L2s still spin %0d cycles after the flag was released", SPIN_BOUND));
+    end
+    end_case();
+
+    // Both ports flood the bank, so that nearly every credit is contested.
+    // The lanes share the credits, and of two releases of one new region,
+    // one from each port, the first performed allocates and adopts version 1.
+    start_case("lane_turns_both_ports");
+    flood_on = 1;
+    fork
+      flood_thread(0, 1);
+    join_none
+    cycles(200);
+    taken          = '{0, 0};
+    lane_one_first = 0;
+    for (int k = 0; k < TURN_PAIRS; k++) begin
+      pair_line   = region_line(FLOOD_BANK, 8'h60 + k, 24'hD700);
+      pair_txn[0] = env.send(0, OP_RELEASE, pair_line, 0);
+      pair_txn[1] = env.send(1, OP_RELEASE, pair_line, 0);
+      for (int n = 0; n < 100; n++) begin
+        @(core_step);
+        if (req0_valid && req0_ready) taken[0]++;
+        if (req1_valid && req1_ready) taken[1]++;
+      end
+      if (env.txn_busy.exists(pair_txn[0]) || env.txn_busy.exists(256 + pair_txn[1])) begin
+        check_log::fail($sformatf("releases of line %h from both ports not both acknowledged within 100 cycles",
+                                  pair_line));
+      end
+      if (env.seen_of(1, pair_line) == 1) lane_one_first++;
+    end
+    flood_on = 0;
+    $display("lane turns: both ports flood bank %0d, port 0 took %0d and port 1 %0d requests, port 1's release went first in %0d of %0d pairs",
+             FLOOD_BANK, taken[0], taken[1], lane_one_first, TURN_PAIRS);
+    if (taken[1] * 10 < (taken[0] + taken[1]) * 4 || taken[0] * 10 < (taken[0] + taken[1]) * 4) begin
+      check_log::fail($sformatf("ports took %0d and %0d requests while both flood bank %0d, expected shares of 40%% to 60%%",
+                                taken[0], taken[1], FLOOD_BANK));
+    end
+    if (lane_one_first == 0) begin
+      check_log::fail($sformatf("port 0's release went first in all %0d pairs, so port 1 never won a contest", TURN_PAIRS));
     end
     end_case();
   endtask
