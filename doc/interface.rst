@@ -324,7 +324,7 @@ Requests meet on one region, one bank, one port or one in-flight entry, and rese
    * - O-3
      - The oldest waiting requests of both request ports name one bank
      - Sent in one cycle when the bank has two free request queue entries, with port 0's performed first. With one free entry the ports take turns for it: each time both wait for one bank's last free entry, the port that was not sent at the previous such wait for that bank is sent, port 0 first after a core reset. A request is therefore sent at the latest with the second entry that its bank frees while the other port floods it. In every other case the order between the ports is free.
-     - test=directed, case same_cycle_lane_zero_first. The scoreboard applies port 0 first only to requests accepted in one cycle for one set. No case makes both ports wait for a single free entry.
+     - test=directed, case same_cycle_lane_zero_first, and the lane_turns cases (both ports waiting for one bank's last free entry after a core reset, port 1 sent within 64 cycles while port 0 floods its bank, a RELEASE of a flag on port 1 performed during such a flood). The scoreboard takes the order between the ports for one set from the messages.
    * - O-4
      - Requests of both request ports for one region
      - As O-3. Each request is performed on the directory entry as the request performed before it left it.

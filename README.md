@@ -124,6 +124,7 @@ The project needs the machine's tools as installed: `signoff` (the sign-off comm
 - **Hold repair of the response hub before routing.** The hub's setup margin in the flow's SDC is a clock pin uncertainty, which takes the clock's hold uncertainty off those pins, so the repairs before routing leave them about 10 ps short; set on the pins as well, it stopped the repair early (RSZ-0064). top-r14 read -10.1 ps there before its ECO, which closed it (`runs/top_route_thirteenth.rst`, sections 1 and 3).
 - The slice's mutants check lists one survivor, `u_response_hub.g_bank[4].u_queue1.count_down[1]` stuck at 0. No bench case can kill it, because the credits of each bank and port always add up to the queue depth of 2 and the count never reaches 3; `make formal` proves this by k-induction, and `make formal-fault` fails as it must with a bank reset that the hub does not see.
 - The top's Liberty in the hand-off set has no timing arcs for the core-clock ports (request, response, pull and reply), because `core_clk` starts inside the block at the PLL; chip-level timing of those ports needs the flat netlist and SPEF.
-- The bench's scoreboard counts an eviction as two in-flight entries and so accepts a RETRY that the RTL would not give, and it applies the lane-0-first rule per set where the RTL applies it per bank at dispatch; three interface rules have no bench case or model (interface specification, section 5).
+- The bench's scoreboard counts an eviction as two in-flight entries and so accepts a RETRY that the RTL would not give. It takes the order of the two ports' requests for one set from the messages, so an answer from the older directory state is accepted as performed first when its request was taken before the other port's message appeared. Three interface rules have no bench case or model (interface specification, section 5).
+- The lane_turns bound of 64 cycles rests on an estimate of about 30 cycles (22 measured), and its share checks rest on the bench's fixed traffic; in that traffic port 1 won all eight contested pairs, so no pair shows port 0 winning after port 1.
 - The current acquire latency is exactly the limit of 8 cycles, with no stage left for a spine station.
 - CI's early top run synthesizes the banks as black boxes, so it does not judge the bank paths. CI now runs `make coverage` as well: `.ci/run` in a fresh clone of 8c69c37 with an empty HOME passed its 8 steps in 19 minutes.
