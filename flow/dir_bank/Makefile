@@ -138,11 +138,12 @@ ECO_SOURCE   := $(WORK_HOME)/results/asap7/dir_bank/base
 ECO_RESULTS  := $(WORK_HOME)/results/asap7/dir_bank/$(ECO_VARIANT)
 ECO_VIEWS    := $(WORK_HOME)/views_$(ECO_VARIANT)
 ECO_ORFS     := $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
-# The scan-enable branch that drives pins over the kit's 320 ps limit in
-# the routed base: net3707 (101 loads, 26 SE pins, up to 348 ps at FF).
-# Its name follows from the committed inputs; a rebuild that names it
-# otherwise stops here with FLW-0791.
-ECO_NETS     ?= net3707
+# The merge buffer's beat-select net that drives pins over the kit's
+# 320 ps limit in the routed base: net2690 (BUFx10, 128 loads, up to
+# 323 ps at FF only). Its name follows from the committed inputs; a rebuild
+# that names it otherwise stops here with FLW-0791, or with FLW-0967 when
+# the name now belongs to a net too small to split.
+ECO_NETS     ?= net2690
 # Groups of 32 loads left 11 SE pins at 328 ps at FF (so-bank-8)
 ECO_FANOUT   ?= 16
 ECO_BUFFER   ?= BUFx6f_ASAP7_75t_L

@@ -130,6 +130,11 @@ foreach net_name $::env(ECO_NETS) {
     }
   }
   set count [expr { int(ceil([llength $loads] / double($::env(ECO_FANOUT)))) }]
+
+  # A rebuild can give the name to another net, which splits nothing
+  if { $count < 2 } {
+    utl::error FLW 967 "Net $net_name has [llength $loads] loads, fewer than two groups of $::env(ECO_FANOUT): the name no longer names a net to split."
+  }
   utl::info FLW 792 "Net $net_name: [llength $loads] loads in $count groups."
   lappend changed_nets $net
 
