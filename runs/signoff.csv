@@ -3,18 +3,18 @@ dir_bank,bench_acquire_latency_cycles,8
 dir_bank,bench_pull_rate,1
 dir_bank,bench_reply_rate,1
 dir_bank,bench_request_rate,2
-dir_bank,cell_area_um2,3760.21
+dir_bank,cell_area_um2,3748.2
 dir_bank,core_area_um2,14086.8
 dir_bank,die_area_um2,14604.3
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,1
-dir_bank,hold_slack_ns,0.015167
+dir_bank,hold_slack_ns,0.014323
 dir_bank,period_ns,1.111
-dir_bank,power_mw,52.4253
-dir_bank,setup_slack_ns,0.014188
-dir_bank,synth_cells,20116
-dir_bank,timed_endpoints,24530
-dir_bank,wire_length_um,173220
+dir_bank,power_mw,52.4
+dir_bank,setup_slack_ns,0.021263
+dir_bank,synth_cells,19969
+dir_bank,timed_endpoints,24528
+dir_bank,wire_length_um,176432
 lenok_dir,bench_acquire_latency_cycles,8
 lenok_dir,bench_pull_rate,1
 lenok_dir,bench_reply_rate,1

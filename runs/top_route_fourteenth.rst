@@ -31,3 +31,31 @@ PLL edge               The core clock mux saw a 0 ps edge (34.2 ps of    clk_out
 =====================  ================================================  ================================================  =========
 
 The other credit loops were checked against the rates that the documents give for them (request, response, reply and the port registers), by counting their registers and in a Verilator harness of the hubs and one bank. Only the pull loop fell short.
+
+2 Bank: bank-r4
+===============
+
+bank-r4 is the bank built from synthesis at b1c0104 with ``make bank-views`` on an empty build folder (65 min at 8 threads). Its detailed route ended with no violation, and its final report read +19.7 ps setup at SS and +14.3 ps hold at FF. The bank's pins now include the two 3-bit ECC count buses, which the pin plan places with the error-injection group.
+
+The first sign-off run, so-bank-13 (``-j 4 --record`` at b1c0104), read SIGNOFF FAIL with 27 checks passed. Its electrical check failed at FF only:
+
+::
+
+   fail slew/func/FF: 20 pins over; worst _18551_/A 0.3227 ns (at most 0.32), _29902_/A 0.3226 ns (at most 0.32)
+
+All 20 pins lie on net2690, a BUFx10 that drives the merge buffer's beat-select input of 128 AND gates. The slew ECO still named net3707, the scan-enable branch of bank-r3, and on this netlist that name belongs to a one-load net, which the ECO buffered without complaint. The ECO now splits net2690 into eight groups, and stops with FLW-0967 when a named net has fewer loads than two groups; run on bank-r4's base with net3707 it stopped there with exit 2. The ECO's route of its 113 nets ended with no violation. ``--only electrical,slack`` then passed 13 of 13 and 36 of 36 items.
+
+so-bank-14 (``-j 4 --record`` at 6d58f8e on the bank with that ECO, 26 min) read SIGNOFF PASS with 28 checks passed. Its figures are given in the following table, beside bank-r3's (slack from so-bank-12, coverage, mutants and drop from so-bank-11, utilization from release 1.0's layout check).
+
+=============================  ===================  ===================
+Figure                         so-bank-12, bank-r3  so-bank-14, bank-r4
+=============================  ===================  ===================
+Setup at SS                    +14.2 ps             +21.3 ps
+Hold at FF                     +15.2 ps             +14.3 ps
+Utilization                    55.4%                55.35%
+Branch coverage                99.0%                99.5%
+Mutants killed                 96.7%                96.7% (95.0% in control)
+Static IR drop                 2.35 mV              2.38 mV
+=============================  ===================  ===================
+
+The bank's scan shift (``make scan-sim-bank``, 8 chains, 2,405 shift cycles) and the four-state reset run (``make xcheck``, 140 checks) passed on bank-r4 before its slew ECO, which changes no register or chain.
