@@ -59,3 +59,34 @@ Static IR drop                 2.35 mV              2.38 mV
 =============================  ===================  ===================
 
 The bank's scan shift (``make scan-sim-bank``, 8 chains, 2,405 shift cycles) and the four-state reset run (``make xcheck``, 140 checks) passed on bank-r4 before its slew ECO, which changes no register or chain.
+
+3 Top: top-r15 to detailed routing
+==================================
+
+top-r15 is the top's flow (``make -C flow/lenok_dir final picture``) at b1c0104 from synthesis on bank-r4's views, with the settings that built top-r14e. Its first pass reached global routing at +22.4 ps setup at SS and 0.0 ps hold at FF. Then the bank's slew ECO wrote the bank's views again, and the flow's make, which takes the bank's Liberty as an input of synthesis, ran the top again from synthesis on them; the second pass, on the bank of so-bank-14, is top-r15. The slack of each stage is given in the following table.
+
+==================  ===============  ==============  ==============================
+Stage               Setup at SS      Hold at FF      Note
+==================  ===============  ==============  ==============================
+Tree                -112.2 ps        -286.2 ps       before repair
+Repair after tree   +21.9 ps         -44.6 ps        RSZ-0064 at a synchronizer's
+                                                     first stage (cross-domain hold
+                                                     of the flow's SDC)
+Global routing      -121.3 ps        -0.7 ps         0 overflow in the route itself;
+                                                     two gcells over by one after
+                                                     the hold and AHB steps
+Detailed routing    --               --              30,013 violations after
+                                                     iteration 0, 0 after iteration 7
+                                                     (43 min at 14 threads)
+Extraction          -26.6 ps         -39.7 ps        AHB outputs with their 25 ps
+                                                     margin (hold); 5 setup endpoints
+==================  ===============  ==============  ==============================
+
+The global-routing figure of -121.3 ps appeared in the flow's repair after global routing, which met 415 hold endpoints at the response hub's bank-1 port-1 slot; a timing run of the stage's database with placement parasitics read +28.5 ps, and one with the route guides read back +76.6 ps, so the path behind it was not found before detailed routing started. Global routing used 1,224,627 um of wire.
+
+4 Top: timing ECO and finishing
+===============================
+
+The timing ECO with the flow's settings (setup margin 5 ps, hold margin 2 ps) read -26.6 ps setup at SS and -39.7 ps hold at FF on the extracted wires. The hold figure is the AHB outputs against the flow's 25 ps output margin (``ahb_hrdata[29]``), and the worst setup path runs from ``req1_valid`` over about 150 um of buffered wire to the enable of the request hub's lane-1 slot-1 clock gate. The repair changed 147 cells and routed 289 nets again, and its route left 48 violations after three iterations. The route ECO then freed 817 nets within 0.3 um of them and ended with 302 violations after eight iterations, 276 of them inside 20 um by 20 um at x 300 um, y 160 um, where the response hub's slots meet the column-1 and column-2 gated trunks (the two gcells over capacity after global routing lie beside it). That variant, top-r15t, finished with -27.6 ps setup at SS and -34.1 ps hold at FF, no better than the unrepaired wires. A second route ECO round on it with a 2 um window (2,751 nets) was started and stopped before its first iteration ended, so that sign-off could start.
+
+The unrepaired variant, top-r15, is the top of record: its detailed route ended with no violation, and its final report reads as the extraction above. The flow's default is now ``ECO_TIMING_REPAIR = 0``.

@@ -72,10 +72,13 @@ ECO_HOLD_MARGIN  ?= 2
 # fill and GDS, for a pass that may stay dirty
 ECO_KEEP_VIOLATIONS ?= 0
 # 0 leaves the extracted setup and hold misses unrepaired, as top-r11,
-# top-r12 and top-r14 were built. With the top's cells in the spine the
-# repair is small, and top-r14e's route of it ended with no violation
-# after its route ECO (the four earlier attempts did not).
-ECO_TIMING_REPAIR ?= 1
+# top-r12, top-r14 and top-r15 were built. top-r14e's repair routed clean
+# after its route ECO, but on top-r15 the repair (147 cells, 289 nets)
+# left 48 router violations in the response hub's crowded corner at
+# x 300 to 320 um, y 160 to 180 um, its route ECO ended with 302, and
+# the final report gained nothing (setup -27.6 ps against -26.6 ps
+# unrepaired, fourteenth top run record).
+ECO_TIMING_REPAIR ?= 0
 # The timing ECO leaves the nets of its new, moved or resized cells
 # unrouted (ECO_TIMING_ROUTE = 0), and the whole block is routed again
 # after it (eco_reroute.tcl): routes of those nets with every other net
