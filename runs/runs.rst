@@ -57,6 +57,9 @@ top-s6         top     grt       +23.5       0           +0.1 FF      0         
 top-s7         top     tree      --          --          --           --          --        --               note
 top-r14        top     final     +6.5        0           -47.3 FF     0           0         --               af90d78
 top-r14e       top     final     +6.6        0           +2.1 FF      0           0         --               8ba35f2
+bank-r4        bank    final     +19.7       0           +14.3 FF     0           0         55.4% util       b1c0104, 6d58f8e
+top-r15t       top     final     -27.6       -90.3       -34.1 FF     0           302       --               b1c0104
+top-r15        top     final     -26.6       -89.6       -39.7 FF     0           0         --               392e67c
 =============  ======  ========  ==========  ==========  ===========  ==========  ========  ===============  ==========
 
 top-t1 was placed with stand-in bank views of the earlier bank outline and the RTL before 57931b9, and its global placement stopped at an overflow of 0.19. top-s2 is a synthesis count only. top-p1 is the flow of the top level committed in the last commit of this table's series, placed with bank views written by the bank's view stage from a bank database whose last flow edits are not committed, so it is not yet reproducible from committed files alone. Its trial global route had no overflow. Its worst paths run from the banks' response outputs through the response hub's bypass, using about 824 ps of the top's 650 ps share, and pass only because the bank drives those outputs in about 160 ps. With a stand-in bank using its full 428 ps they missed by 134 ps before the added setup repair.
@@ -80,6 +83,8 @@ bank-r3 is the bank rebuilt at 89f4ddd with the changes of ``bank_route_third.rs
 top-r11u is the timing ECO trial eco_u on top-r11 (clock balance, leaf splits and slew repair before the repair); its row gives the extracted slack after the timing ECO's own route and that route's violations, since its second route round stopped with DRT-0218. top-c1 to top-c4 are the tree stage and global routing run again from top-r11's placement with the request hub's lane-1 slot gates cloned at 80 um: top-c1 with the late gates fed early, top-c2 without early feeds (``CTS_LATE_GATE_PS = 60``), top-c3 with the clones within 70 um of their gates (``CTS_GATE_CLONE_REACH_UM``), top-c4 with both; their rows give the global-routing stage with the response hub's margin in. top-r13t is top-c4's settings on release 1.0's placement, stopped after the tree stage; its row gives the slack after the repair that follows the tree. top-c5 is top-c1 with a copy of each clone's enable logic cell beside it (``CTS_GATE_CLONE_ENABLE = 1``, the commit after b241285). All six are recorded in ``top_route_twelfth.rst``, sections 11 and 12. top-r12 is release 1.0's top, built by ``make signoff RELEASE=1`` from an empty build folder at a4853da on bank-r3 rebuilt the same; its synthesis differs from top-r11's, which read the bank views before they were written again, and its row gives the final report (``release_1_0.rst``).
 
 top-s1 to top-s6 are the tree stage and global routing run again from release 1.0's floorplan with the top's cells kept in the spine (``place_spine.tcl``); their rows give the slack after the repair that follows the tree (top-s6: after global routing, the response hub's margin in). top-s2 keeps the spine band without the slot boxes; top-s3 to top-s5 put the clock's hold uncertainty on the response hub's pins in the flow's SDC (top-s3 and top-s4 with an AHB output margin there as well), and each of their repairs stopped with RSZ-0064; they ran with the working tree before af90d78, which differs from it only there. top-r14 is top-s6 routed and finished without a timing repair; its FF hold is read on the stage SDC, which carries the AHB outputs' 25 ps margin (-6.4 ps with the functional SDC alone). top-s7 is top-s1 with the response hub's slots drawn together as well, stopped after the tree stage (its row has no repair figures; the top's registers read 509.4 to 559.7 ps at the estimate). top-r14e is the timing ECO on top-r14's routed database with hold repaired to 2 ps, whose route ended with no violation; 8ba35f2 made its settings the flow's defaults. All are recorded in ``top_route_thirteenth.rst``.
+
+bank-r4 is the bank built from synthesis at b1c0104 with the four RTL mends, in an empty build folder; its row gives the final report of the base, and its slew ECO on net2690 came at 6d58f8e. top-r15 is the top's flow from synthesis on bank-r4's views, finished without a timing ECO (the default from 392e67c), and top-r15t the same database with the timing ECO of top-r14e's settings, whose route ECO kept 302 router violations; their FF hold is read on the stage SDC, which carries the AHB outputs' 25 ps margin. Both are recorded in ``top_route_fourteenth.rst``.
 
 Hold before the clock tree is read with ideal clocks at the merge files' write-data pins and is left to hold repair after the tree.
 
@@ -105,4 +110,5 @@ The runs that decided something have a record each.
 * ``bank_route_third.rst``: bank-r3 with delay cells for hold, the SRAM clocks aimed by trial feeds, the worst drivers and loads of the eight placements and the scan budgets from the slice's scan ports, and its slew ECO on a renamed net.
 * ``top_route_twelfth.rst``: timing ECO passes on top-r10c's routed database, the trial top-r11t to global routing on bank-r3's stand-in views, top-r11, its bank budget misses by kind, the ECO trial top-r11u and the gate clones top-c1 to top-c4.
 * ``top_route_thirteenth.rst``: the causes of release 1.0's top misses, the top's cells kept in the spine after global placement with each request hub slot drawn together, the trials top-s1 to top-s6, top-r14 and its sign-off run so-top-8, and top-r14e, the first timing ECO on a routed top whose route ended clean, with so-top-9.
+* ``top_route_fourteenth.rst``: the four RTL mends and the PLL edge, bank-r4 with its slew ECO on a renamed net, top-r15 and the timing ECO that did not route clean, and the bench cases of the faults.
 * ``release_1_0.rst``: release 1.0's ``make signoff`` run, bank-r3 rebuilt and signed off as a release, top-r12 and its release sign-off run, the time of each step.

@@ -19,16 +19,16 @@ lenok_dir,bench_acquire_latency_cycles,8
 lenok_dir,bench_pull_rate,1
 lenok_dir,bench_reply_rate,1
 lenok_dir,bench_request_rate,2
-lenok_dir,cell_area_um2,8390.98
+lenok_dir,cell_area_um2,8485.49
 lenok_dir,core_area_um2,183962
 lenok_dir,die_area_um2,185766
 lenok_dir,excepted_endpoints,578
 lenok_dir,exceptions,16
-lenok_dir,hold_slack_ns,0.002229
+lenok_dir,hold_slack_ns,-0.013713
 lenok_dir,max_delays_ns,3.111
 lenok_dir,period_ns,10
-lenok_dir,power_mw,22.6489
-lenok_dir,setup_slack_ns,-0.004458
-lenok_dir,synth_cells,31808
-lenok_dir,timed_endpoints,63548
-lenok_dir,wire_length_um,1.10207e+06
+lenok_dir,power_mw,442.207
+lenok_dir,setup_slack_ns,-0.015466
+lenok_dir,synth_cells,31988
+lenok_dir,timed_endpoints,63756
+lenok_dir,wire_length_um,1.13143e+06

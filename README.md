@@ -2,13 +2,13 @@
 
 Lenok-DIR is one lazy release-coherence directory slice of a chiplet GPU, built hierarchically in ASAP7 at 900 MHz. A release bumps a per-region version instead of flushing, an acquire is answered at once when its version is current, and a read to a region with several owners is merged from their dirty bytes. The top level `lenok_dir` holds the crossbar spine, the port registers, the AHB-Lite register block and the PLL `u_pll`, and eight copies of the hardened bank partition `dir_bank` (`u_bank0` to `u_bank7`), each with four directory SRAMs and five merge-buffer register files.
 
-<img src="runs/lenok_dir_routed.png" alt="Routed top level with its eight banks, top-r14e" width="480">
+<img src="runs/lenok_dir_routed.png" alt="Routed top level with its eight banks, top-r15" width="480">
 
 ## Status
 
 Release 1.0 is commit a4853da, and **release 1.0 is not signed off**. One `make signoff RELEASE=1` in a clean clone of that commit built both levels to GDS, ran both sign-off runs as release runs, wrote the hand-off views and ran every own check in 228 minutes (`runs/release_1_0.rst`, excerpts in `runs/release_1_0/`). The bank `dir_bank` it built is bank-r3 again and reads SIGNOFF PASS as a release run (so-bank-11). The top `lenok_dir` it built, top-r12, is routed to GDS with the banks merged in and no router violation, and reads SIGNOFF FAIL with 26 checks passed (so-top-7): slack (-3.2 ps setup at SS, -12.9 ps output hold in shift at FF), clocks (port skew and clock slew on two trees) and electrical (68 slew pins). The project's flat timing misses insertion (635.9 ps), skew (144.7 ps) and the bank budgets; every other own check passes. Each open item is listed below with its figure and cause, and in `signoff/pending`. The history of the earlier runs is in `runs/history.md`, the run table in `runs/runs.rst`.
 
-After release 1.0 the top was built again with its cells kept in the spine and each request hub slot's registers drawn together after global placement, and for the first time a timing ECO on the routed top ended with no router violation: top-r14e (the flow of af90d78 to detailed routing on release 1.0's synthesis and floorplan, its ECO with the settings of 8ba35f2; from 4adfda0 on the flow carries the settings of both, and no rebuild from it has been run). Sign-off run so-top-9 on top-r14e reads SIGNOFF FAIL with 24 checks passed: slack (-4.5 ps setup at SS on one input path, every hold check met), clocks (clock slew 62.4 ps at TT on two pins against 60 ps; port skew passes) and electrical (60 slew pins at SS on nets that bank outputs drive without a buffer); its levels check failed against release 1.0's bank report and passed when run alone after so-bank-12. Flat timing reads 595.0 ps insertion and 100.2 ps skew at SS, each over its limit by less than 0.2 ps. The bank's own run on this machine's bank-r3 GDS, so-bank-12, reads SIGNOFF PASS. Every other own check passes on top-r14e (`runs/top_route_thirteenth.rst`).
+After release 1.0 the top was built again with its cells kept in the spine, and top-r14e (8ba35f2) read SIGNOFF FAIL with 24 checks passed in so-top-9, with 595.0 ps insertion and 100.2 ps skew in flat timing (`runs/top_route_thirteenth.rst`). Four faults at the slice's ports were then mended in the RTL, each with a bench case that fails before its mend and passes after it: an owner recall that restarted the release count and so lost data (fe07a33), port 1 held back for thousands of cycles while port 0 flooded one bank (b55c100), the pull port taking one bank's answers at 0.8 beats a cycle (e52894a), and lost ECC reports (c9521cb). The PLL's timing views now give `clk_out` its stated 30 ps edge (70e5400), which makes every core clock arrival later by about 8 ps at SS. Both levels were built again from synthesis in an empty build folder (`runs/top_route_fourteenth.rst`). The bank, bank-r4, reads SIGNOFF PASS with 28 checks passed (so-bank-14). The top, top-r15, is routed to GDS with no router violation and reads SIGNOFF FAIL with 26 checks passed (so-top-10): slack (-15.5 ps setup at SS, -13.7 ps hold at FF in shift) and electrical (178 slew pins at SS) are open, and clocks failed only on a pending row of top-r14e's that nothing failed under (port skew and clock slew are met). Flat timing reads 623.6 ps insertion and 118.5 ps skew at SS, -52.9 ps setup at SS on the pull bus to the end banks and -14.1 ps hold at FF. Each open item is listed below with its figure and cause, and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -16,51 +16,52 @@ Each target is listed once in the following table, with its latest figure, the r
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Request rate (acquires and releases) | >= 2.0 a cycle | 2.000 | so-top-7 (release 1.0), test=workload | a4853da |
-| Pull and reply beat rates | >= 1.0 a cycle each | 1.000 and 1.000 | same | a4853da |
-| Current acquire latency | <= 8 cycles | 8 | so-top-7, test=latency | a4853da |
-| Bench runs | all pass | 11 of 11 | so-top-7 | a4853da |
-| Coverage | 90% lines and branches | slice 100% lines, 98.7% branches; bank 100%, 99.0% | so-top-7, so-bank-11 | a4853da |
-| Mutants | 85% of all, 70% in control | slice and bank 29 of 30 (96.7%), 20 of 20 in control; the slice's survivor, see open items | so-top-7, so-bank-11 | a4853da |
-| Protocol models | pass within 5 minutes each | 8 of 8, longest 226 s | `make model` | 8073fc6 |
-| Four-state reset run | no unknown control output after reset | pass | release 1.0's `make signoff` | a4853da |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; as a release run in so-bank-11 | so-bank-12 on bank-r3 | 4adfda0 |
-| Bank setup and hold | >= 0 at SS and FF | +15.1 ps setup at SS, +15.2 ps hold at FF | bank-r3 final report, rebuilt by release 1.0 | a4853da |
-| Bank utilization | 54% (own band +- 2%) | 55.4% | `make layout-check`, release 1.0 | a4853da |
-| Bank SLVT share | <= 25% of cells | 14.9% | same | a4853da |
-| Bank clock sinks | narrow window | 191.6 to 247.1 ps at SS from the bank's clock pin, SRAM pins included | bank-r3 timed alone (`runs/bank_route_third.rst`) | 89f4ddd |
-| Bank static IR drop | <= 0.7% | 0.335% (2.35 mV) | so-bank-11 | a4853da |
-| Bank scan shift | every chain | 8 of 8 chains | `make scan-sim-bank`, release 1.0 | a4853da |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL with 24 checks passed; open: slack, clocks, electrical; levels failed on release 1.0's bank report and passed alone after so-bank-12 | so-top-9 on top-r14e | 8ba35f2 |
-| Top setup and hold, routed | >= 0 at SS and FF | -4.5 ps setup at SS (1 endpoint, `pull_valid` into `u_data_hub.pull_event`); hold at SS and FF and output hold in shift met | so-top-9 | 8ba35f2 |
-| Top clocks | port skew <= 55.6 ps, clock slew <= 60 ps | port skew met; clock slew 62.4 ps at TT (2 pins of one response hub slot) | so-top-9 | 8ba35f2 |
-| Top slew | <= 0.32 ns | 60 pins over at SS, worst 0.4925 ns, on bank 2's response outputs | so-top-9 | 8ba35f2 |
-| Top global routing | no overflow | 0, 1,205,445 um; +23.5 ps setup with the hub's margin, +21.8 / +0.1 ps hold at SS / FF | top-r14 (trial top-s6) | af90d78 |
-| Top detailed routing | 0 violations | 25,547 after iteration 0, 0 after iteration 8; the timing ECO's route 18, 0 after its route ECO | top-r14, top-r14e | af90d78, 8ba35f2 |
-| Core clock insertion | <= 595 ps | 595.0 ps at SS (over by less than 0.1 ps), 415.3 ps at FF, at a response hub slot entry | `make flat` on top-r14e | 8ba35f2 |
-| Core clock skew, both levels | <= 100 ps | 100.2 ps at SS, 96.2 ps at FF; top registers 494.8 to 595.0 ps at SS | same | 8ba35f2 |
-| Flat timing across both levels | closes | func SS -12.9 ps setup (1 endpoint, `pull_valid`), func FF -3.7 ps hold (16), shift FF -3.7 ps hold (16) | same | 8ba35f2 |
-| Bank budgets in all eight placements | held in both modes | missed at 345 pins (func SS, worst -116.2 ps at `u_bank7/in_req1_msg[11]`), 127 (func FF), 335 (shift SS), 117 (shift FF) | same | 8ba35f2 |
-| Top SLVT share | <= 25% of cells | 11.4% | `make layout-check` on top-r14e | 8ba35f2 |
-| Channels between banks | <= 12 um | 11.664 um | same | 8ba35f2 |
-| PLL keep-out and routing blockage | no cell within 8 um, no signal wire over the PLL | 0 cells, 0 shapes, blockage on all 10 routing layers | same | 8ba35f2 |
-| Static IR at the PLL supply pins | <= 1% (7.0 mV) | 1.99 mV VDD, 3.41 mV VSS | `make ir-check` on top-r14e | 8ba35f2 |
-| Bank and top drop per rail | <= 2.5% (17.5 mV) | 9.84 mV VDD, 11.87 mV VSS | same, with so-bank-12's bank figures | 8ba35f2 |
-| Top scan shift | every chain | 12 of 12 chains, 18,109 shift cycles | `make scan-sim-top` on top-r14e | 8ba35f2 |
-| Hand-off set read back | agrees with the final report | setup -3.25 ps at SS, hold -16.92 ps at FF, within 0.1 ps | `make handoff-check`, release 1.0 | a4853da |
-| Outline goals | bank die <= 15,300 um2, top die <= 193,000 um2 | bank 14,604 um2, top 185,766 um2 | so-bank-12, so-top-9 | 4adfda0, 8ba35f2 |
-| `make signoff` time | under 5 hours | 228 minutes, with trials beside it | release 1.0 (`runs/release_1_0.rst`) | a4853da |
+| Request rate (acquires and releases) | >= 2.0 a cycle | 2.000 | so-top-10, test=workload | 392e67c |
+| Pull and reply beat rates | >= 1.0 a cycle each | 1.000 and 1.000 | same | 392e67c |
+| Current acquire latency | <= 8 cycles | 8 | so-top-10, test=latency | 392e67c |
+| Bench runs | all pass | 12 of 12, the four fault cases in one run | so-top-10, so-bank-14 | 392e67c, 6d58f8e |
+| Coverage | 90% lines and branches | slice 100% lines, 99.0% branches; bank 100% lines, 99.5% branches | so-top-10, so-bank-14 | 392e67c, 6d58f8e |
+| Mutants | 85% of all, 70% in control | slice 96.7%, 100% in control, one survivor (see open items); bank 96.7%, 95.0% in control | so-top-10, so-bank-14 | 392e67c, 6d58f8e |
+| Protocol models | pass within 5 minutes each | 8 of 8, longest 281.9 s at 2 threads | `make model` | 70e5400 |
+| Four-state reset run | no unknown control output after reset | pass, 140 checks | `make xcheck` | b1c0104 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | so-bank-14 on bank-r4 | 6d58f8e |
+| Bank setup and hold | >= 0 at SS and FF | +21.3 ps setup at SS, +14.3 ps hold at FF | so-bank-14 | 6d58f8e |
+| Bank utilization | 54% (own band +- 2%) | 55.4% | `make layout-check` on bank-r4 | 392e67c |
+| Bank SLVT share | <= 25% of cells | 11.0% | same | 392e67c |
+| Bank clock sinks | narrow window | registers 163.6 to 212.9 ps at SS after the bank's clock pin, from the bank's Liberty view | the top's clock report on top-r15 | 392e67c |
+| Bank static IR drop | <= 0.7% | 0.341% (2.38 mV) | so-bank-14 | 6d58f8e |
+| Bank scan shift | every chain | 8 of 8 chains, 2,405 shift cycles | `make scan-sim-bank` on bank-r4 before its slew ECO | b1c0104 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL with 26 checks passed; open: slack and electrical; clocks failed only on a pending row of top-r14e's that nothing failed under, and passed with `--only clocks` once the row was removed | so-top-10 on top-r15 | 392e67c |
+| Top setup and hold, routed | >= 0 at SS and FF | -15.5 ps setup at SS (response hub count to `u_port0` output data); -7.3 ps hold at FF in func (13 endpoints) and -13.7 ps in shift (14), `rsp1_ready` to the port-1 output register; -9.4 ps output hold in shift at FF at `scan_out[11]` | so-top-10 | 392e67c |
+| Top clocks | port skew <= 55.6 ps, clock slew <= 60 ps | met | so-top-10, `--only clocks` | 392e67c |
+| Top slew | <= 0.32 ns | 178 pins over at SS, worst 0.9866 ns at `place15421/A`, in the response hub's crowded corner; 156 at TT and FF | so-top-10 | 392e67c |
+| Top global routing | no overflow | 0 in the route, two gcells over by one after the hold and AHB steps; 1,224,627 um; -121.3 ps setup, -0.7 ps hold at FF at the stage's end | top-r15 | 392e67c |
+| Top detailed routing | 0 violations | 30,013 after iteration 0, 0 after iteration 7; no timing ECO | top-r15 | 392e67c |
+| Core clock insertion | <= 595 ps | 623.6 ps at SS, 437.4 ps at FF, at `u_response_hub.g_bank[1].u_queue1.g_slot[1].entry[52]` | `make flat` on top-r15 | 392e67c |
+| Core clock skew, both levels | <= 100 ps | 118.5 ps at SS, 101.9 ps at FF; top registers 505.1 to 623.6 ps at SS | same | 392e67c |
+| Flat timing across both levels | closes | func SS -52.9 ps setup (7 endpoints, pull bus bit 141 into `u_bank7` and `u_bank0`), func FF -10.9 ps hold (40), shift FF -14.1 ps hold (43) | same | 392e67c |
+| Bank budgets in all eight placements | held in both modes | missed at 469 pins (func SS, worst -311.8 ps at `u_bank7/in_pull_data[141]`), 165 (func FF), 442 (shift SS), 156 (shift FF) | same | 392e67c |
+| Top SLVT share | <= 25% of cells | 11.0% | `make layout-check` on top-r15 | 392e67c |
+| Channels between banks | <= 12 um | 11.664 um | same | 392e67c |
+| PLL keep-out and routing blockage | no cell within 8 um, no signal wire over the PLL | 0 cells, 0 shapes, blockage on all 10 routing layers | same | 392e67c |
+| Static IR at the PLL supply pins | <= 1% (7.0 mV) | 1.99 mV VDD, 3.41 mV VSS | `make ir-check` on top-r15 | 392e67c |
+| Bank and top drop per rail | <= 2.5% (17.5 mV) | 9.86 mV VDD, 11.90 mV VSS | same, with so-bank-14's bank figures | 392e67c |
+| Top scan shift | every chain | 12 of 12 chains, 18,177 shift cycles | `make scan-sim-top` on top-r15 | 392e67c |
+| Hand-off set read back | agrees with the final report | setup -3.25 ps at SS, hold -16.92 ps at FF, within 0.1 ps; not run on top-r15 | `make handoff-check`, release 1.0 | a4853da |
+| Outline goals | bank die <= 15,300 um2, top die <= 193,000 um2 | bank 14,604 um2, top 185,766 um2 | so-bank-14, so-top-10 | 6d58f8e, 392e67c |
+| `make signoff` time | under 5 hours | 228 minutes, with trials beside it; not run end to end since | release 1.0 (`runs/release_1_0.rst`) | a4853da |
 
 The IR figures of the top come from the project's own check with the bumps of the specification; sign-off's own ir check of the top feeds every M9 strap instead. Figures that rest on the typical-only SRAM views or on the bank's abstract are estimates (integration notes, section 8).
 
 ## Sign-off
 
-Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS counts as signed off. The latest whole run of each level and release 1.0's are listed in the following table; every earlier one is in `runs/history.md` and the run records.
+Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS counts as signed off. The latest whole runs of each level and release 1.0's are listed in the following table; every earlier one is in `runs/history.md` and the run records.
 
 | Run | Level and database | Verdict | Open checks | Commit |
 |---|---|---|---|---|
-| so-bank-12 | `dir_bank`, bank-r3 on this machine | SIGNOFF PASS, 28 passed, 6 not applicable | none | 4adfda0 |
-| so-top-9 | `lenok_dir`, top-r14e | SIGNOFF FAIL with 24 checks passed | slack (-4.5 ps setup at SS on `pull_valid`), clocks (clock slew 62.4 ps at TT on two pins), electrical (60 slew pins at SS); levels failed against release 1.0's bank report and passed with `--only levels` once so-bank-12 was in place | 8ba35f2 |
+| so-bank-14 | `dir_bank`, bank-r4 | SIGNOFF PASS, 28 passed, 6 not applicable | none | 6d58f8e |
+| so-top-10 | `lenok_dir`, top-r15 | SIGNOFF FAIL with 26 checks passed | slack (-15.5 ps setup at SS, -7.3 / -13.7 ps hold at FF in func / shift, -9.4 ps output hold in shift), electrical (178 slew pins at SS); clocks failed only on a stale pending row and passed with `--only clocks` without it | 392e67c |
+| so-bank-13 | `dir_bank`, bank-r4 before its slew ECO named net2690 | SIGNOFF FAIL, 27 passed | electrical (20 pins at FF, worst 0.3227 ns) | b1c0104 |
 | so-bank-11 (release) | `dir_bank`, bank-r3 rebuilt by release 1.0 | SIGNOFF PASS, 28 passed, 6 not applicable | none | a4853da |
 | so-top-7 (release) | `lenok_dir`, top-r12 of release 1.0 | SIGNOFF FAIL, 26 passed | slack (-3.2 ps setup at SS, -6.2 ps hold at FF, -12.9 ps output hold in shift at FF), clocks (port skew 104.6 ps at the request hub's lane-1 slot-0 entries, clock slew 80.2 ps at the north port gate's reset synchronizer), electrical (68 slew pins at SS) | a4853da |
 
@@ -116,15 +117,17 @@ The project needs the machine's tools as installed: `signoff` (the sign-off comm
 
 ## Open items
 
-- **Top timing after routing.** top-r14e reads -4.5 ps setup at SS in so-top-9 on one input path, `pull_valid` into `u_data_hub.pull_event`, which the flow's final report read above its ECO's 5 ps margin; every hold check passes there. Its timing ECO (146 hold buffers, 196 cells) is the first on a routed top whose route ended clean; the four before it did not (`runs/top_route_twelfth.rst`, sections 7 and 11; `runs/top_route_thirteenth.rst`, section 5).
-- **Core clock across both levels.** top-r14e: 595.0 ps insertion and 100.2 ps skew at SS in flat timing, each over its limit by less than 0.2 ps (release 1.0's top: 635.9 and 144.7 ps). The latest top register is now a response hub slot entry, the earliest `u_core_status.inject_bit_b[4]` at 494.8 ps. The request hub's slot registers, which made release 1.0's latest, are drawn together after global placement (`place_spine.tcl`); the gate clones of the twelfth top run record stay off.
-- **Clock slew.** 62.4 ps at TT against 60 ps on two pins of one response hub slot (`u_response_hub.g_bank[0].u_queue1.g_slot[0]`) on top-r14e; not yet read. The north port gate's synchronizer, 80.2 ps in release 1.0, now sits in the spine and passes.
-- **Slew on the top.** 60 pins over 0.32 ns at SS on top-r14e, worst 0.4925 ns, on nets that bank 2's response outputs drive over 125 to 147 um with no buffer at the bank pin; the repair after global routing, now with a 30% margin, did not buffer them.
-- **Bank budgets in all eight placements.** 345 misses in func at SS on top-r14e. Most are output hold at the reply and response outputs, against a budget minimum of zero that ignores the bank's clock-to-output delay while the hub registers behind those outputs are clocked after the banks' mean (specification, section 7.4); the input setup misses lie at the end banks' request and pull buses (worst -116.2 ps at `u_bank7/in_req1_msg[11]`).
-- **Hold repair of the response hub before routing.** The hub's setup margin in the flow's SDC is a clock pin uncertainty, which takes the clock's hold uncertainty off those pins, so the repairs before routing leave them about 10 ps short; set on the pins as well, it stopped the repair early (RSZ-0064). top-r14 read -10.1 ps there before its ECO, which closed it (`runs/top_route_thirteenth.rst`, sections 1 and 3).
+- **The response hub's crowded corner.** On top-r15 global routing left two gcells over capacity near x 320 to 345 um, y 172 to 176 um, where the response hub's slots meet the column-1 and column-2 gated trunks, after its hold and AHB steps. Detailed routing cleared them, but the nets there carry the worst slews (178 pins at SS, up to 0.9866 ns) and the latest top registers. The timing ECO that closed top-r14e left 48 router violations there and its route ECO 302, so it is off by default and top-r15 is unrepaired (`runs/top_route_fourteenth.rst`, section 4).
+- **Top timing after routing.** so-top-10 reads -15.5 ps setup at SS (a response hub FIFO count into the port-0 output data), and -7.3 ps hold at FF in func and -13.7 ps in shift on `rsp1_ready` into the port-1 output register. Flat timing adds -52.9 ps setup at SS on pull bus bit 141 into the end banks.
+- **Core clock across both levels.** top-r15: 623.6 ps insertion and 118.5 ps skew at SS in flat timing (top-r14e: 595.0 and 100.2 ps). About 8 ps of it is the PLL's 30 ps edge, which every arrival now carries; the rest is the top's latest registers, a response hub slot in the crowded corner (`u_response_hub.g_bank[1].u_queue1.g_slot[1]`), against the earliest top register at 505.1 ps.
+- **Bank budgets in all eight placements.** 469 misses in func at SS on top-r15, the worst -311.8 ps of input setup at `u_bank7/in_pull_data[141]`, the pull bus's far end. Most others are output hold at the reply and response outputs, against a budget minimum of zero that ignores the bank's clock-to-output delay (specification, section 7.4).
+- **Global-routing slack.** The stage ended at -121.3 ps of setup after its repair, which a timing run of the stage's database with placement parasitics (+28.5 ps) or with its route guides read back (+76.6 ps) did not reproduce; the path was not found before detailed routing started.
+- **Hold repair of the response hub before routing.** The hub's setup margin in the flow's SDC is a clock pin uncertainty, which takes the clock's hold uncertainty off those pins, so the repairs before routing leave them about 10 ps short; set on the pins as well, it stopped the repair early (RSZ-0064) (`runs/top_route_thirteenth.rst`, sections 1 and 3).
+- **Hand-off views and `make signoff`.** `make views`, `make handoff-check` and a whole `make signoff` have not been run on bank-r4 and top-r15; their rows give release 1.0's figures.
+- The bank's mutants check on bank-r4 (so-bank-14) lists two survivors that no bench case kills yet: a constant bit of the write to `u_merge_buffer.written`, and in control `stage2_set == replay_set` stuck at 0 in `u_lookup.replay_blocked` (`rtl/bank/dir_lookup.sv`). so-bank-11 on bank-r3 listed one survivor and none in control; no case has been written for these two.
 - The slice's mutants check lists one survivor, `u_response_hub.g_bank[4].u_queue1.count_down[1]` stuck at 0. No bench case can kill it, because the credits of each bank and port always add up to the queue depth of 2 and the count never reaches 3; `make formal` proves this by k-induction, and `make formal-fault` fails as it must with a bank reset that the hub does not see.
 - The top's Liberty in the hand-off set has no timing arcs for the core-clock ports (request, response, pull and reply), because `core_clk` starts inside the block at the PLL; chip-level timing of those ports needs the flat netlist and SPEF.
 - The bench's scoreboard counts an eviction as two in-flight entries and so accepts a RETRY that the RTL would not give. It takes the order of the two ports' requests for one set from the messages, so an answer from the older directory state is accepted as performed first when its request was taken before the other port's message appeared. Three interface rules have no bench case or model (interface specification, section 5).
 - The lane_turns bound of 64 cycles rests on an estimate of about 30 cycles (22 measured), and its share checks rest on the bench's fixed traffic; in that traffic port 1 won all eight contested pairs, so no pair shows port 0 winning after port 1.
 - The current acquire latency is exactly the limit of 8 cycles, with no stage left for a spine station.
-- CI's early top run synthesizes the banks as black boxes, so it does not judge the bank paths. CI now runs `make coverage` as well: `.ci/run` in a fresh clone of 8c69c37 with an empty HOME passed its 8 steps in 19 minutes.
+- CI's early top run synthesizes the banks as black boxes, so it does not judge the bank paths. `.ci/run` in a fresh clone of 443a4e5 with an empty HOME passed its 8 steps (8 passed, 0 failed), run at the lowest priority beside the top's detailed routing.

@@ -143,3 +143,69 @@ The targets table of the front page as it stood at 9264685, with the figures of 
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, PLL datasheet, review table and integration notes |
 | `runs/` | the run table and the records of runs that decided something |
+
+## Front page figures at 443a4e5
+
+The front page as it stood before the fourteenth top run, with top-r14e as the top of record.
+
+### Status
+
+Release 1.0 is commit a4853da, and **release 1.0 is not signed off**. One `make signoff RELEASE=1` in a clean clone of that commit built both levels to GDS, ran both sign-off runs as release runs, wrote the hand-off views and ran every own check in 228 minutes (`runs/release_1_0.rst`, excerpts in `runs/release_1_0/`). The bank `dir_bank` it built is bank-r3 again and reads SIGNOFF PASS as a release run (so-bank-11). The top `lenok_dir` it built, top-r12, is routed to GDS with the banks merged in and no router violation, and reads SIGNOFF FAIL with 26 checks passed (so-top-7): slack (-3.2 ps setup at SS, -12.9 ps output hold in shift at FF), clocks (port skew and clock slew on two trees) and electrical (68 slew pins). The project's flat timing misses insertion (635.9 ps), skew (144.7 ps) and the bank budgets; every other own check passes. Each open item is listed below with its figure and cause, and in `signoff/pending`. The history of the earlier runs is in `runs/history.md`, the run table in `runs/runs.rst`.
+
+After release 1.0 the top was built again with its cells kept in the spine and each request hub slot's registers drawn together after global placement, and for the first time a timing ECO on the routed top ended with no router violation: top-r14e (the flow of af90d78 to detailed routing on release 1.0's synthesis and floorplan, its ECO with the settings of 8ba35f2; from 4adfda0 on the flow carries the settings of both, and no rebuild from it has been run). Sign-off run so-top-9 on top-r14e reads SIGNOFF FAIL with 24 checks passed: slack (-4.5 ps setup at SS on one input path, every hold check met), clocks (clock slew 62.4 ps at TT on two pins against 60 ps; port skew passes) and electrical (60 slew pins at SS on nets that bank outputs drive without a buffer); its levels check failed against release 1.0's bank report and passed when run alone after so-bank-12. Flat timing reads 595.0 ps insertion and 100.2 ps skew at SS, each over its limit by less than 0.2 ps. The bank's own run on this machine's bank-r3 GDS, so-bank-12, reads SIGNOFF PASS. Every other own check passes on top-r14e (`runs/top_route_thirteenth.rst`).
+
+### Targets and measured results
+
+Each target is listed once in the following table, with its latest figure, the run that made it and the commit it was made at.
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Request rate (acquires and releases) | >= 2.0 a cycle | 2.000 | so-top-7 (release 1.0), test=workload | a4853da |
+| Pull and reply beat rates | >= 1.0 a cycle each | 1.000 and 1.000 | same | a4853da |
+| Current acquire latency | <= 8 cycles | 8 | so-top-7, test=latency | a4853da |
+| Bench runs | all pass | 11 of 11 | so-top-7 | a4853da |
+| Coverage | 90% lines and branches | slice 100% lines, 98.7% branches; bank 100%, 99.0% | so-top-7, so-bank-11 | a4853da |
+| Mutants | 85% of all, 70% in control | slice and bank 29 of 30 (96.7%), 20 of 20 in control; the slice's survivor, see open items | so-top-7, so-bank-11 | a4853da |
+| Protocol models | pass within 5 minutes each | 8 of 8, longest 226 s | `make model` | 8073fc6 |
+| Four-state reset run | no unknown control output after reset | pass | release 1.0's `make signoff` | a4853da |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; as a release run in so-bank-11 | so-bank-12 on bank-r3 | 4adfda0 |
+| Bank setup and hold | >= 0 at SS and FF | +15.1 ps setup at SS, +15.2 ps hold at FF | bank-r3 final report, rebuilt by release 1.0 | a4853da |
+| Bank utilization | 54% (own band +- 2%) | 55.4% | `make layout-check`, release 1.0 | a4853da |
+| Bank SLVT share | <= 25% of cells | 14.9% | same | a4853da |
+| Bank clock sinks | narrow window | 191.6 to 247.1 ps at SS from the bank's clock pin, SRAM pins included | bank-r3 timed alone (`runs/bank_route_third.rst`) | 89f4ddd |
+| Bank static IR drop | <= 0.7% | 0.335% (2.35 mV) | so-bank-11 | a4853da |
+| Bank scan shift | every chain | 8 of 8 chains | `make scan-sim-bank`, release 1.0 | a4853da |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL with 24 checks passed; open: slack, clocks, electrical; levels failed on release 1.0's bank report and passed alone after so-bank-12 | so-top-9 on top-r14e | 8ba35f2 |
+| Top setup and hold, routed | >= 0 at SS and FF | -4.5 ps setup at SS (1 endpoint, `pull_valid` into `u_data_hub.pull_event`); hold at SS and FF and output hold in shift met | so-top-9 | 8ba35f2 |
+| Top clocks | port skew <= 55.6 ps, clock slew <= 60 ps | port skew met; clock slew 62.4 ps at TT (2 pins of one response hub slot) | so-top-9 | 8ba35f2 |
+| Top slew | <= 0.32 ns | 60 pins over at SS, worst 0.4925 ns, on bank 2's response outputs | so-top-9 | 8ba35f2 |
+| Top global routing | no overflow | 0, 1,205,445 um; +23.5 ps setup with the hub's margin, +21.8 / +0.1 ps hold at SS / FF | top-r14 (trial top-s6) | af90d78 |
+| Top detailed routing | 0 violations | 25,547 after iteration 0, 0 after iteration 8; the timing ECO's route 18, 0 after its route ECO | top-r14, top-r14e | af90d78, 8ba35f2 |
+| Core clock insertion | <= 595 ps | 595.0 ps at SS (over by less than 0.1 ps), 415.3 ps at FF, at a response hub slot entry | `make flat` on top-r14e | 8ba35f2 |
+| Core clock skew, both levels | <= 100 ps | 100.2 ps at SS, 96.2 ps at FF; top registers 494.8 to 595.0 ps at SS | same | 8ba35f2 |
+| Flat timing across both levels | closes | func SS -12.9 ps setup (1 endpoint, `pull_valid`), func FF -3.7 ps hold (16), shift FF -3.7 ps hold (16) | same | 8ba35f2 |
+| Bank budgets in all eight placements | held in both modes | missed at 345 pins (func SS, worst -116.2 ps at `u_bank7/in_req1_msg[11]`), 127 (func FF), 335 (shift SS), 117 (shift FF) | same | 8ba35f2 |
+| Top SLVT share | <= 25% of cells | 11.4% | `make layout-check` on top-r14e | 8ba35f2 |
+| Channels between banks | <= 12 um | 11.664 um | same | 8ba35f2 |
+| PLL keep-out and routing blockage | no cell within 8 um, no signal wire over the PLL | 0 cells, 0 shapes, blockage on all 10 routing layers | same | 8ba35f2 |
+| Static IR at the PLL supply pins | <= 1% (7.0 mV) | 1.99 mV VDD, 3.41 mV VSS | `make ir-check` on top-r14e | 8ba35f2 |
+| Bank and top drop per rail | <= 2.5% (17.5 mV) | 9.84 mV VDD, 11.87 mV VSS | same, with so-bank-12's bank figures | 8ba35f2 |
+| Top scan shift | every chain | 12 of 12 chains, 18,109 shift cycles | `make scan-sim-top` on top-r14e | 8ba35f2 |
+| Hand-off set read back | agrees with the final report | setup -3.25 ps at SS, hold -16.92 ps at FF, within 0.1 ps | `make handoff-check`, release 1.0 | a4853da |
+| Outline goals | bank die <= 15,300 um2, top die <= 193,000 um2 | bank 14,604 um2, top 185,766 um2 | so-bank-12, so-top-9 | 4adfda0, 8ba35f2 |
+| `make signoff` time | under 5 hours | 228 minutes, with trials beside it | release 1.0 (`runs/release_1_0.rst`) | a4853da |
+
+The IR figures of the top come from the project's own check with the bumps of the specification; sign-off's own ir check of the top feeds every M9 strap instead. Figures that rest on the typical-only SRAM views or on the bank's abstract are estimates (integration notes, section 8).
+
+### Sign-off
+
+Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS counts as signed off. The latest whole run of each level and release 1.0's are listed in the following table; every earlier one is in `runs/history.md` and the run records.
+
+| Run | Level and database | Verdict | Open checks | Commit |
+|---|---|---|---|---|
+| so-bank-12 | `dir_bank`, bank-r3 on this machine | SIGNOFF PASS, 28 passed, 6 not applicable | none | 4adfda0 |
+| so-top-9 | `lenok_dir`, top-r14e | SIGNOFF FAIL with 24 checks passed | slack (-4.5 ps setup at SS on `pull_valid`), clocks (clock slew 62.4 ps at TT on two pins), electrical (60 slew pins at SS); levels failed against release 1.0's bank report and passed with `--only levels` once so-bank-12 was in place | 8ba35f2 |
+| so-bank-11 (release) | `dir_bank`, bank-r3 rebuilt by release 1.0 | SIGNOFF PASS, 28 passed, 6 not applicable | none | a4853da |
+| so-top-7 (release) | `lenok_dir`, top-r12 of release 1.0 | SIGNOFF FAIL, 26 passed | slack (-3.2 ps setup at SS, -6.2 ps hold at FF, -12.9 ps output hold in shift at FF), clocks (port skew 104.6 ps at the request hub's lane-1 slot-0 entries, clock slew 80.2 ps at the north port gate's reset synchronizer), electrical (68 slew pins at SS) | a4853da |
+
+`make signoff` rebuilds every level from a clean checkout and runs both sign-off runs, the hand-off views and the project's own checks; `make signoff RELEASE=1` makes both sign-off runs release runs. The own checks stand beside `signoff` only for targets that it does not measure: flat timing, insertion and skew across both levels, the bank budgets in all eight placements, the scan shift simulation, the four-state reset run, the layout targets and the drop at the PLL pins.
