@@ -117,7 +117,7 @@ The project needs the machine's tools as installed: `signoff` (the sign-off comm
 
 ## Open items
 
-- **The response hub's crowded corner.** On top-r15 global routing left two gcells over capacity near x 320 to 345 um, y 172 to 176 um, where the response hub's slots meet the column-1 and column-2 gated trunks, after its hold and AHB steps. Detailed routing cleared them, but the nets there carry the worst slews (178 pins at SS, up to 0.9866 ns) and the latest top registers. The timing ECO that closed top-r14e left 48 router violations there and its route ECO 302, so it is off by default and top-r15 is unrepaired (`runs/top_route_fourteenth.rst`, section 4).
+- **The response hub's crowded corner.** On top-r15 global routing left two gcells over capacity near x 320 to 345 um, y 172 to 176 um, where the response hub's slots meet the column-1 and column-2 gated trunks, after its hold and AHB steps. Detailed routing cleared them, but the nets there carry the worst slews (178 pins at SS, up to 0.9866 ns) and the latest top registers. The timing ECO that closed top-r14e left 48 router violations there and its route ECO 302, so it is off by default and top-r15 is unrepaired (`runs/top_route_fourteenth.rst`, section 4). The timing ECO stays in the flow (`ECO_TIMING_REPAIR=1` on `make -C flow/lenok_dir`) and built top-r14e at 8ba35f2; the bank's slew ECO on bank-r3's net3707 ran at a4853da and now names bank-r4's net2690.
 - **Top timing after routing.** so-top-10 reads -15.5 ps setup at SS (a response hub FIFO count into the port-0 output data), and -7.3 ps hold at FF in func and -13.7 ps in shift on `rsp1_ready` into the port-1 output register. Flat timing adds -52.9 ps setup at SS on pull bus bit 141 into the end banks.
 - **Core clock across both levels.** top-r15: 623.6 ps insertion and 118.5 ps skew at SS in flat timing (top-r14e: 595.0 and 100.2 ps). About 8 ps of it is the PLL's 30 ps edge, which every arrival now carries; the rest is the top's latest registers, a response hub slot in the crowded corner (`u_response_hub.g_bank[1].u_queue1.g_slot[1]`), against the earliest top register at 505.1 ps.
 - **Bank budgets in all eight placements.** 469 misses in func at SS on top-r15, the worst -311.8 ps of input setup at `u_bank7/in_pull_data[141]`, the pull bus's far end. Most others are output hold at the reply and response outputs, against a budget minimum of zero that ignores the bank's clock-to-output delay (specification, section 7.4).
