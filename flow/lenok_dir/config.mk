@@ -225,7 +225,20 @@ export ROUTE_SLEW_MARGIN      = 25
 # extracted sink slew of the hub's long spine nets ran up to 1.37 times
 # the estimate (twelfth top run record, section 1).
 export GRT_SLEW_MARGIN        ?= 30
-export ROUTE_LAYER_ADJUSTMENTS ?= M7 0.10
+# Capacity that global routing keeps back on each layer, which replaces
+# the platform's 0.25 for the layers listed. With 0.25 on M4 to M6, the
+# tree database of top-r15 needed 10 extra iterations to clear its
+# overflow at the response hub, and nets in and beside the hub took long
+# detours on M2 and M3: the pull bus net of bit 141 over 363 um for a
+# box of 137 by 23 um, bank 1's response nets into the hub up to 353 um
+# for 120 by 9 um, and the tree of one hub slot's gate. The stage ended
+# at -121.3 ps of setup (the pull bus into the end banks), 415 hold
+# endpoints behind that slot's late clock, and 1,224,627 um of wire.
+# With 0.10 on M4, M5 and M6 (trial top-g3 on the same tree database)
+# it took 3 extra iterations and 1,192,270 um, and ended at +20.1 ps
+# setup and +0.9 ps hold at FF. M2 and M3, where the cells' pins are
+# reached, keep the platform's figure.
+export ROUTE_LAYER_ADJUSTMENTS ?= M4 0.10 M5 0.10 M6 0.10 M7 0.10
 # The flow's repair with global-routing parasitics and its incremental
 # routes run again: they stopped top-r2 with GRT-0116 in a crowded
 # spine, and with M7 open over the banks the trial top-b1 took them
@@ -245,6 +258,14 @@ export GRT_HOLD_MARGIN        = 5
 # (route_hold.tcl)
 export GRT_AHB_HOLD_MARGIN    ?= 25
 export ROUTE_TRUNK_TCL        = $(TOP_FLOW)/route_trunk.tcl
+# The tree's nets above the leaves take guides on the layers whose wire
+# the tree was built and aimed with (route_trunk.tcl); nets shorter than
+# ROUTE_CLOCK_TREE_MIN_UM (the delay chains') keep theirs
+export ROUTE_CLOCK_TREE_LAYERS ?= M4 M5
+export ROUTE_CLOCK_TREE_MIN_UM ?= 10
+# The top registers' clock spread after global routing is counted
+# against the clock report's insertion limit (route_hold.tcl)
+export CLOCK_INSERTION_LIMIT_PS ?= 595
 
 # Detailed routing of the top left 14 violations in the spine after its
 # sixth and seventh iterations, and its stubborn-tile passes after them

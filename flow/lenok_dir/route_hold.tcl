@@ -74,7 +74,10 @@ if { ![info exists ::core_ports] } {
   utl::error FLW 964 "The flow's SDC was not read here: no core_ports."
 }
 set ahb_margin  $::env(GRT_AHB_HOLD_MARGIN)
-set ahb_outputs [get_ports -filter "direction == output" ahb_*]
+# The scan outputs take the same margin: sign-off on top-r15 read -9.4 ps
+# of output hold in shift at FF at scan_out[11], the register chain's
+# output, which the register tree launches as it does the AHB outputs.
+set ahb_outputs [get_ports -filter "direction == output" {ahb_* scan_out*}]
 proc ahb_hold_worst { ports } {
   set path [lindex [find_timing_paths -to $ports -path_delay min -sort_by_slack] 0]
   return [expr { [get_property $path slack] * 1.0 }]
@@ -102,6 +105,30 @@ utl::info FLW 965 [format "AHB output hold: %.1f ps; with the %s ps margin %.1f 
 utl::info FLW 903 [format "%d delay cells after global routing; worst slack: setup %.1f ps, hold %.1f ps." \
                      $inserted [worst max] [worst min]]
 report_corner_slack global_route
+# The worst setup endpoints, so that the stage's log names them
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+
+# Core clock at the top's registers with global-routing parasitics, the
+# latest of the loaded corners, against the clock report's limit
+set arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if { ![string match u_bank* [get_full_name $pin]] } {
+    lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+  }
+}
+if { $arrivals == {} } {
+  utl::error FLW 969 "No top register clock pin to report."
+}
+set arrivals [lsort -real -index 0 $arrivals]
+set over 0
+foreach entry $arrivals {
+  if { [lindex $entry 0] > $::env(CLOCK_INSERTION_LIMIT_PS) } {
+    incr over
+  }
+}
+utl::info FLW 970 [format "Top registers' clock after global routing: %d pins, %.1f to %.1f ps (latest %s), %d over %s ps." \
+  [llength $arrivals] [lindex $arrivals 0 0] [lindex $arrivals end 0] [lindex $arrivals end 1] \
+  $over $::env(CLOCK_INSERTION_LIMIT_PS)]
 
 # The trunk's nets go to their wide layers (route_trunk.tcl), after
 # every global route of this stage

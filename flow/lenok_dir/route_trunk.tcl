@@ -63,17 +63,20 @@ proc make_trunk_routing_rule { } {
   utl::info FLW 911 "$count trunk nets take the routing rule core_trunk_wide."
 }
 
-proc bind_trunk_guides { } {
+# The guides of each net of nets move to the layer pair layer_names (one
+# horizontal, one vertical), keeping their course; returns the number of
+# nets bound
+proc bind_guides { nets layer_names } {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
 
-  # The wide layers, one of each direction
+  # One layer of each direction
   set horizontal NULL
   set vertical NULL
-  foreach name $::env(CTS_TRUNK_WIDE_LAYERS) {
+  foreach name $layer_names {
     set layer [$tech findLayer $name]
     if { $layer == "NULL" } {
-      utl::error FLW 906 "Trunk wide layer $name is not in the technology."
+      utl::error FLW 906 "Guide layer $name is not in the technology."
     }
     if { [$layer getDirection] == "HORIZONTAL" } {
       set horizontal $layer
@@ -82,7 +85,7 @@ proc bind_trunk_guides { } {
     }
   }
   if { $horizontal == "NULL" || $vertical == "NULL" } {
-    utl::error FLW 907 "CTS_TRUNK_WIDE_LAYERS needs one horizontal and one vertical layer."
+    utl::error FLW 907 "The layers $layer_names need one horizontal and one vertical layer."
   }
   set top_level [expr { max([$horizontal getRoutingLevel], [$vertical getRoutingLevel]) }]
 
@@ -95,21 +98,10 @@ proc bind_trunk_guides { } {
   set die [$block getDieArea]
 
   set bound 0
-  set skipped 0
-  foreach net [$block getNets] {
+  foreach net $nets {
     set name [$net getName]
-    if { ![string match core_trunk_* $name] } {
-      continue
-    }
-    set to_bank 0
-    foreach iterm [$net getITerms] {
-      if { [[[$iterm getInst] getMaster] isBlock] } {
-        set to_bank 1
-      }
-    }
     set guides [$net getGuides]
-    if { $to_bank || [llength $guides] == 0 } {
-      incr skipped
+    if { [llength $guides] == 0 } {
       continue
     }
 
@@ -124,7 +116,7 @@ proc bind_trunk_guides { } {
       set yh [$box yMax]
       set level [$layer getRoutingLevel]
       if { $level == 1 } {
-        # A pin: the pin layer's guide and a stack up to the wide layers
+        # A pin: the pin layer's guide and a stack up to the pair
         for { set l 1 } { $l <= $top_level } { incr l } {
           set here [$tech findRoutingLayer $l]
           set up [$tech findRoutingLayer [expr { min($l + 1, $top_level) }]]
@@ -135,7 +127,7 @@ proc bind_trunk_guides { } {
       set dx [expr { $xh - $xl }]
       set dy [expr { $yh - $yl }]
       if { $dx <= $step_x && $dy <= $step_y } {
-        # A via's place: both wide layers
+        # A via's place: both layers
         lappend new [list $horizontal $vertical $xl $yl $xh $yh 0]
         lappend new [list $vertical $horizontal $xl $yl $xh $yh 0]
       } elseif { $dx > $dy } {
@@ -157,14 +149,85 @@ proc bind_trunk_guides { } {
       }
     }
     incr bound
-    utl::info FLW 908 [format "Trunk net %-34s %3d guides on the wide layers, from %3d." \
-                         $name [llength [lsort -unique $new]] [llength $guides]]
   }
+  return $bound
+}
+
+proc bind_trunk_guides { } {
+  set block [ord::get_db_block]
+  set nets {}
+  set skipped 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { ![string match core_trunk_* $name] } {
+      continue
+    }
+    set to_bank 0
+    foreach iterm [$net getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        set to_bank 1
+      }
+    }
+    if { $to_bank || [llength [$net getGuides]] == 0 } {
+      incr skipped
+      continue
+    }
+    lappend nets $net
+  }
+  set bound [bind_guides $nets $::env(CTS_TRUNK_WIDE_LAYERS)]
   if { $bound == 0 } {
     utl::error FLW 909 "No trunk net was bound to the wide layers."
   }
-  utl::info FLW 910 "$bound trunk nets bound to [$horizontal getName] and [$vertical getName]; $skipped left as routed (bank pins)."
+  utl::info FLW 910 "$bound trunk nets bound to $::env(CTS_TRUNK_WIDE_LAYERS); $skipped left as routed (bank pins)."
+}
+
+# Clock tree nets above the leaves
+# The tree is built and aimed with the wire of CTS_WIRE_LAYER (M5). The
+# global router's clock layer range did not bind the tree's own nets: on
+# top-r15 the net from the root buffer of a response hub slot's gated
+# tree to its four next buffers had guides over 122 um of M2 and 117 um
+# of M3, and was routed over 206 um, 115 um of it on M2 and M3, round the
+# hub's crowded middle. The stage after it took 104 ps, and that slot's
+# registers arrived at 623.6 ps at SS, extracted, against 573.3 ps for
+# the latest top register at the tree stage's estimate. So every clock
+# net that drives only buffers, inverters and clock gates, and spans more than
+# ROUTE_CLOCK_TREE_MIN_UM, takes guides on ROUTE_CLOCK_TREE_LAYERS along
+# its global route's course. The delay chains' nets are shorter than
+# that, and the leaves stay on the signal layers.
+proc bind_clock_tree_guides { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set min_span [expr { $::env(ROUTE_CLOCK_TREE_MIN_UM) * $dbu }]
+  set nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" || [string match core_trunk_* [$net getName]] } {
+      continue
+    }
+    # A load that is no buffer, inverter or clock gate is a register
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$master isBlock] || ([$iterm isInputSignal]
+           && ![regexp {^(BUF|INV|ICG)} [$master getName]]) } {
+        set leaf 1
+        break
+      }
+    }
+    if { $leaf || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set box [$net getTermBBox]
+    if { [$box dx] + [$box dy] <= $min_span } {
+      continue
+    }
+    lappend nets $net
+  }
+  set bound [bind_guides $nets $::env(ROUTE_CLOCK_TREE_LAYERS)]
+  utl::info FLW 971 "$bound clock tree nets over $::env(ROUTE_CLOCK_TREE_MIN_UM) um bound to $::env(ROUTE_CLOCK_TREE_LAYERS)."
 }
 
 make_trunk_routing_rule
 bind_trunk_guides
+if { [info exists ::env(ROUTE_CLOCK_TREE_LAYERS)] && $::env(ROUTE_CLOCK_TREE_LAYERS) != "" } {
+  bind_clock_tree_guides
+}
