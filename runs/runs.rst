@@ -60,6 +60,10 @@ top-r14e       top     final     +6.6        0           +2.1 FF      0         
 bank-r4        bank    final     +19.7       0           +14.3 FF     0           0         55.4% util       b1c0104, 6d58f8e
 top-r15t       top     final     -27.6       -90.3       -34.1 FF     0           302       --               b1c0104
 top-r15        top     final     -26.6       -89.6       -39.7 FF     0           0         --               392e67c
+top-g2         top     grt       -121.3      -332.0      -0.7 FF      0           --        --               note
+top-g3         top     grt       +20.1       0           +0.9 FF      0           --        --               note
+top-r16        top     final     +15.0       0           -39.9 FF     0           0         --               2082563
+top-r16e       top     eco       --          --          --           --          6         --               2082563, note
 =============  ======  ========  ==========  ==========  ===========  ==========  ========  ===============  ==========
 
 top-t1 was placed with stand-in bank views of the earlier bank outline and the RTL before 57931b9, and its global placement stopped at an overflow of 0.19. top-s2 is a synthesis count only. top-p1 is the flow of the top level committed in the last commit of this table's series, placed with bank views written by the bank's view stage from a bank database whose last flow edits are not committed, so it is not yet reproducible from committed files alone. Its trial global route had no overflow. Its worst paths run from the banks' response outputs through the response hub's bypass, using about 824 ps of the top's 650 ps share, and pass only because the bank drives those outputs in about 160 ps. With a stand-in bank using its full 428 ps they missed by 134 ps before the added setup repair.
@@ -86,6 +90,8 @@ top-s1 to top-s6 are the tree stage and global routing run again from release 1.
 
 bank-r4 is the bank built from synthesis at b1c0104 with the four RTL mends, in an empty build folder; its row gives the final report of the base, and its slew ECO on net2690 came at 6d58f8e. top-r15 is the top's flow from synthesis on bank-r4's views, finished without a timing ECO (the default from 392e67c), and top-r15t the same database with the timing ECO of top-r14e's settings, whose route ECO kept 302 router violations; their FF hold is read on the stage SDC, which carries the AHB outputs' 25 ps margin. Both are recorded in ``top_route_fourteenth.rst``.
 
+top-g1 to top-g5 are trials of the global-routing stage alone on top-r15's tree database (top-g5 from the floorplan, with a 70 um spine), run with the working tree before 2082563; top-g1, top-g4 and top-g5 were stopped before their stage ended, and top-g3 stopped on a missing variable after its slack report, before its guides were written. top-g2, with the clock layer range set again, repeated top-r15's stage exactly. top-r16 is the top's flow at 2082563 from top-r15's tree database, finished without a timing ECO; its FF hold is read on the stage SDC, which carries the AHB and scan outputs' 25 ps margin (-12.2 ps with the functional SDC alone). top-r16e is the timing ECO on top-r16 with delay cells beside the endpoints; its DRC figure is the violations that the first of its route ECOs left, and none of its routes ended clean, so it was not finished. All are recorded in ``top_route_fifteenth.rst``.
+
 Hold before the clock tree is read with ideal clocks at the merge files' write-data pins and is left to hold repair after the tree.
 
 2 Records
@@ -111,4 +117,5 @@ The runs that decided something have a record each.
 * ``top_route_twelfth.rst``: timing ECO passes on top-r10c's routed database, the trial top-r11t to global routing on bank-r3's stand-in views, top-r11, its bank budget misses by kind, the ECO trial top-r11u and the gate clones top-c1 to top-c4.
 * ``top_route_thirteenth.rst``: the causes of release 1.0's top misses, the top's cells kept in the spine after global placement with each request hub slot drawn together, the trials top-s1 to top-s6, top-r14 and its sign-off run so-top-8, and top-r14e, the first timing ECO on a routed top whose route ended clean, with so-top-9.
 * ``top_route_fourteenth.rst``: the four RTL mends and the PLL edge, bank-r4 with its slew ECO on a renamed net, top-r15 and the timing ECO that did not route clean, and the bench cases of the faults.
+* ``top_route_fifteenth.rst``: the causes of top-r15's misses in global routing's detours at the response hub, the trials at global routing, top-r16 with M4 to M6 kept freer and the clock tree's nets bound to M4 and M5, the hold ECO that did not route clean, so-bank-15 and so-top-11.
 * ``release_1_0.rst``: release 1.0's ``make signoff`` run, bank-r3 rebuilt and signed off as a release, top-r12 and its release sign-off run, the time of each step.

@@ -1,6 +1,6 @@
 # Earlier figures and open items
 
-The front page of the repository as it stood at f324d6a, before it was cut to the latest figures. It holds the history of every target's figures over the runs, the whole sign-off runs up to so-top-6 and so-bank-10 with their notes, the open items of the runs up to top-r10c, and the front page's figures at 9264685. The run table and the run records are in `runs.rst` and the `.rst` records beside it.
+The front page of the repository as it stood at f324d6a, before it was cut to the latest figures. It holds the history of every target's figures over the runs, the whole sign-off runs up to so-top-6 and so-bank-10 with their notes, the open items of the runs up to top-r10c, and the front page's figures at 9264685, 443a4e5 and f7f580d. The run table and the run records are in `runs.rst` and the `.rst` records beside it.
 
 ## Targets and measured results
 
@@ -209,3 +209,68 @@ Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS counts as
 | so-top-7 (release) | `lenok_dir`, top-r12 of release 1.0 | SIGNOFF FAIL, 26 passed | slack (-3.2 ps setup at SS, -6.2 ps hold at FF, -12.9 ps output hold in shift at FF), clocks (port skew 104.6 ps at the request hub's lane-1 slot-0 entries, clock slew 80.2 ps at the north port gate's reset synchronizer), electrical (68 slew pins at SS) | a4853da |
 
 `make signoff` rebuilds every level from a clean checkout and runs both sign-off runs, the hand-off views and the project's own checks; `make signoff RELEASE=1` makes both sign-off runs release runs. The own checks stand beside `signoff` only for targets that it does not measure: flat timing, insertion and skew across both levels, the bank budgets in all eight placements, the scan shift simulation, the four-state reset run, the layout targets and the drop at the PLL pins.
+
+## Front page figures at f7f580d
+
+The front page as it stood before the fifteenth top run, with top-r15 as the top of record.
+
+### Status
+
+Release 1.0 is commit a4853da, and **release 1.0 is not signed off**. One `make signoff RELEASE=1` in a clean clone of that commit built both levels to GDS, ran both sign-off runs as release runs, wrote the hand-off views and ran every own check in 228 minutes (`runs/release_1_0.rst`, excerpts in `runs/release_1_0/`). The bank `dir_bank` it built is bank-r3 again and reads SIGNOFF PASS as a release run (so-bank-11). The top `lenok_dir` it built, top-r12, is routed to GDS with the banks merged in and no router violation, and reads SIGNOFF FAIL with 26 checks passed (so-top-7): slack (-3.2 ps setup at SS, -12.9 ps output hold in shift at FF), clocks (port skew and clock slew on two trees) and electrical (68 slew pins). The project's flat timing misses insertion (635.9 ps), skew (144.7 ps) and the bank budgets; every other own check passes. Each open item is listed below with its figure and cause, and in `signoff/pending`. The history of the earlier runs is in `runs/history.md`, the run table in `runs/runs.rst`.
+
+After release 1.0 the top was built again with its cells kept in the spine, and top-r14e (8ba35f2) read SIGNOFF FAIL with 24 checks passed in so-top-9, with 595.0 ps insertion and 100.2 ps skew in flat timing (`runs/top_route_thirteenth.rst`). Four faults at the slice's ports were then mended in the RTL, each with a bench case that fails before its mend and passes after it: an owner recall that restarted the release count and so lost data (fe07a33), port 1 held back for thousands of cycles while port 0 flooded one bank (b55c100), the pull port taking one bank's answers at 0.8 beats a cycle (e52894a), and lost ECC reports (c9521cb). The PLL's timing views now give `clk_out` its stated 30 ps edge (70e5400), which makes every core clock arrival later by about 8 ps at SS. Both levels were built again from synthesis in an empty build folder (`runs/top_route_fourteenth.rst`). The bank, bank-r4, reads SIGNOFF PASS with 28 checks passed (so-bank-14). The top, top-r15, is routed to GDS with no router violation and reads SIGNOFF FAIL with 26 checks passed (so-top-10): slack (-15.5 ps setup at SS, -13.7 ps hold at FF in shift) and electrical (178 slew pins at SS) are open, and clocks failed only on a pending row of top-r14e's that nothing failed under (port skew and clock slew are met). Flat timing reads 623.6 ps insertion and 118.5 ps skew at SS, -52.9 ps setup at SS on the pull bus to the end banks and -14.1 ps hold at FF. Each open item is listed below with its figure and cause, and in `signoff/pending`.
+
+### Targets and measured results
+
+Each target is listed once in the following table, with its latest figure, the run that made it and the commit it was made at.
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Request rate (acquires and releases) | >= 2.0 a cycle | 2.000 | so-top-10, test=workload | 392e67c |
+| Pull and reply beat rates | >= 1.0 a cycle each | 1.000 and 1.000 | same | 392e67c |
+| Current acquire latency | <= 8 cycles | 8 | so-top-10, test=latency | 392e67c |
+| Bench runs | all pass | 12 of 12, the four fault cases in one run | so-top-10, so-bank-14 | 392e67c, 6d58f8e |
+| Coverage | 90% lines and branches | slice 100% lines, 99.0% branches; bank 100% lines, 99.5% branches | so-top-10, so-bank-14 | 392e67c, 6d58f8e |
+| Mutants | 85% of all, 70% in control | slice 96.7%, 100% in control, one survivor (see open items); bank 96.7%, 95.0% in control | so-top-10, so-bank-14 | 392e67c, 6d58f8e |
+| Protocol models | pass within 5 minutes each | 8 of 8, longest 281.9 s at 2 threads | `make model` | 70e5400 |
+| Four-state reset run | no unknown control output after reset | pass, 140 checks | `make xcheck` | b1c0104 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | so-bank-14 on bank-r4 | 6d58f8e |
+| Bank setup and hold | >= 0 at SS and FF | +21.3 ps setup at SS, +14.3 ps hold at FF | so-bank-14 | 6d58f8e |
+| Bank utilization | 54% (own band +- 2%) | 55.4% | `make layout-check` on bank-r4 | 392e67c |
+| Bank SLVT share | <= 25% of cells | 11.0% | same | 392e67c |
+| Bank clock sinks | narrow window | registers 163.6 to 212.9 ps at SS after the bank's clock pin, from the bank's Liberty view | the top's clock report on top-r15 | 392e67c |
+| Bank static IR drop | <= 0.7% | 0.341% (2.38 mV) | so-bank-14 | 6d58f8e |
+| Bank scan shift | every chain | 8 of 8 chains, 2,405 shift cycles | `make scan-sim-bank` on bank-r4 before its slew ECO | b1c0104 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL with 26 checks passed; open: slack and electrical; clocks failed only on a pending row of top-r14e's that nothing failed under, and passed with `--only clocks` once the row was removed | so-top-10 on top-r15 | 392e67c |
+| Top setup and hold, routed | >= 0 at SS and FF | -15.5 ps setup at SS (response hub count to `u_port0` output data); -7.3 ps hold at FF in func (13 endpoints) and -13.7 ps in shift (14), `rsp1_ready` to the port-1 output register; -9.4 ps output hold in shift at FF at `scan_out[11]` | so-top-10 | 392e67c |
+| Top clocks | port skew <= 55.6 ps, clock slew <= 60 ps | met | so-top-10, `--only clocks` | 392e67c |
+| Top slew | <= 0.32 ns | 178 pins over at SS, worst 0.9866 ns at `place15421/A`, in the response hub's crowded corner; 156 at TT and FF | so-top-10 | 392e67c |
+| Top global routing | no overflow | 0 in the route, two gcells over by one after the hold and AHB steps; 1,224,627 um; -121.3 ps setup, -0.7 ps hold at FF at the stage's end | top-r15 | 392e67c |
+| Top detailed routing | 0 violations | 30,013 after iteration 0, 0 after iteration 7; no timing ECO | top-r15 | 392e67c |
+| Core clock insertion | <= 595 ps | 623.6 ps at SS, 437.4 ps at FF, at `u_response_hub.g_bank[1].u_queue1.g_slot[1].entry[52]` | `make flat` on top-r15 | 392e67c |
+| Core clock skew, both levels | <= 100 ps | 118.5 ps at SS, 101.9 ps at FF; top registers 505.1 to 623.6 ps at SS | same | 392e67c |
+| Flat timing across both levels | closes | func SS -52.9 ps setup (7 endpoints, pull bus bit 141 into `u_bank7` and `u_bank0`), func FF -10.9 ps hold (40), shift FF -14.1 ps hold (43) | same | 392e67c |
+| Bank budgets in all eight placements | held in both modes | missed at 469 pins (func SS, worst -311.8 ps at `u_bank7/in_pull_data[141]`), 165 (func FF), 442 (shift SS), 156 (shift FF) | same | 392e67c |
+| Top SLVT share | <= 25% of cells | 11.0% | `make layout-check` on top-r15 | 392e67c |
+| Channels between banks | <= 12 um | 11.664 um | same | 392e67c |
+| PLL keep-out and routing blockage | no cell within 8 um, no signal wire over the PLL | 0 cells, 0 shapes, blockage on all 10 routing layers | same | 392e67c |
+| Static IR at the PLL supply pins | <= 1% (7.0 mV) | 1.99 mV VDD, 3.41 mV VSS | `make ir-check` on top-r15 | 392e67c |
+| Bank and top drop per rail | <= 2.5% (17.5 mV) | 9.86 mV VDD, 11.90 mV VSS | same, with so-bank-14's bank figures | 392e67c |
+| Top scan shift | every chain | 12 of 12 chains, 18,177 shift cycles | `make scan-sim-top` on top-r15 | 392e67c |
+| Hand-off set read back | agrees with the final report | setup -3.25 ps at SS, hold -16.92 ps at FF, within 0.1 ps; not run on top-r15 | `make handoff-check`, release 1.0 | a4853da |
+| Outline goals | bank die <= 15,300 um2, top die <= 193,000 um2 | bank 14,604 um2, top 185,766 um2 | so-bank-14, so-top-10 | 6d58f8e, 392e67c |
+| `make signoff` time | under 5 hours | 228 minutes, with trials beside it; not run end to end since | release 1.0 (`runs/release_1_0.rst`) | a4853da |
+
+The IR figures of the top come from the project's own check with the bumps of the specification; sign-off's own ir check of the top feeds every M9 strap instead. Figures that rest on the typical-only SRAM views or on the bank's abstract are estimates (integration notes, section 8).
+
+### Sign-off
+
+Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS counts as signed off. The latest whole runs of each level and release 1.0's are listed in the following table; every earlier one is in `runs/history.md` and the run records.
+
+| Run | Level and database | Verdict | Open checks | Commit |
+|---|---|---|---|---|
+| so-bank-14 | `dir_bank`, bank-r4 | SIGNOFF PASS, 28 passed, 6 not applicable | none | 6d58f8e |
+| so-top-10 | `lenok_dir`, top-r15 | SIGNOFF FAIL with 26 checks passed | slack (-15.5 ps setup at SS, -7.3 / -13.7 ps hold at FF in func / shift, -9.4 ps output hold in shift), electrical (178 slew pins at SS); clocks failed only on a stale pending row and passed with `--only clocks` without it | 392e67c |
+| so-bank-13 | `dir_bank`, bank-r4 before its slew ECO named net2690 | SIGNOFF FAIL, 27 passed | electrical (20 pins at FF, worst 0.3227 ns) | b1c0104 |
+| so-bank-11 (release) | `dir_bank`, bank-r3 rebuilt by release 1.0 | SIGNOFF PASS, 28 passed, 6 not applicable | none | a4853da |
+| so-top-7 (release) | `lenok_dir`, top-r12 of release 1.0 | SIGNOFF FAIL, 26 passed | slack (-3.2 ps setup at SS, -6.2 ps hold at FF, -12.9 ps output hold in shift at FF), clocks (port skew 104.6 ps at the request hub's lane-1 slot-0 entries, clock slew 80.2 ps at the north port gate's reset synchronizer), electrical (68 slew pins at SS) | a4853da |
