@@ -84,7 +84,7 @@ the top's registers
 4 top-r16
 =========
 
-top-r16 is the top's flow at 2082563 from top-r15's tree database (the flow's stages up to the tree are unchanged, and top-g2 reproduced top-r15's global routing from that database exactly), on bank-r4's views. The following table gives each stage.
+top-r16 is the top's flow at 2082563 from top-r15's tree database, on bank-r4's views. The flow's stages up to the tree are unchanged since top-r15, which made that database, and top-g2 reproduced top-r15's global routing from it exactly; a rebuild of top-r16 from synthesis was not run. The following table gives each stage.
 
 ==================  ===============  ==============  ==============================================
 Stage               Setup at SS      Hold at FF      Note

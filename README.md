@@ -122,7 +122,7 @@ The project needs the machine's tools as installed: `signoff` (the sign-off comm
 - **Clock report against flat timing.** The flow's clock report reads 100.9 ps of skew at SS on top-r16, since it takes the bank registers' arrivals from the bank view's range (163.6 to 212.9 ps after the pin); flat timing, which reads the bank's own netlist, reads 94.7 ps.
 - **Global-routing estimate of the clock.** The global-routing stage times the tree with its own routes, before the tree's nets are bound to M4 and M5 for detailed routing, so its hold repair still sees the slots' earlier estimate (top registers up to 602.2 ps against 594.7 ps extracted).
 - **Hold repair of the response hub before routing.** The hub's setup margin in the flow's SDC is a clock pin uncertainty, which takes the clock's hold uncertainty off those pins, so the repairs before routing leave them about 10 ps short; set on the pins as well, it stopped the repair early (RSZ-0064) (`runs/top_route_thirteenth.rst`, sections 1 and 3).
-- **`make signoff`.** A whole timed `make signoff` has not been run since release 1.0; its row gives release 1.0's figure. The top's global routing now starts from the flow's tree stage unchanged, and top-r16 was built from top-r15's tree database, which that stage reproduces (`runs/top_route_fifteenth.rst`, section 4).
+- **`make signoff`.** A whole timed `make signoff` has not been run since release 1.0; its row gives release 1.0's figure. top-r16 was built from top-r15's tree database, which the flow's stages up to the tree, unchanged since top-r15, made; a rebuild of top-r16 from synthesis has not been run (`runs/top_route_fifteenth.rst`, section 4).
 - The timing ECO stays in the flow (`ECO_TIMING_REPAIR=1` on `make -C flow/lenok_dir`) and built top-r14e at 8ba35f2; the bank's slew ECO on bank-r3's net3707 ran at a4853da and now names bank-r4's net2690. The ECO's clock balance (`ECO_CLOCK_TCL`), its slew repair and its passes on the routed wires (`ECO_PASSES`) last ran on top-r10b and top-r11u, at b29bd26 and 35f81cb.
 - The bank's mutants check on bank-r4 (so-bank-15) lists two survivors that no bench case kills yet: a constant bit of the write to `u_merge_buffer.written`, and in control `stage2_set == replay_set` stuck at 0 in `u_lookup.replay_blocked` (`rtl/bank/dir_lookup.sv`). so-bank-11 on bank-r3 listed one survivor and none in control; no case has been written for these two.
 - The slice's mutants check lists one survivor, `u_response_hub.g_bank[4].u_queue1.count_down[1]` stuck at 0. No bench case can kill it, because the credits of each bank and port always add up to the queue depth of 2 and the count never reaches 3; `make formal` proves this by k-induction, and `make formal-fault` fails as it must with a bank reset that the hub does not see.
