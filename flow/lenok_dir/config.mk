@@ -179,7 +179,27 @@ export CTS_TAP_BUFFER         = BUFx12_ASAP7_75t_SL
 export CTS_LEAF_MAX_UM        = 30
 export CTS_DELAY_BUFFER       = BUFx2_ASAP7_75t_SL
 export CTS_DELAY_STEP_PS      = 20
+# A clock gate whose registers arrive more than CTS_LATE_GATE_PS after
+# the aim takes an early tap from the trunk (cts_trunk_finish.tcl), and
+# no trunk node feeds more than CTS_EARLY_TAPS_PER_NODE of them: with the
+# aim 20 ps earlier and the response hub's gates on column 1's one gated
+# buffer, ten of those gates came out 47.6 to 59.1 ps late and all took
+# their taps from core_trunk_east_3, whose load rose to 51 fF: its stage
+# took 49.9 ps instead of about 25, the trunk's whole west half arrived
+# that much later, and the tree stage ended at -168.3 ps of hold at SS
+# (trial top-r17a, sixteenth top run record).
 export CTS_LATE_GATE_PS       = 40
+export CTS_EARLY_TAPS_PER_NODE ?= 2
+# Clock gates that take a gated trunk buffer of their own in each region
+# (cts_trunk.tcl)
+export CTS_GATED_SPLIT_PATTERNS ?= u_response_hub.*
+# The top's registers are aimed this far from the banks' clock pins plus
+# the middle of the bank view's insertion range (cts_trunk_finish.tcl):
+# flat timing of top-r16 put the banks' mean register arrival 16 ps
+# under that middle and their pins 5 ps earlier than the tree stage's
+# estimate, and the top's registers 29 ps after the banks' (sixteenth
+# top run record)
+export CTS_AIM_OFFSET_PS      ?= -10
 export CTS_WIRE_LAYER         = M5
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 # The builder's latency balancing stops with signal 11 (dbBTerm::getBBox)
@@ -254,9 +274,15 @@ export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_hold.tcl
 # the first stage of a synchronizer into the core domain, which it had
 # met at 10 ps.
 export GRT_HOLD_MARGIN        = 5
-# The AHB outputs' hold, repaired once more after that with this margin
-# (route_hold.tcl)
-export GRT_AHB_HOLD_MARGIN    ?= 25
+# Endpoints that a bank's output drives straight get delay cells to this
+# margin after that (route_hold.tcl): on top-r16 such paths read 17 ps or
+# more worse in sign-off at FF than at this stage.
+export GRT_BANK_HOLD_MARGIN   ?= 25
+# The AHB and scan outputs' hold, repaired once more after that with this
+# margin (route_hold.tcl). On top-r16, with 25 ps, this stage left them
+# at +0.9 ps with the margin and sign-off read -11.2 ps at scan_out[11]
+# in shift at FF: 37 ps between the estimate and the extracted wires.
+export GRT_AHB_HOLD_MARGIN    ?= 40
 export ROUTE_TRUNK_TCL        = $(TOP_FLOW)/route_trunk.tcl
 # The tree's nets above the leaves take guides on the layers whose wire
 # the tree was built and aimed with (route_trunk.tcl); nets shorter than

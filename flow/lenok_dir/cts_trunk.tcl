@@ -344,25 +344,48 @@ dict set register_nets west [dict get $register_nets column0]
 # The clock gates of a region hang directly on one trunk buffer at
 # their centre. A tree built by the tool ahead of them took about 60 ps
 # more, which the gated registers cannot afford.
+# The gates of instances that match CTS_GATED_SPLIT_PATTERNS hang on a
+# trunk buffer of their own at their centre, beside the region's one
+# (core_trunk_<region>_split_gated). On top-r16, column 1's one gated
+# buffer stood at x 269 um between the data hub's station gates and the
+# response hub's, drove 30 gates over 275 um of wire, and reached the
+# response hub's gates 45 to 70 um away after 34 to 43 ps of wire at FF
+# (2 to 5 ps for the 15 to 30 um of the columns at the spine's ends):
+# those slot registers were the top's latest, 32 ps after the data
+# hub's mean at SS.
+set split_patterns [expr { [info exists ::env(CTS_GATED_SPLIT_PATTERNS)] ? $::env(CTS_GATED_SPLIT_PATTERNS) : "" }]
 foreach tap [lsort [dict keys $taps]] {
   lassign [split $tap ,] region kind
   if { $kind != "gated" } {
     continue
   }
-  set xs {}
-  set ys {}
+  set parts [dict create]
   foreach iterm [dict get $taps $tap] {
-    lassign [center [$iterm getInst]] x y
-    lappend xs $x
-    lappend ys $y
+    set part ""
+    foreach pattern $split_patterns {
+      if { [string match $pattern [[$iterm getInst] getName]] } {
+        set part split_
+      }
+    }
+    dict lappend parts $part $iterm
   }
-  set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
-  set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
-  set net [clock_buffer $trunk_master core_trunk_${region}_gated $x $y [dict get $register_nets $region]]
-  foreach iterm [dict get $taps $tap] {
-    $iterm connect $net
+  dict for {part iterms} $parts {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [center [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+    set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+    set net [clock_buffer $trunk_master core_trunk_${region}_${part}gated $x $y [dict get $register_nets $region]]
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    utl::info FLW 873 [format "Gated tap %-8s %5d clock gates%s at %.1f, %.1f um" $region [llength $iterms] \
+                         [expr { $part == "" ? "" : " (split)" }] [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
   }
-  utl::info FLW 873 [format "Gated tap %-8s %5d clock gates" $region [llength [dict get $taps $tap]]]
 }
 
 # Free taps

@@ -172,8 +172,25 @@ foreach bank [get_cells -filter "ref_name == dir_bank" *] {
   lappend bank_arrivals [arrival [cell_pin $bank clk]]
 }
 set target [expr { [mean $bank_arrivals] + [mean $inside] }]
-utl::info FLW 881 [format "Bank clock pins %.1f to %.1f ps, top registers aimed at %.1f ps." \
-  [tcl::mathfunc::min {*}$bank_arrivals] [tcl::mathfunc::max {*}$bank_arrivals] $target]
+# The middle of the view's range is not the banks' mean register
+# arrival, and the trunk's extracted wires are faster than this stage's
+# estimate: flat timing of top-r16 read the banks' mean register arrival
+# at 502.8 to 506.3 ps at SS with their clock pins at 330.3 to 334.5 ps,
+# about 172 ps inside the bank against 188.3 ps for the middle of the
+# view's range, and the pins 5 ps earlier than this stage's 337.2 ps.
+# The top's registers came out at a mean of 533.6 ps, 29 ps after the
+# banks' registers: the response hub's slot registers, which the banks'
+# response outputs feed, then missed hold at FF, and the banks' output
+# hold and input setup budgets were missed at 547 ports in func at SS.
+# CTS_AIM_OFFSET_PS moves the aim earlier by part of that: the earliest
+# top registers already sat 6 ps after the banks' earliest, and the skew
+# across both levels (94.7 ps of at most 100) leaves no room to move
+# them further while the response hub's latest registers stay late.
+set aim_offset [expr { [info exists ::env(CTS_AIM_OFFSET_PS)] && $::env(CTS_AIM_OFFSET_PS) != "" ? $::env(CTS_AIM_OFFSET_PS) : 0 }]
+set view_target $target
+set target [expr { $target + $aim_offset }]
+utl::info FLW 881 [format "Bank clock pins %.1f to %.1f ps, top registers aimed at %.1f ps (the view's middle %.1f ps, offset %.1f ps)." \
+  [tcl::mathfunc::min {*}$bank_arrivals] [tcl::mathfunc::max {*}$bank_arrivals] $target $view_target $aim_offset]
 
 # =================================================================
 # Groups and leaves
@@ -296,6 +313,8 @@ foreach inst [get_cells core_trunk_*] {
 }
 set trunk_master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
 set early_taps 0
+set node_taps [dict create]
+set taps_per_node [expr { [info exists ::env(CTS_EARLY_TAPS_PER_NODE)] ? $::env(CTS_EARLY_TAPS_PER_NODE) : 1000 }]
 foreach group $groups {
   lassign $group pin registers
   set late [expr { [mean [lmap register $registers { arrival $register }]] - $target }]
@@ -311,6 +330,10 @@ foreach group $groups {
     if { [arrival [cell_pin $node Y]] > $wanted } {
       continue
     }
+    if { [dict exists $node_taps [get_name $node]]
+         && [dict get $node_taps [get_name $node]] >= $taps_per_node } {
+      continue
+    }
     lassign [[sta::sta_to_db_inst $node] getLocation] x y
     set distance [expr { abs($x - $gate_x) + abs($y - $gate_y) }]
     if { $best == {} || $distance < [lindex $best 0] } {
@@ -321,6 +344,7 @@ foreach group $groups {
     utl::warn FLW 885 "No trunk node is early enough for [$gate getName]."
     continue
   }
+  dict incr node_taps [get_name [lindex $best 1]]
   set source [sta::sta_to_db_net [output_net [lindex $best 1]]]
   set name core_trunk_early_$early_taps
   incr early_taps

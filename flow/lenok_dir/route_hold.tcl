@@ -39,6 +39,36 @@ for { set round 1 } { $round <= 3 && [worst min] < $hold_margin } { incr round }
     break
   }
 }
+# Hold of the paths from the banks' outputs, with margin
+# On top-r16 the response hub's slot registers that bank 5's response
+# outputs feed straight read -12.2 ps of hold at FF in sign-off and
+# -17.9 ps in flat timing, where this stage had them above its 5 ps
+# margin after the flow's repair to 10 ps. The banks' output hold
+# budgets of 0 were missed at 197 ports in func at FF, by up to 34.3 ps.
+# Endpoints that a bank output drives straight get delay cells of their
+# own until they reach GRT_BANK_HOLD_MARGIN at every corner, in up to
+# three rounds, where their setup slack allows it.
+set bank_margin [expr { [info exists ::env(GRT_BANK_HOLD_MARGIN)] ? $::env(GRT_BANK_HOLD_MARGIN) : 0 }]
+set bank_inserted 0
+for { set round 1 } { $bank_margin > 0 && $round <= 3 } { incr round } {
+  global_route -start_incremental
+  set count [insert_hold_delay_cells $hold_cell $bank_margin $min_setup grt_bank_hold_r$round 1]
+  detailed_placement
+  set congestion $::env(REPORTS_DIR)/congestion_post_bank_hold_r$round.rpt
+  file delete -force $congestion
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+  if { [file exists $congestion] && [file size $congestion] > 0 } {
+    utl::warn FLW 973 "Global routing is congested after the bank outputs' delay cells of round $round, see $congestion."
+  }
+  estimate_parasitics -global_routing
+  incr bank_inserted $count
+  incr inserted $count
+  if { $count == 0 } {
+    break
+  }
+}
+utl::info FLW 974 [format "%d delay cells for the banks' outputs (margin %s ps); worst slack: setup %.1f ps, hold %.1f ps." \
+                     $bank_inserted $bank_margin [worst max] [worst min]]
 if { $inserted > 0 } {
   check_placement -verbose
   write_guides $::env(RESULTS_DIR)/route.guide
@@ -129,6 +159,18 @@ foreach entry $arrivals {
 utl::info FLW 970 [format "Top registers' clock after global routing: %d pins, %.1f to %.1f ps (latest %s), %d over %s ps." \
   [llength $arrivals] [lindex $arrivals 0 0] [lindex $arrivals end 0] [lindex $arrivals end 1] \
   $over $::env(CLOCK_INSERTION_LIMIT_PS)]
+
+# The same by top instance, so that the log shows which part of the top
+# sits late
+set by_part [dict create]
+foreach entry $arrivals {
+  dict lappend by_part [lindex [split [lindex $entry 1] .] 0] [lindex $entry 0]
+}
+dict for {part values} $by_part {
+  set values [lsort -real $values]
+  utl::info FLW 972 [format "  %-28s %5d pins, %.1f to %.1f ps, mean %.1f ps." $part [llength $values] \
+    [lindex $values 0] [lindex $values end] [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]]
+}
 
 # The trunk's nets go to their wide layers (route_trunk.tcl), after
 # every global route of this stage

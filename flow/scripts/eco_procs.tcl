@@ -182,8 +182,10 @@ proc worst { side } {
 # min_setup ps of setup slack, gets a delay cell of lib_cell in front
 # of it; endpoints on one net share the cell. The new cells stand at
 # the middle of their loads, for detailed placement to legalize.
+# With from_blocks = 1, only endpoints whose net a macro's output pin
+# drives are taken.
 # Returns the number of cells inserted.
-proc insert_hold_delay_cells { lib_cell margin min_setup prefix } {
+proc insert_hold_delay_cells { lib_cell margin min_setup prefix { from_blocks 0 } } {
   set block [ord::get_db_block]
   # Register data pins and the input pins of macros (the banks' views
   # carry hold checks on their inputs), not their clock pins
@@ -208,6 +210,17 @@ proc insert_hold_delay_cells { lib_cell margin min_setup prefix } {
     set iterm [sta::sta_to_db_pin $pin]
     if { [[$iterm getMTerm] getSigType] == "CLOCK" || [[$iterm getNet] getSigType] == "CLOCK" } {
       continue
+    }
+    if { $from_blocks } {
+      set from_block 0
+      foreach driver [[$iterm getNet] getITerms] {
+        if { [$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock] } {
+          set from_block 1
+        }
+      }
+      if { !$from_block } {
+        continue
+      }
     }
     incr short
     set setup [get_property $pin slack_max]
