@@ -326,6 +326,11 @@ export ECO_CLOCK_LEAF_MARGIN_PS  = 2
 export ECO_REPAIR_DESIGN         ?= 0
 export ECO_SLEW_MARGIN           = 5
 export ECO_HOLD_AT_ENDPOINTS     ?= 0
+# With ECO_TIMING_REPAIR = 1 the AHB and scan outputs are held to this
+# margin on the extracted wires, not to global routing's
+# (eco_output_margin.tcl)
+export ECO_SDC_EXTRA             ?= $(TOP_FLOW)/eco_output_margin.tcl
+export ECO_OUTPUT_HOLD_MARGIN_PS ?= 10
 export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/final_setup.tcl
 export FINAL_LAYER_RESISTANCE = M8 8.4e-3 M9 8.9e-3
 export POST_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_corners.tcl
