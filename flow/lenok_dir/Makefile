@@ -77,8 +77,14 @@ ECO_KEEP_VIOLATIONS ?= 0
 # left 48 router violations in the response hub's crowded corner at
 # x 300 to 320 um, y 160 to 180 um, its route ECO ended with 302, and
 # the final report gained nothing (setup -27.6 ps against -26.6 ps
-# unrepaired, fourteenth top run record).
-ECO_TIMING_REPAIR ?= 0
+# unrepaired, fourteenth top run record). top-r16e's delay cells beside
+# the hub's endpoints did not route clean either (fifteenth record). On
+# top-r17 the repair with smaller hold cells on the setup path first
+# (eco_hold_cells.tcl, ECO_CLOCK_TCL in config.mk) and hold to 2 ps
+# changed 32 cells and 64 nets, its route ECO ended with no violation,
+# and setup and hold were met at both corners (top-r17e3, sixteenth top
+# run record), so 1 is the default again.
+ECO_TIMING_REPAIR ?= 1
 # The timing ECO leaves the nets of its new, moved or resized cells
 # unrouted (ECO_TIMING_ROUTE = 0), and the whole block is routed again
 # after it (eco_reroute.tcl): routes of those nets with every other net

@@ -187,7 +187,7 @@ export CTS_DELAY_STEP_PS      = 20
 # their taps from core_trunk_east_3, whose load rose to 51 fF: its stage
 # took 49.9 ps instead of about 25, the trunk's whole west half arrived
 # that much later, and the tree stage ended at -168.3 ps of hold at SS
-# (trial top-r17a, sixteenth top run record).
+# (trial top-a1, sixteenth top run record).
 export CTS_LATE_GATE_PS       = 40
 export CTS_EARLY_TAPS_PER_NODE ?= 2
 # Clock gates that take a gated trunk buffer of their own in each region
@@ -319,7 +319,10 @@ export ECO_NDR_REPLACE        = core_trunk core_trunk_wide
 # router violations), so the top runs its timing ECO as top-r10 did and
 # routes the whole block again after it (eco_reroute.tcl); the three
 # stay available.
-export ECO_CLOCK_TCL             ?=
+# Before the repair, the delay cells on paths that miss setup take the
+# smallest size that keeps hold after them (eco_hold_cells.tcl); the
+# clock balance of eco_clock.tcl is not run
+export ECO_CLOCK_TCL             ?= $(TOP_FLOW)/eco_hold_cells.tcl
 export ECO_CLOCK_BANK_TOL_PS     = 10
 export ECO_CLOCK_VIEW_OFFSET_PS  = 12
 export ECO_CLOCK_LEAF_MARGIN_PS  = 2
