@@ -64,6 +64,15 @@ top-g2         top     grt       -121.3      -332.0      -0.7 FF      0         
 top-g3         top     grt       +20.1       0           +0.9 FF      0           --        --               note
 top-r16        top     final     +15.0       0           -39.9 FF     0           0         --               2082563
 top-r16e       top     eco       --          --          --           --          6         --               2082563, note
+top-a1         top     grt       +0.6        0           -190.5 FF    --          --        --               note
+top-a2         top     tree      --          --          --           --          --        --               note
+top-a3         top     tree      --          --          --           --          --        --               note
+top-a4         top     tree      --          --          --           --          --        --               note
+top-a5         top     tree      --          --          --           --          --        --               note
+top-r17        top     final     -6.6        -6.6        -38.6 FF     0           0         --               3cd58c2
+top-r17e       top     eco       -19.6       -31.6       +3.5 FF      --          77        --               6f5b3d3, note
+top-r17e2      top     eco       -12.1       -12.1       +2.1 FF      --          72        --               6f5b3d3, note
+top-r17e3      top     final     +10.2       0           -27.9 FF     0           0         --               a793315
 =============  ======  ========  ==========  ==========  ===========  ==========  ========  ===============  ==========
 
 top-t1 was placed with stand-in bank views of the earlier bank outline and the RTL before 57931b9, and its global placement stopped at an overflow of 0.19. top-s2 is a synthesis count only. top-p1 is the flow of the top level committed in the last commit of this table's series, placed with bank views written by the bank's view stage from a bank database whose last flow edits are not committed, so it is not yet reproducible from committed files alone. Its trial global route had no overflow. Its worst paths run from the banks' response outputs through the response hub's bypass, using about 824 ps of the top's 650 ps share, and pass only because the bank drives those outputs in about 160 ps. With a stand-in bank using its full 428 ps they missed by 134 ps before the added setup repair.
@@ -92,6 +101,8 @@ bank-r4 is the bank built from synthesis at b1c0104 with the four RTL mends, in 
 
 top-g1 to top-g5 are trials of the global-routing stage alone on top-r15's tree database (top-g5 from the floorplan, with a 70 um spine), run with the working tree before 2082563; top-g1, top-g4 and top-g5 were stopped before their stage ended, and top-g3 stopped on a missing variable after its slack report, before its guides were written. top-g2, with the clock layer range set again, repeated top-r15's stage exactly. top-r16 is the top's flow at 2082563 from top-r15's tree database, finished without a timing ECO; its FF hold is read on the stage SDC, which carries the AHB and scan outputs' 25 ps margin (-12.2 ps with the functional SDC alone). top-r16e is the timing ECO on top-r16 with delay cells beside the endpoints; its DRC figure is the violations that the first of its route ECOs left, and none of its routes ended clean, so it was not finished. All are recorded in ``top_route_fifteenth.rst``.
 
+top-a1 to top-a5 are trials of the tree stage on top-r15's placement database with the working tree before 3cd58c2: top-a1 with the aim 20 ps earlier, whose row gives the repair after the tree at the start of global routing, where it was stopped; top-a2 and top-a3 with the aim 20 and 30 ps earlier and early taps only past 75 ps; top-a4 and top-a5 with the response hub's gates on gated buffers of their own, the aim as before and 10 ps earlier. Their spreads are in ``top_route_sixteenth.rst``, section 2. top-r17 is the top's flow at 3cd58c2 from top-r15's placement database, finished without a timing ECO; its FF hold is read on the stage SDC, which carries the AHB and scan outputs' 40 ps margin (-10.2 ps with the functional SDC alone). top-r17e and top-r17e2 are timing ECOs on top-r17's routed database (hold to 4 ps with slew repair, and hold to 2 ps); their rows give the extracted slack after the ECO's own route and the violations of the route ECO when it was stopped. top-r17e3 is the timing ECO with smaller hold cells on the setup paths first, run with the working tree that a793315 committed; its route ECO ended clean, and its FF hold is read on the stage SDC as above. All are recorded in ``top_route_sixteenth.rst``.
+
 Hold before the clock tree is read with ideal clocks at the merge files' write-data pins and is left to hold repair after the tree.
 
 2 Records
@@ -118,4 +129,5 @@ The runs that decided something have a record each.
 * ``top_route_thirteenth.rst``: the causes of release 1.0's top misses, the top's cells kept in the spine after global placement with each request hub slot drawn together, the trials top-s1 to top-s6, top-r14 and its sign-off run so-top-8, and top-r14e, the first timing ECO on a routed top whose route ended clean, with so-top-9.
 * ``top_route_fourteenth.rst``: the four RTL mends and the PLL edge, bank-r4 with its slew ECO on a renamed net, top-r15 and the timing ECO that did not route clean, and the bench cases of the faults.
 * ``top_route_fifteenth.rst``: the causes of top-r15's misses in global routing's detours at the response hub, the trials at global routing, top-r16 with M4 to M6 kept freer and the clock tree's nets bound to M4 and M5, the hold ECO that did not route clean, so-bank-15 and so-top-11.
+* ``top_route_sixteenth.rst``: the core clock at the response hub read from top-r16, the tree-stage trials, top-r17 with the response hub's gates on gated buffers of their own and the aim 10 ps earlier, the bank outputs' hold margin at global routing, the timing ECO trials and top-r17e3, so-bank-16 and so-top-12.
 * ``release_1_0.rst``: release 1.0's ``make signoff`` run, bank-r3 rebuilt and signed off as a release, top-r12 and its release sign-off run, the time of each step.

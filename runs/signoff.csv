@@ -19,16 +19,16 @@ lenok_dir,bench_acquire_latency_cycles,8
 lenok_dir,bench_pull_rate,1
 lenok_dir,bench_reply_rate,1
 lenok_dir,bench_request_rate,2
-lenok_dir,cell_area_um2,8403.71
+lenok_dir,cell_area_um2,8450.12
 lenok_dir,core_area_um2,183962
 lenok_dir,die_area_um2,185766
 lenok_dir,excepted_endpoints,578
 lenok_dir,exceptions,16
-lenok_dir,hold_slack_ns,-0.01223
+lenok_dir,hold_slack_ns,0.002248
 lenok_dir,max_delays_ns,3.111
 lenok_dir,period_ns,10
-lenok_dir,power_mw,442.109
-lenok_dir,setup_slack_ns,0.015022
+lenok_dir,power_mw,442.031
+lenok_dir,setup_slack_ns,0.010242
 lenok_dir,synth_cells,31988
 lenok_dir,timed_endpoints,63756
-lenok_dir,wire_length_um,1.09834e+06
+lenok_dir,wire_length_um,1.09793e+06

@@ -195,10 +195,9 @@ export CTS_EARLY_TAPS_PER_NODE ?= 2
 export CTS_GATED_SPLIT_PATTERNS ?= u_response_hub.*
 # The top's registers are aimed this far from the banks' clock pins plus
 # the middle of the bank view's insertion range (cts_trunk_finish.tcl):
-# flat timing of top-r16 put the banks' mean register arrival 16 ps
-# under that middle and their pins 5 ps earlier than the tree stage's
-# estimate, and the top's registers 29 ps after the banks' (sixteenth
-# top run record)
+# on top-r16 the top's registers arrived 29 ps after the midpoint of the
+# early and late arrival at the banks' registers, which the bank budgets
+# count from (sixteenth top run record)
 export CTS_AIM_OFFSET_PS      ?= -10
 export CTS_WIRE_LAYER         = M5
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL

@@ -172,20 +172,19 @@ foreach bank [get_cells -filter "ref_name == dir_bank" *] {
   lappend bank_arrivals [arrival [cell_pin $bank clk]]
 }
 set target [expr { [mean $bank_arrivals] + [mean $inside] }]
-# The middle of the view's range is not the banks' mean register
-# arrival, and the trunk's extracted wires are faster than this stage's
-# estimate: flat timing of top-r16 read the banks' mean register arrival
-# at 502.8 to 506.3 ps at SS with their clock pins at 330.3 to 334.5 ps,
-# about 172 ps inside the bank against 188.3 ps for the middle of the
-# view's range, and the pins 5 ps earlier than this stage's 337.2 ps.
-# The top's registers came out at a mean of 533.6 ps, 29 ps after the
-# banks' registers: the response hub's slot registers, which the banks'
-# response outputs feed, then missed hold at FF, and the banks' output
-# hold and input setup budgets were missed at 547 ports in func at SS.
-# CTS_AIM_OFFSET_PS moves the aim earlier by part of that: the earliest
-# top registers already sat 6 ps after the banks' earliest, and the skew
-# across both levels (94.7 ps of at most 100) leaves no room to move
-# them further while the response hub's latest registers stay late.
+# The bank port budgets count from the midpoint of the early and late
+# clock arrival at the banks' registers (check_bank_budgets.tcl, the
+# specification's budgets). Flat timing of top-r16 read that midpoint at
+# 502.8 to 506.3 ps at SS, with the banks' clock pins at 330.3 to 334.5
+# ps (5 ps earlier than this stage's 337.2 ps), while the top's
+# registers' late arrival averaged 533.6 ps, and the response hub's slot
+# registers, which the banks' response outputs feed, 557.6 ps. Those
+# slots missed hold at FF, and the banks' output hold and input setup
+# budgets were missed at 547 ports in func at SS. CTS_AIM_OFFSET_PS
+# moves the aim earlier by part of that: the earliest top registers
+# already sat 6 ps after the banks' earliest, and the skew across both
+# levels (94.7 ps of at most 100) left no room to move them further
+# while the response hub's latest registers stayed late.
 set aim_offset [expr { [info exists ::env(CTS_AIM_OFFSET_PS)] && $::env(CTS_AIM_OFFSET_PS) != "" ? $::env(CTS_AIM_OFFSET_PS) : 0 }]
 set view_target $target
 set target [expr { $target + $aim_offset }]

@@ -274,3 +274,70 @@ Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS counts as
 | so-bank-13 | `dir_bank`, bank-r4 before its slew ECO named net2690 | SIGNOFF FAIL, 27 passed | electrical (20 pins at FF, worst 0.3227 ns) | b1c0104 |
 | so-bank-11 (release) | `dir_bank`, bank-r3 rebuilt by release 1.0 | SIGNOFF PASS, 28 passed, 6 not applicable | none | a4853da |
 | so-top-7 (release) | `lenok_dir`, top-r12 of release 1.0 | SIGNOFF FAIL, 26 passed | slack (-3.2 ps setup at SS, -6.2 ps hold at FF, -12.9 ps output hold in shift at FF), clocks (port skew 104.6 ps at the request hub's lane-1 slot-0 entries, clock slew 80.2 ps at the north port gate's reset synchronizer), electrical (68 slew pins at SS) | a4853da |
+
+## Front page figures at 91add0e
+
+The front page as it stood before the sixteenth top run, with top-r16 as the top of record.
+
+### Status
+
+Release 1.0 is commit a4853da, and **release 1.0 is not signed off**. One `make signoff RELEASE=1` in a clean clone of that commit built both levels to GDS, ran both sign-off runs as release runs, wrote the hand-off views and ran every own check in 228 minutes (`runs/release_1_0.rst`, excerpts in `runs/release_1_0/`). The bank `dir_bank` it built is bank-r3 again and reads SIGNOFF PASS as a release run (so-bank-11). The top `lenok_dir` it built, top-r12, is routed to GDS with the banks merged in and no router violation, and reads SIGNOFF FAIL with 26 checks passed (so-top-7): slack (-3.2 ps setup at SS, -12.9 ps output hold in shift at FF), clocks (port skew and clock slew on two trees) and electrical (68 slew pins). The project's flat timing misses insertion (635.9 ps), skew (144.7 ps) and the bank budgets; every other own check passes. Each open item is listed below with its figure and cause, and in `signoff/pending`. The history of the earlier runs is in `runs/history.md`, the run table in `runs/runs.rst`.
+
+After release 1.0 the top was built again with its cells kept in the spine (top-r14e, `runs/top_route_thirteenth.rst`), and four faults at the slice's ports were mended in the RTL, each with a bench case that fails before its mend and passes after it; the PLL's timing views gained `clk_out`'s 30 ps edge (`runs/top_route_fourteenth.rst`). The bank of record, bank-r4, reads SIGNOFF PASS with 28 checks passed (so-bank-15, at 2082563). The top of record, top-r16, is the top's flow with global routing that keeps back 0.10 of M4 to M6 and binds the clock tree's own nets to M4 and M5 (`runs/top_route_fifteenth.rst`). It is routed to GDS with no router violation and reads SIGNOFF FAIL in so-top-11 with 27 checks passed: slack stays open on hold at FF (-12.2 ps, 18 endpoints, at bank 5's response outputs into its hub slot registers; -11.2 ps output hold in shift at `scan_out[11]`), and electrical failed only on top-r15's pending row, since no pin is over the slew limit. Setup, clocks and every other check pass. Flat timing meets insertion (594.7 ps) and skew (94.7 ps at SS) and setup (+10.7 ps at SS), and misses hold at FF (-17.9 ps) and the bank budgets (547 pins at func SS). Each open item is listed below with its figure and cause, and in `signoff/pending`.
+
+### Targets and measured results
+
+Each target is listed once in the following table, with its latest figure, the run that made it and the commit it was made at.
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Request rate (acquires and releases) | >= 2.0 a cycle | 2.000 | so-top-11, test=workload | 2082563 |
+| Pull and reply beat rates | >= 1.0 a cycle each | 1.000 and 1.000 | same | 2082563 |
+| Current acquire latency | <= 8 cycles | 8 | so-top-11, test=latency | 2082563 |
+| Bench runs | all pass | 12 of 12, the four fault cases in one run | so-top-11, so-bank-15 | 2082563 |
+| Coverage | 90% lines and branches | slice 100% lines, 99.0% branches; bank 100% lines, 99.5% branches | so-top-11, so-bank-15 | 2082563 |
+| Mutants | 85% of all, 70% in control | slice 96.7%, 100% in control, one survivor (see open items); bank 96.7%, 95.0% in control | so-top-11, so-bank-15 | 2082563 |
+| Protocol models | pass within 5 minutes each | 8 of 8, longest 281.9 s at 2 threads | `make model` | 70e5400 |
+| Four-state reset run | no unknown control output after reset | pass, 140 checks | `make xcheck` | b1c0104 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | so-bank-15 on bank-r4 | 2082563 |
+| Bank setup and hold | >= 0 at SS and FF | +21.3 ps setup at SS, +14.3 ps hold at FF | so-bank-15 | 2082563 |
+| Bank utilization | 54% (own band +- 2%) | 55.4% | `make layout-check` on bank-r4 | 2082563 |
+| Bank SLVT share | <= 25% of cells | 11.0% | same | 2082563 |
+| Bank clock sinks | narrow window | registers 163.6 to 212.9 ps at SS after the bank's clock pin, from the bank's Liberty view | the top's clock report on top-r16 | 2082563 |
+| Bank static IR drop | <= 0.7% | 0.341% (2.38 mV) | so-bank-15 | 2082563 |
+| Bank scan shift | every chain | 8 of 8 chains, 2,405 shift cycles | `make scan-sim-bank` on bank-r4 before its slew ECO | b1c0104 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL with 27 checks passed; open: slack (hold); electrical failed only on top-r15's pending row, and passed with `--only electrical` once the row was removed | so-top-11 on top-r16 | 2082563 |
+| Top setup and hold, routed | >= 0 at SS and FF | +15.0 ps setup at SS; -12.2 ps hold at FF in func and in shift (18 endpoints each), bank 5's response outputs into its queue-0 slot registers; -11.2 ps output hold in shift at FF at `scan_out[11]` (11 output endpoints) | so-top-11 | 2082563 |
+| Top clocks | port skew <= 55.6 ps, clock slew <= 60 ps | port skew 51.6 ps at SS, clock slew 49.4 ps at TT | so-top-11 | 2082563 |
+| Top slew | <= 0.32 ns | no pin over; worst 0.3173 ns at SS | so-top-11, `--only electrical` | 2082563 |
+| Top global routing | no overflow | 0, after 3 extra iterations; 1,192,270 um; +20.1 ps setup, +0.9 ps hold at FF at the stage's end | top-r16 | 2082563 |
+| Top detailed routing | 0 violations | 26,940 after iteration 0, 0 after iteration 8; no timing ECO | top-r16 | 2082563 |
+| Core clock insertion | <= 595 ps | 594.7 ps at SS, 409.4 ps at FF, at `u_response_hub.g_bank[3].u_queue0.g_slot[1].entry[3]` | `make flat` on top-r16 | 2082563 |
+| Core clock skew, both levels | <= 100 ps | 94.7 ps at SS, 75.1 ps at FF; top registers 500.0 to 594.7 ps at SS (the clock report, which takes the bank registers from the bank view's range, reads 100.9 ps) | same | 2082563 |
+| Flat timing across both levels | closes | func SS +10.7 ps setup; hold at FF -17.9 ps in func (56 endpoints) and in shift (76), bank 5's response outputs into its queue-0 slot registers | same | 2082563 |
+| Bank budgets in all eight placements | held in both modes | missed at 547 pins (func SS; 188 of them pull data input setup at `u_bank0` and `u_bank7`, worst -81.9 ps at `u_bank0/in_pull_data[63]`), 197 (func FF), 473 (shift SS), 180 (shift FF) | same | 2082563 |
+| Top SLVT share | <= 25% of cells | 11.2% | `make layout-check` on top-r16 | 2082563 |
+| Channels between banks | <= 12 um | 11.664 um | same | 2082563 |
+| PLL keep-out and routing blockage | no cell within 8 um, no signal wire over the PLL | 0 cells, 0 shapes, blockage on all 10 routing layers | same | 2082563 |
+| Static IR at the PLL supply pins | <= 1% (7.0 mV) | 1.99 mV VDD, 3.41 mV VSS | `make ir-check` on top-r16 | 2082563 |
+| Bank and top drop per rail | <= 2.5% (17.5 mV) | 9.86 mV VDD, 11.90 mV VSS | same, with so-bank-15's bank figures | 2082563 |
+| Top scan shift | every chain | 12 of 12 chains, 18,177 shift cycles | `make scan-sim-top` on top-r16 | 2082563 |
+| Hand-off set read back | agrees with the final report | setup +15.02 ps at SS, hold -39.86 ps at FF on the final report's SDC (its 25 ps output margin in) and -12.23 ps with the functional SDC, each within 0.1 ps | `make views`, `make handoff-check` on top-r16 | 2082563 |
+| Outline goals | bank die <= 15,300 um2, top die <= 193,000 um2 | bank 14,604 um2, top 185,766 um2 | so-bank-15, so-top-11 | 2082563 |
+| `make signoff` time | under 5 hours | 228 minutes, with trials beside it; not run end to end since | release 1.0 (`runs/release_1_0.rst`) | a4853da |
+
+The IR figures of the top come from the project's own check with the bumps of the specification; sign-off's own ir check of the top feeds every M9 strap instead. Figures that rest on the typical-only SRAM views or on the bank's abstract are estimates (integration notes, section 8).
+
+### Sign-off
+
+Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS counts as signed off. The latest whole runs of each level and release 1.0's are listed in the following table; every earlier one is in `runs/history.md` and the run records.
+
+| Run | Level and database | Verdict | Open checks | Commit |
+|---|---|---|---|---|
+| so-bank-15 | `dir_bank`, bank-r4 | SIGNOFF PASS, 28 passed, 6 not applicable | none | 2082563 |
+| so-top-11 | `lenok_dir`, top-r16 | SIGNOFF FAIL with 27 checks passed | slack (-12.2 ps hold at FF in func and shift, 18 endpoints each; -11.2 ps output hold in shift at FF at `scan_out[11]`); electrical failed only on top-r15's stale pending row and passed with `--only electrical` without it | 2082563 |
+| so-top-10 | `lenok_dir`, top-r15 | SIGNOFF FAIL with 26 checks passed | slack (-15.5 ps setup at SS, -7.3 / -13.7 ps hold at FF in func / shift, -9.4 ps output hold in shift), electrical (178 slew pins at SS) | 392e67c |
+| so-bank-11 (release) | `dir_bank`, bank-r3 rebuilt by release 1.0 | SIGNOFF PASS, 28 passed, 6 not applicable | none | a4853da |
+| so-top-7 (release) | `lenok_dir`, top-r12 of release 1.0 | SIGNOFF FAIL, 26 passed | slack (-3.2 ps setup at SS, -6.2 ps hold at FF, -12.9 ps output hold in shift at FF), clocks (port skew 104.6 ps at the request hub's lane-1 slot-0 entries, clock slew 80.2 ps at the north port gate's reset synchronizer), electrical (68 slew pins at SS) | a4853da |
+
+`make signoff` rebuilds every level from a clean checkout and runs both sign-off runs, the hand-off views and the project's own checks; `make signoff RELEASE=1` makes both sign-off runs release runs. The own checks stand beside `signoff` only for targets that it does not measure: flat timing, insertion and skew across both levels, the bank budgets in all eight placements, the scan shift simulation, the four-state reset run, the layout targets and the drop at the PLL pins.
