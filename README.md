@@ -8,7 +8,7 @@ Lenok-DIR is one lazy release-coherence directory slice of a chiplet GPU, built 
 
 Release 1.0 is commit a4853da, and **release 1.0 is not signed off**. One `make signoff RELEASE=1` in a clean clone of that commit built both levels to GDS, ran both sign-off runs as release runs, wrote the hand-off views and ran every own check in 228 minutes (`runs/release_1_0.rst`, excerpts in `runs/release_1_0/`). The bank `dir_bank` it built is bank-r3 again and reads SIGNOFF PASS as a release run (so-bank-11). The top `lenok_dir` it built, top-r12, is routed to GDS with the banks merged in and no router violation, and reads SIGNOFF FAIL with 26 checks passed (so-top-7): slack (-3.2 ps setup at SS, -12.9 ps output hold in shift at FF), clocks (port skew and clock slew on two trees) and electrical (68 slew pins). The project's flat timing misses insertion (635.9 ps), skew (144.7 ps) and the bank budgets; every other own check passes. Each open item is listed below with its figure and cause, and in `signoff/pending`. The history of the earlier runs is in `runs/history.md`, the run table in `runs/runs.rst`.
 
-After release 1.0 the top was built again with its cells kept in the spine (top-r14e, `runs/top_route_thirteenth.rst`), and four faults at the slice's ports were mended in the RTL, each with a bench case that fails before its mend and passes after it; the PLL's timing views gained `clk_out`'s 30 ps edge (`runs/top_route_fourteenth.rst`), and global routing was mended at the response hub (top-r16, `runs/top_route_fifteenth.rst`). The bank of record, bank-r4, reads SIGNOFF PASS with 28 checks passed (so-bank-16, at 3cd58c2). The top of record, top-r17e3, is the top's flow with the response hub's clock gates on gated trunk buffers of their own, the tree aimed 10 ps earlier, delay cells for the paths from the banks' outputs and a 40 ps margin for the AHB and scan outputs at global routing, and a timing ECO that first makes the hold cells on failing setup paths smaller (`runs/top_route_sixteenth.rst`). It is routed to GDS with no router violation and reads SIGNOFF FAIL in so-top-12 with 27 checks passed: electrical is open on 4 slew pins at SS (worst 0.3515 ns at the input buffer of `req0_data[19]`; top-r14e had 60), and slack failed only on top-r16's pending row, since setup (+10.2 ps at SS) and hold (+2.2 ps at FF) are met in func and shift; with the row removed, `--only slack` passed 36 of 36. Clocks and every other check pass. Flat timing meets setup (+5.9 ps at SS), insertion (573.3 ps) and skew (85.4 ps at SS), and misses hold at FF by 2.7 ps (8 endpoints) and the bank budgets (223 pins at func SS, against 345 on top-r14e). Each open item is listed below with its figure and cause, and in `signoff/pending`.
+After release 1.0 the top was built again with its cells kept in the spine (top-r14e, `runs/top_route_thirteenth.rst`), and four faults at the slice's ports were mended in the RTL, each with a bench case that fails before its mend and passes after it; the PLL's timing views gained `clk_out`'s 30 ps edge (`runs/top_route_fourteenth.rst`), and global routing was mended at the response hub (top-r16, `runs/top_route_fifteenth.rst`). The bank of record, bank-r4, reads SIGNOFF PASS with 28 checks passed (so-bank-16, at 3cd58c2). The top of record, top-r17e3, is the top's flow with the response hub's clock gates on gated trunk buffers of their own, the tree aimed 10 ps earlier, delay cells for the paths from the banks' outputs and a 40 ps margin for the AHB and scan outputs at global routing, and a timing ECO that first makes the hold cells on failing setup paths smaller (`runs/top_route_sixteenth.rst`). It is routed to GDS with no router violation and reads SIGNOFF FAIL in so-top-12 with 27 checks passed: electrical is open on 4 slew pins at SS (worst 0.3515 ns at the input buffer of `req0_data[19]`), and slack failed only on top-r16's pending row, since setup (+10.2 ps at SS) and hold (+2.2 ps at FF) are met in func and shift; with the row removed, `--only slack` passed 36 of 36. Clocks and every other check pass. Flat timing meets setup (+5.9 ps at SS), insertion (573.3 ps) and skew (85.4 ps at SS), and misses hold at FF by 2.7 ps (8 endpoints) and the bank budgets (223 pins at func SS). Each open item is listed below with its figure and cause, and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -117,13 +117,13 @@ The project needs the machine's tools as installed: `signoff` (the sign-off comm
 
 ## Open items
 
-- **Flat hold at FF.** Flat timing of top-r17e3 misses hold at FF by 2.7 ps in func and in shift (8 endpoints each), at the response hub's queue-0 slot registers that the response outputs of banks 5 and 2 drive; flat timing reads these paths a few ps worse than the levels alone, and the timing ECO holds them to 2 ps on the top's views. top-r14e read -3.7 ps (16 endpoints). A larger ECO margin on the paths from the bank outputs was not tried.
-- **Bank budgets in all eight placements.** 223 misses in func at SS on top-r17e3 (top-r14e: 345), 87 at FF, 221 and 80 in shift: 133 are pull data input setup at the end banks `u_bank0` and `u_bank7`, the pull bus's far end, 60 output hold at the response outputs against a budget minimum of zero that ignores the bank's clock-to-output delay (specification, section 7.4), and 5 output setup, the worst -75.3 ps at `u_bank7/out_rsp_valid` (top-r14e: -116.2 ps).
-- **Top slew.** Sign-off reads 4 pins over the 0.32 ns limit at SS on top-r17e3 (worst 0.3515 ns at the input buffer of `req0_data[19]`, then `req0_data[27]`, one repeater and the `rsp0_data[53]` output buffer) and 1 at TT; top-r14e read 60 at SS. The timing ECO's slew repair on the extracted wires buffered these nets but made their hold paths 40 ps faster, and its route ECO was stopped with 77 violations (top-r17e), so it is not in the flow's defaults.
+- **Flat hold at FF.** Flat timing of top-r17e3 misses hold at FF by 2.7 ps in func and in shift (8 endpoints each), at the response hub's queue-0 slot registers that the response outputs of banks 5 and 2 drive; flat timing reads these paths a few ps worse than the levels alone, and the timing ECO holds them to 2 ps on the top's views. A larger ECO margin on the paths from the bank outputs was not tried.
+- **Bank budgets in all eight placements.** 223 misses in func at SS on top-r17e3, 87 at FF, 221 and 80 in shift: 133 are pull data input setup at the end banks `u_bank0` and `u_bank7`, the pull bus's far end, 60 output hold at the response outputs against a budget minimum of zero that ignores the bank's clock-to-output delay (specification, section 7.4), and 5 output setup, the worst -75.3 ps at `u_bank7/out_rsp_valid`.
+- **Top slew.** Sign-off reads 4 pins over the 0.32 ns limit at SS on top-r17e3 (worst 0.3515 ns at the input buffer of `req0_data[19]`, then `req0_data[27]`, one repeater and the `rsp0_data[53]` output buffer) and 1 at TT. The timing ECO's slew repair on the extracted wires buffered these nets but made their hold paths 40 ps faster, and its route ECO was stopped with 77 violations (top-r17e), so it is not in the flow's defaults.
 - **Global-routing estimate.** The global-routing stage times the tree with its own routes, before the tree's nets are bound to M4 and M5 for detailed routing. On top-r17 it read the top registers at 521.5 to 582.1 ps (487.9 to 573.3 ps extracted), had every endpoint that a bank output drives above its 25 ps margin where extraction read down to -3.2 ps, and had the port-1 output path at +26.1 ps of setup where extraction read -6.6 ps; the timing ECO closed both.
 - **Hold repair of the response hub before routing.** The hub's setup margin in the flow's SDC is a clock pin uncertainty, which takes the clock's hold uncertainty off those pins, so the repairs before routing leave them about 10 ps short; set on the pins as well, it stopped the repair early (RSZ-0064) (`runs/top_route_thirteenth.rst`, sections 1 and 3).
 - **`make signoff`.** A whole timed `make signoff` has not been run since release 1.0; its row gives release 1.0's figure. top-r17 was built from top-r15's placement database, which the flow's stages up to placement, unchanged since top-r15, made; a rebuild of top-r17 from synthesis has not been run (`runs/top_route_sixteenth.rst`, section 4).
-- The timing ECO is the flow's default again (a793315): it makes the hold cells on failing setup paths smaller (`eco_hold_cells.tcl`), then repairs setup and hold to 2 ps, with the AHB and scan outputs held to 10 ps (`eco_output_margin.tcl`); it built top-r17e3. The bank's slew ECO on bank-r3's net3707 ran at a4853da and now names bank-r4's net2690. The ECO's clock balance (`eco_clock.tcl`) and its passes on the routed wires (`ECO_PASSES`) last ran on top-r10b and top-r11u, at b29bd26 and 35f81cb, and its slew repair on top-r17e.
+- The timing ECO is the flow's default again (a793315): it makes the hold cells on failing setup paths smaller (`eco_hold_cells.tcl`), then repairs setup and hold to 2 ps, with the AHB and scan outputs held to 10 ps (`eco_output_margin.tcl`); it built top-r17e3. The bank's slew ECO on bank-r3's net3707 ran at a4853da and now names bank-r4's net2690. The ECO's clock balance (`eco_clock.tcl`) and its passes on the routed wires (`ECO_PASSES`) last ran on top-r10b and top-r11u, at b29bd26 and 35f81cb, its delay cells at the endpoints (`ECO_HOLD_AT_ENDPOINTS`) on top-r16e at 2082563, and its slew repair (`ECO_REPAIR_DESIGN`) on top-r17e at 6f5b3d3.
 - The bank's mutants check on bank-r4 (so-bank-16) lists two survivors that no bench case kills yet: a constant bit of the write to `u_merge_buffer.written`, and in control `stage2_set == replay_set` stuck at 0 in `u_lookup.replay_blocked` (`rtl/bank/dir_lookup.sv`). so-bank-11 on bank-r3 listed one survivor and none in control; no case has been written for these two.
 - The slice's mutants check lists one survivor, `u_response_hub.g_bank[4].u_queue1.count_down[1]` stuck at 0. No bench case can kill it, because the credits of each bank and port always add up to the queue depth of 2 and the count never reaches 3; `make formal` proves this by k-induction, and `make formal-fault` fails as it must with a bank reset that the hub does not see.
 - The top's Liberty in the hand-off set has no timing arcs for the core-clock ports (request, response, pull and reply), because `core_clk` starts inside the block at the PLL; chip-level timing of those ports needs the flat netlist and SPEF.
