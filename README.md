@@ -130,4 +130,4 @@ The project needs the machine's tools as installed: `signoff` (the sign-off comm
 - The bench's scoreboard counts an eviction as two in-flight entries and so accepts a RETRY that the RTL would not give. It takes the order of the two ports' requests for one set from the messages, so an answer from the older directory state is accepted as performed first when its request was taken before the other port's message appeared. Three interface rules have no bench case or model (interface specification, section 5).
 - The lane_turns bound of 64 cycles rests on an estimate of about 30 cycles (22 measured), and its share checks rest on the bench's fixed traffic; in that traffic port 1 won all eight contested pairs, so no pair shows port 0 winning after port 1.
 - The current acquire latency is exactly the limit of 8 cycles, with no stage left for a spine station.
-- CI's early top run synthesizes the banks as black boxes, so it does not judge the bank paths. `.ci/run` in a fresh clone of 6f5b3d3 with an empty HOME passed its 8 steps (8 passed, 0 failed) in 27 minutes.
+- CI's early top run synthesizes the banks as black boxes, so it does not judge the bank paths. `.ci/run` in a fresh clone of e4b8360 with an empty HOME passed its 8 steps (8 passed, 0 failed) in 25 minutes.
